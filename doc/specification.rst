@@ -1,0 +1,435 @@
+minorca-tis specification
+=========================
+
+minorca-tis is a 16-channel cross-trigger time-interval stitcher for a
+modular oscilloscope frame of four four-channel digitizer boards. Each
+channel timestamps its triggers, and a shared 100 kHz marker, in its own
+sample clock. The frame master timestamps the same markers. The chip maps
+every trigger onto the master timebase by interpolating between the two
+markers that bracket it, applies each channel's dead time, and merges all
+channels into one stream of segment records in master-time order. It is one
+flat IHP SG13G2 chip with a 68-pad ring, 11 SRAMs and about 32,000 standard
+cells, clocked at 118 MHz.
+
+Pins, records, the register ring and the register map are in the interface
+chapter. This chapter gives the behaviour behind them.
+
+Clock domains
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - logic
+   * - ``core_clk``
+     - 118 MHz (8.474 ns)
+     - record decoding, marker lock, slope dividers, interpolation, dead
+       time, pending pool, merge heap, register file, memory BIST, and the
+       core sides of both link FIFOs and of the ring handshake
+   * - ``link_clk``
+     - 100 MHz
+     - input beat assembly, output serializer, the link sides of both FIFOs
+   * - ``ring_clk``
+     - 10 MHz
+     - register ring, ``bist_done`` and ``bist_fail``
+
+The three clocks are mutually asynchronous. Data crosses between them only
+through the two 16-entry FIFOs (Gray-coded pointers through two-stage
+synchronizers) and through toggle handshakes whose data is held stable while
+the request is open.
+
+Normal operation
+----------------
+
+Records arrive on the input link, are framed in the link domain and written
+to the 16-entry input FIFO. The core reads at most one record a cycle.
+
+A master marker stores its master timestamp as master marker index ``m``. A
+channel marker is paired with a master marker by its pulse number and becomes
+marker ``k`` of its channel, with local count ``L[k]`` and master time
+``M[k]``. When both markers that bound interval ``k`` (markers ``k`` and
+``k+1``) are known, the channel's divider computes the interval's slope.
+
+A trigger with local timestamp ``t`` of a locked channel belongs to the
+interval ``k`` with ``L[k] <= t < L[k+1]``. Its master time is
+
+``master = M[k] + floor(d * s / 2^22)`` (modulo 2\ :sup:`40`), with
+``d = t - L[k]`` and ``s = floor((M[k+1] - M[k]) * 2^22 / (L[k+1] - L[k]))``.
+
+The slope ``s`` is an unsigned 24-bit fraction with 22 fraction bits. A
+trigger whose interval is still open waits in the pending pool until its
+closing marker has arrived and the slope is stored. Accepted records enter
+the merge heap, which releases them in master-time order once no record that
+is still to come can be earlier.
+
+Modular time
+~~~~~~~~~~~~
+
+Every comparison of two timestamps, master times or marker indices uses the
+sign of their difference in the field's width: ``a`` is before ``b`` when bit
+39 of ``(a - b) mod 2^40`` is set. Every live value lies within
+2\ :sup:`39` ticks of the watermark, so the rule holds across the wrap of the
+counters, which happens every 18.3 minutes at 1 GS/s. The dead-time check is
+the one comparison with a stored value that can grow old, and it is guarded
+by a flag (see Dead time).
+
+Input framing
+-------------
+
+``link_rx`` assembles beats into records. It is in one of two states.
+
+* Out of step: beats are discarded without a count. It enters this state at
+  link reset, while the core is in reset or not ready, while ``bist_en`` is
+  high, and after a framing error. It leaves it after a cycle in which
+  ``link_in_valid`` is low, sampled at or after the third rising ``link_clk``
+  edge after ``link_rst_n`` rises and after the core is ready.
+* In step: three consecutive valid beats form a record. A cycle with valid
+  low after one or two beats of a record drops the partial record and counts
+  one framing error. The gap itself puts the receiver in step again. A 25th
+  consecutive valid beat (a ninth record without a gap) counts one framing
+  error and puts the receiver out of step.
+
+A complete record of type ``00`` counts one framing error and is dropped. A
+trigger finding 14 or more entries in the input FIFO, as seen from the link
+side, is dropped and counted in ``DROP_OVERFLOW``, so the last two entries
+are kept for markers. A marker finding the FIFO full is dropped and counted
+in the same counter. The input FIFO is never stalled on a trigger, so this
+can happen only when the core has stopped reading.
+
+Markers and lock
+----------------
+
+Master markers
+~~~~~~~~~~~~~~
+
+The first master marker after the core becomes ready gets the index equal to
+its pulse number. Each further master marker is expected to carry the next
+pulse number modulo 4 and gets the next index. A master marker with any
+other pulse number counts one ``MASTER_ERRORS``, takes the index that its
+pulse number gives ahead of the last one (one to four steps), and every
+locked channel loses lock. The master times of the latest 256 indices are
+kept.
+
+Pairing channel markers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Let ``Km`` be the latest master index. A channel marker with pulse ``p`` is
+marker ``k`` of its channel, where ``k`` is the one of ``Km`` and ``Km + 1``
+with ``k mod 4 = p``. A channel marker may therefore arrive up to one marker
+interval before or after the master marker of the same pulse, and no later.
+A channel marker that arrives before any master marker is ignored.
+
+Lock
+~~~~
+
+A channel is locked when it holds a valid closed interval and has had no
+loss of lock since. Let ``K`` be the index of the channel's latest marker.
+
+An interval ``k`` is valid when ``L[k+1] - L[k]`` and ``M[k+1] - M[k]`` both
+lie in [256, 2\ :sup:`24`), ``M[k+1] - M[k] < 4 (L[k+1] - L[k])``, and, for
+a locked channel, the local length differs from that of the interval before
+by at most 1/16 of it (integer division).
+
+* Acquisition starts at core reset release, on enable, and at each loss of
+  lock. The first marker ``k0`` received starts it. Marker ``k0 + 1`` closes
+  interval ``k0``. The channel locks when interval ``k0`` is valid and
+  ``M[k0]`` is not below the watermark, at the decode of whichever of
+  channel marker ``k0 + 1`` and master marker ``k0 + 1`` comes later. If the
+  interval fails, marker ``k0 + 1`` starts the acquisition again.
+* A locked channel loses lock when its next marker is not ``K + 1``, when the
+  interval that the marker closes is not valid, when master marker ``K + 2``
+  arrives before the channel's marker ``K + 1``, on a master marker error, or
+  when it is disabled. Each loss counts one ``LOCK_LOSSES``. A marker that
+  ends the lock starts a new acquisition.
+
+At a loss of lock, the triggers of the channel that wait for a closing marker
+are dropped and counted in ``DROP_FLUSH``. Triggers of intervals that were
+already closed keep their master times and go on to the heap. Triggers that
+arrive while the channel is not locked, or is disabled, are dropped and
+counted in ``DROP_UNLOCKED``.
+
+Triggers
+--------
+
+A trigger of a locked channel with latest marker ``K`` is judged at decode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - interval
+     - outcome
+   * - ``t`` is not before ``L[K]``
+     - ``K`` (open)
+     - waits in the pool for marker ``K + 1``
+   * - ``t`` is before ``L[K]`` and not before ``L[K-1]``
+     - ``K - 1`` (closed)
+     - accepted as a late trigger (the lateness bound)
+   * - ``t`` is before ``L[K-1]``
+     - older
+     - dropped, ``DROP_LATE``
+
+A trigger that must wait finds no free pool entry when 1,024 triggers are
+waiting, and is then dropped and counted in ``DROP_POOL``.
+
+Order within a channel
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel keeps two lists in the pool: the open list of interval ``K`` and
+the closed list of intervals whose slope is known or being computed. When a
+marker closes interval ``K``, the open list is appended to the closed list.
+A late trigger is appended to the closed list while that list is not empty
+or the slope of its interval is not yet stored, and takes the direct path
+only otherwise. The closed list drains in order. The triggers of one channel
+therefore reach dead-time accounting in the order in which they arrived,
+which is local-time order for a conforming sender.
+
+Dead time
+~~~~~~~~~
+
+Each channel has a dead time ``DT`` in master ticks (``DEAD_TIME`` registers).
+A trigger with master time ``m`` is dropped and counted in ``DROP_DEAD_TIME``
+when the channel's dead-time flag is set and ``m - last < DT``, where
+``last`` is the master time of the channel's last accepted trigger.
+Otherwise it is accepted, ``last`` becomes ``m`` and the flag is set. The
+flag is cleared when the watermark is not before ``last + DT``. The result
+is that of the exact difference: a trigger is dropped when
+``0 <= m - last < DT``, however long the channel was quiet. A dead time of 0
+drops nothing.
+
+Merge heap and release
+----------------------
+
+The merge heap holds up to 1,023 records in ten levels. It takes one
+operation at the root every four core cycles: insert, release (delete-min),
+or replace (release and insert together).
+
+The watermark ``W`` is a lower bound on the master time of every record that
+is not yet in the heap. For each enabled, locked channel it is the least of
+the master time of the channel's oldest trigger still waiting in a closed
+list, in flight or held for the heap, and ``M[K-1]`` for the channel's latest
+marker ``K``. ``W`` is the least over those channels. It never moves back.
+While no channel is locked, ``W`` keeps its last value, and after core reset
+nothing is released until the first channel locks.
+
+The root is releasable when its master time is before ``W`` and the output
+FIFO has room. In each slot:
+
+* a ready insert and a releasable root give a replace,
+* a ready insert and a root that is not releasable give an insert alone,
+  whatever the occupancy, unless the heap is full, in which case the insert
+  is dropped and counted in ``DROP_HEAP_FULL``,
+* no insert and a releasable root give a release.
+
+An insert is never held back to pair with a later release, because a waiting
+insert can itself hold the watermark below the root. A record whose master
+time is before ``W`` when it reaches the heap is dropped and counted in
+``DROP_BELOW_WATERMARK``. With conforming input this cannot happen. Records
+with equal master times leave in either order.
+
+Released records go to the 16-entry output FIFO and are sent on the output
+link in release order. ``SEGMENTS_OUT`` counts releases.
+
+Counting
+~~~~~~~~
+
+Once every accepted record has left the heap,
+
+``TRIGGERS_IN = SEGMENTS_OUT + DROP_UNLOCKED + DROP_LATE + DROP_FLUSH +
+DROP_POOL + DROP_DEAD_TIME + DROP_HEAP_FULL + DROP_BELOW_WATERMARK``,
+
+and every trigger sent on the input link is counted once in ``TRIGGERS_IN``,
+``DROP_OVERFLOW`` or ``FRAMING_ERRORS``, or was discarded out of step.
+
+Rate and latency
+----------------
+
+The heap sustains one replace every four core cycles, 29.5 M segments/s,
+which the testbench measures as ``core_cycles_per_segment`` (at most 4.0). The
+input link carries at most 32 M records/s and the output link 32 M/s.
+
+A trigger whose interval slope is already stored, arriving with no other
+traffic in the core, is taken by the heap within 11 core cycles of leaving
+the input FIFO. The marker table and the master-time table are read in the
+same cycle, and a wrong prediction of the bracketing marker costs one
+correction of two cycles, so the bound is 13 cycles in every case.
+
+Resets
+------
+
+Each reset pin is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. A domain that keeps running synchronizes the
+assertion of a foreign reset too: it first blocks its side of the crossing
+(a FIFO reads as empty on its read side and full on its write side, a
+handshake as idle), then clears that side, and unblocks once the foreign
+reset has been released and synchronized. No port accepts a transfer while
+the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 16 30
+
+   * - reset
+     - alone, it clears
+     - minimum low time
+     - ready after release
+   * - ``core_rst_n``
+     - all core logic, registers and counters (but the two link counters),
+       lock state, pool and heap, the core sides of both FIFOs and of the
+       ring handshake. Records in both FIFOs are lost. The input link
+       discards beats, the output link idles, and ring frames for the chip
+       are refused.
+     - 500 ns
+     - ``STATUS`` ready after 520 core cycles (reset synchronizer and the
+       512-cycle initialization)
+   * - ``link_rst_n``
+     - ``link_rx``, ``link_tx``, the two link counters and both FIFOs.
+       Records in the FIFOs are lost without a count. The heap holds its
+       records while the output FIFO is blocked.
+     - 500 ns
+     - the input link accepts records after a gap (see Input framing)
+   * - ``ring_rst_n``
+     - ``reg_ring``, the ring side of the handshake, ``bist_done`` and
+       ``bist_fail``. A frame in progress is lost.
+     - 500 ns
+     - frames whose start bit is sampled at or after the third rising
+       ``ring_clk`` edge after release
+
+The minimum of 500 ns covers five ``ring_clk`` cycles, the slowest clock
+that any handshake crosses, so every synchronizer of every domain has
+cleared. Resets may be asserted together or in any order.
+
+Initialization
+~~~~~~~~~~~~~~
+
+After every core reset release, and at the end of memory BIST, the heap
+levels and the pending pool are written in parallel with empty words, the
+heap's vacancy counts and the pool's free list. This takes 512 core cycles.
+The input link is not accepted until it ends (``STATUS`` bit 0).
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - mode
+     - pins
+     - SRAMs
+     - clock gates and reset synchronizers
+     - links
+   * - ``func``
+     - ``test_mode``, ``scan_en``, ``bist_en`` low
+     - functional ports
+     - gates follow their enables, resets synchronized
+     - as specified
+   * - ``shift``
+     - ``test_mode`` and ``scan_en`` high, every clock at 25 MHz
+     - disabled (``A_MEN`` low)
+     - gates forced on by their test enable, resets taken straight from the
+       pins
+     - ``link_in_data[7:0]`` are scan inputs, ``link_out_data[7:0]`` scan
+       outputs
+   * - ``capture``
+     - ``test_mode`` high, ``scan_en`` low
+     - functional ports
+     - as in shift
+     - functional, so the link paths are timed at speed
+   * - ``mbist``
+     - ``bist_en`` high at core reset release
+     - BIST ports, all 11 at once
+     - as in func
+     - input ignored, output idle
+
+Scan has eight chains of about 1,250 flops each. Chains 0 to 5 are clocked by
+``core_clk``, chain 6 by ``link_clk`` and chain 7 by ``ring_clk``. No chain
+ends on a synchronizer's first stage.
+
+Memory BIST
+~~~~~~~~~~~
+
+With ``bist_en`` high when the core reset is released, the BIST engine runs
+March C- on all 11 SRAMs at once through their BIST ports at the core clock:
+w0 up; r0, w1 up; r1, w0 up; r0, w1 down; r1, w0 down; r0. Addresses run
+from 0 to 511, and a smaller SRAM skips the addresses beyond its depth. A run
+takes about 5,200 core cycles. The engine then sets ``STATUS`` bits 1 and 2
+and the per-SRAM ``BIST_FAIL_FLAGS``, and starts the initialization.
+``bist_done`` rises in the ring domain when the synchronized done flag rises,
+and ``bist_fail`` is sampled at that moment. Both stay until the next core or
+ring reset, and after a ring reset alone they are sampled again. Raising
+``bist_en`` without a core reset has no effect. The input link is accepted
+only once ``bist_en`` is low again.
+
+Units and memories
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - domain
+     - job
+     - memories
+   * - ``link_rx``
+     - link
+     - framing, write side of the input FIFO
+     - flops
+   * - ``record_decode``
+     - core
+     - record types, master index, channel pairing and lock
+     - flops
+   * - ``marker_lock``
+     - core
+     - marker history, bracketing-marker prediction and check
+     - marker tables A and B (2 x 512x64), master times (256x64)
+   * - ``slope_div``
+     - core
+     - one serial divider a channel, about 34 cycles
+     - flops
+   * - ``trigger_wait``
+     - core
+     - pending pool of 1,024 entries as per-channel open and closed lists
+     - pending A and B (2 x 512x64)
+   * - ``interp``
+     - core
+     - master time from the slope, one trigger a cycle
+     - flops
+   * - ``dead_time``
+     - core
+     - per-channel dead time
+     - flops
+   * - ``watermark``
+     - core
+     - per-channel bounds and their least
+     - flops
+   * - ``merge_heap``
+     - core
+     - ten-level pipelined min-heap and release
+     - levels 4 to 9 (3 x 64x64, 2 x 256x64, 512x64)
+   * - ``link_tx``
+     - link
+     - read side of the output FIFO, serializer, forwarded clock
+     - flops
+   * - ``reg_ring``, ``reg_file``
+     - ring, core
+     - serial register access, 32-bit registers
+     - flops
+   * - ``mbist``
+     - core
+     - March C- on all SRAMs
+     - flops
+
+A marker table word is {slope 24 bits, local marker count 40 bits}, 64 words
+a channel, channels 0 to 7 in table A and 8 to 15 in table B. A master-time
+word holds a 40-bit master timestamp and its index. A pending word holds the
+local timestamp, the marker index, flags and the 10-bit next pointer. A heap
+word holds the master time, channel, a valid flag and the vacancy count of
+the subtree below it. The implementation chapters of the units (doc/units)
+give the schedules and word formats in full.
+
+``HEAP_FLOP_LEVELS`` sets how many heap levels are held in flops: 4 as
+planned, 3 to 5 accepted. At 5 the SRAM count is 10, and at 3 it is 12
+(level 3 moves to a 64x64).
