@@ -1,0 +1,13 @@
+# input link, against link_clk at its pad
+set link_inputs [get_ports {link_in_valid link_in_data[*]}]
+set_input_delay -clock link_clk -max 4.5 $link_inputs
+set_input_delay -clock link_clk -min 0.0 $link_inputs
+
+# link reset
+set_input_delay -clock link_clk -max [expr {0.5 * $clock_period(link_clk)}] [get_ports link_rst_n]
+set_input_delay -clock link_clk -min 0.0 [get_ports link_rst_n]
+
+# output link, against the forwarded clock at its pad
+set link_outputs [get_ports {link_out_valid link_out_data[*]}]
+set_output_delay -clock link_out_clk -max 5.0 $link_outputs
+set_output_delay -clock link_out_clk -min 0.0 $link_outputs
