@@ -275,7 +275,10 @@ exactly 60 ``ring_clk`` cycles after its start bit was sampled on
    * - status ``00``, hop 0, write
      - status ``01``, data unchanged, the register written
 
-The ring master must start frames at least 64 ``ring_clk`` cycles apart. A
+A frame whose access the core has not answered when it is due to leave is
+sent with status ``10`` and nothing is written. The ring master must start
+frames at least 64 ``ring_clk`` cycles apart. A start bit within 61 cycles of
+the previous one is taken as part of that frame. A
 write to a read-only register is ignored and answered with status ``01``. A
 write takes effect in the core within 8 ``ring_clk`` cycles of the frame's
 last bit, before the frame leaves.

@@ -18,7 +18,13 @@ module reset_sync (
     end
   end
 
-  // scan controls the reset straight from its pin
-  assign rst_n_sync = test_mode ? rst_n : second_q;
+  // scan controls the reset straight from its pin; a kit mux keeps
+  // synthesis from merging the raw pin into the synchronized reset
+  sg13g2_mux2_1 u_bypass (
+    .A0 (second_q),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_n_sync)
+  );
 
 endmodule
