@@ -1,0 +1,18 @@
+# synthesis, layout and equivalence tools
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIV_TOOL := eqcheck
+
+# sign-off's SDC procedures, which constraints may source for port budgets
+SDC_HELPER_DIR := /opt/signoff
+
+# synthesis of TOP from RTL_FILES into SYNTH_DIR
+SYNTH_RUN = TOP=$(TOP) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_DIR=$(SYNTH_DIR) \
+  SDC_HELPER_DIR=$(SDC_HELPER_DIR) THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl
+SYNTH_SUMMARY = tools/hooks/synth_summary.sh
+
+# one layout stage: $(LAYOUT_RUN) SCRIPT
+LAYOUT_RUN = $(LAYOUT_TOOL) -exit
+
+# a netlist against the RTL: $(EQUIV_RUN) NETLIST FOLDER [STAGES]
+EQUIV_RUN = TOP=$(TOP) RTL_FILES="$(RTL_FILES)" THREADS=$(THREADS) tools/equiv.sh
