@@ -1,0 +1,24 @@
+foreach part {common place} {
+  source [file dirname [info script]]/settings/$part.tcl
+}
+set_thread_count $threads
+load_stage 7_stitch
+
+source $rc_script
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_sdc $constraints_dir/func.sdc
+
+# slew, load and fanout, which also gives scan_en its buffer tree
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $build_dir/8_place_$net.rpt
+}
+
+save_stage 8_place
+write_def $build_dir/8_place.def
+# pad ring fillers, corners and bond pads have no function
+write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler*} $build_dir/8_place.v

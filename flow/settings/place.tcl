@@ -1,0 +1,4 @@
+# placement
+set place_density 0.62
+set modes {func shift capture mbist}
+set constraints_dir constraints
