@@ -440,11 +440,16 @@ Where requests meet
      - they leave in either order
    * - a register read in the cycle that its counter increments
      - either value is returned
-   * - a write of ``CHANNEL_ENABLE`` or ``DEAD_TIME`` while records of that
-       channel are in the core
+   * - a write of ``CHANNEL_ENABLE`` while records of that channel are in
+       the core
      - a record decoded in or before the write's core cycle sees the old
        value, a later one the new; where the write falls in the record stream
        is free
+   * - a write of ``DEAD_TIME`` while triggers of that channel wait in the
+       pool or are in flight
+     - the value is read at the dead-time check, so a trigger that reaches
+       the check after the write's core cycle sees the new value; which of
+       the waiting triggers that is depends on the drain and is free
    * - an insert and a release at the heap root in the same slot
      - one replace operation, both take effect
    * - a trigger with the same local timestamp as a marker of its channel,
