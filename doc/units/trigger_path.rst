@@ -1,0 +1,367 @@
+Trigger path
+============
+
+The trigger path takes records from the input FIFO, keeps the marker history
+and the lock state of every channel, maps each trigger onto the master
+timebase and hands it to the merge heap. It is the module ``trigger_path``,
+which holds these units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - job
+   * - ``u_record_decode``
+     - ``record_decode``
+     - record types, master index, pairing, lock, trigger judgement
+   * - ``u_marker_lock``
+     - ``marker_lock``
+     - marker tables, master times, 16 slope dividers, table read and check
+   * - ``u_trigger_wait``
+     - ``trigger_wait``
+     - pending pool of 1,024 entries
+   * - ``u_interp``
+     - ``interp``
+     - offset times slope plus the interval's master time
+   * - ``u_dead_time``
+     - ``dead_time``
+     - per-channel dead time
+   * - ``u_watermark``
+     - ``watermark``
+     - per-channel bounds and their least
+
+Between the dead-time check and the heap a holding queue of four records
+waits for ``insert_ready``.
+
+Pipeline
+--------
+
+A trigger whose interval slope is stored and whose channel has nothing
+waiting goes straight through:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - stage
+   * - 0
+     - ``record_read`` high, the record is registered
+   * - 1
+     - decode: record type, per-channel state, lock, the trigger's interval
+       and path; pool requests and the direct entry are registered
+   * - 2
+     - entry of a direct trigger or of a trigger from the pool; marker table
+       and master-time table addresses
+   * - 3
+     - both tables read in the same cycle
+   * - 4
+     - table words registered beside the macros; one 40-bit subtraction
+       gives both the lateness check and the offset ``d = t - L[k]``
+   * - 5 to 7
+     - multiply
+   * - 8
+     - add ``M[k]``
+   * - 9
+     - dead-time check and update
+   * - 10
+     - ``insert_valid`` with the record; taken when ``insert_ready`` is high
+
+A trigger that waits in the pool enters at cycle 2 from the pool's drain
+buffer. The direct trigger has priority at cycle 2. A drain entry also
+gives way to the master-time write that follows every master marker, because
+both use the master table's port.
+
+Entry at cycle 2 needs a credit. Four credits cover the records from cycle 2
+to the heap, including the holding queue, so the queue never overflows and
+the pipeline after cycle 2 never stalls. The decode sends a trigger on the
+direct path only when a credit is free, and otherwise appends it to the
+closed list, where it waits its turn.
+
+Stalls at decode
+~~~~~~~~~~~~~~~~
+
+The decode reads at most one record a cycle and holds a record in its
+register only for these reasons:
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - held while
+   * - trigger
+     - the pool is initializing, relinking or flushing, the record before
+       was appended to a list without a spare, or the free cache is short
+       while a refill is possible
+   * - channel marker
+     - the channel's divider or slope write is busy, a pool read is in
+       flight, or the pool is relinking or flushing
+   * - master marker
+     - a divider or slope write of a channel that is not idle is busy, a
+       pool read is in flight, or the pool is relinking or flushing
+
+With conforming input a divider is never busy when a marker of its channel
+arrives, and the other holds last a few cycles. A trigger never waits for
+the pool to drain. When 1,024 triggers wait, it is dropped and counted in
+``DROP_POOL``.
+
+Decode and lock
+---------------
+
+The decode keeps, for each channel, the lock state, a pending flag, the
+latest marker index ``K`` (16 bits), ``L[K]``, the length of the latest
+closed interval and the bound ``M[K-1]``. These registers change only at a
+channel marker and sit behind one clock gate. It also keeps the master index
+``Km`` and the master times of ``Km`` and ``Km - 1``.
+
+.. list-table:: Channel states
+   :header-rows: 1
+
+   * - state
+     - meaning
+   * - idle
+     - no marker of the current acquisition yet
+   * - acquire
+     - marker ``k0`` held; with the pending flag, ``k0 + 1`` has arrived and
+       the check waits for master marker ``k0 + 1``
+   * - locked
+     - valid closed interval; with the pending flag, marker ``K`` has closed
+       interval ``K - 1`` ahead of its master marker
+
+A channel marker is paired with ``Km`` or ``Km + 1`` by its pulse number. The
+interval it closes is checked at once when master marker ``K`` is already
+there, and otherwise at that master marker, for every pending channel in the
+same cycle. A locked channel whose marker comes ahead of the master keeps its
+lock until then: the open list is moved onto the closed list at once, the
+local checks are kept in a flag, and the master marker decides on the whole
+interval. A successful close starts the channel's divider with the master
+length and the local length. When the divider is done, the word
+``{slope, L[K-1]}`` is written into the marker table, ``L[K-1]`` being
+rebuilt as ``L[K]`` less the stored length. The channel's resolved index then
+moves to ``K - 1``.
+
+Marker prediction and check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decode holds ``L[K]`` of every channel in flops, so the bracketing marker
+is found exactly at cycle 1 by the sign of ``t - L[K]``:
+
+* not before ``L[K]``: interval ``K``, the trigger is appended to the open
+  list;
+* before ``L[K]``: interval ``K - 1``. The trigger goes direct when the slope
+  of ``K - 1`` is stored, the channel's closed list, drain reads and drain
+  buffer hold none of its triggers and a credit is free, and is appended to
+  the closed list otherwise.
+
+At cycle 4 the subtraction ``t - L[k]`` with the word read from the table
+checks the lower bound. A negative result means the trigger is older than
+``L[K-1]`` and it is dropped and counted in ``DROP_LATE``. A trigger that
+waited in the pool carries ``k`` in its pool word and needs no prediction.
+No prediction can miss, so no correction loop exists and the bound of 11
+cycles holds in every case.
+
+A slope of 0 in the marker word marks an interval that failed after its
+triggers were put in the closed list. Every valid interval has a slope of at
+least 64, because the master length is at least 256 and the local length is
+below 2\ :sup:`24`. Such a trigger is dropped and counted in ``DROP_FLUSH``
+at the check.
+
+An offset of 2\ :sup:`24` or more can only come from a trigger that was sent
+ahead of its closing marker with a later count. It is held at
+2\ :sup:`24` - 1.
+
+Memory words
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - address
+     - bits 63:40
+     - bits 39:0
+   * - marker table A (``u_marker_a``)
+     - channel 0 to 7 in bits 8:6, ``k`` mod 64 in bits 5:0
+     - slope, 22 fraction bits, 0 for a failed interval
+     - ``L[k]``
+   * - marker table B (``u_marker_b``)
+     - channel 8 to 15 in bits 8:6, ``k`` mod 64 in bits 5:0
+     - as table A
+     - as table A
+   * - master times (``u_master``)
+     - ``k`` mod 256
+     - bits 63:56 zero, bits 55:40 the 16-bit master index
+     - ``M[k]``
+
+Pending pool
+------------
+
+The pool holds 1,024 entries, 0 to 511 in ``u_pending_a`` and 512 to 1,023
+in ``u_pending_b`` (bit 9 of the entry number selects the macro).
+
+.. list-table:: Pending word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:58
+     - zero
+   * - 57:48
+     - next entry
+   * - 47:40
+     - interval ``k`` mod 256
+   * - 39:0
+     - local timestamp ``t``
+
+Lists
+~~~~~
+
+Each channel has an open list (interval ``K``) and a closed list. Each of the
+32 lists has in flops its head, tail, count and a spare entry with a valid
+flag. The spare is a free entry that the tail's next pointer already names,
+so an append writes the new trigger into the spare, with the next spare as
+its next pointer, in one write. A list keeps its spare while it is empty.
+Spares are free entries, so when the free entries run out an append takes
+the spare of another list, and exactly 1,024 triggers can wait.
+
+Free entries are kept in a cache of up to eight entry numbers in flops and a
+stack threaded through the pool's next pointers, with its head and count in
+flops. Drained entries go to the cache, so under steady load the cache
+serves the appends and the stack is not touched. The cache is refilled from
+the stack, one read at a time, while it holds fewer than three entries, and
+spills one entry to the stack when it holds seven or more.
+Initialization writes the stack as the chain 0, 1, ... 1,023 in 512 cycles,
+both macros at once.
+
+.. list-table:: List operations
+   :header-rows: 1
+   :widths: 18 82
+
+   * - operation
+     - effect
+   * - append
+     - one write. A list without a spare takes an entry from the cache, or
+       when the cache and the stack are empty, the spare of another list.
+       When such a list is not empty, its tail is relinked afterwards.
+   * - close
+     - at a successful close, or a close waiting for the master, the open
+       list is moved onto the closed list and the two lists swap spares.
+       When the closed list is not empty, its tail is relinked to the open
+       list's head.
+   * - relink
+     - read the tail word and write it back with the new next pointer. The
+       decode holds records meanwhile, and no drain read starts.
+   * - drain
+     - read the head of a closed list, chosen round robin among the
+       channels whose closed list is not empty, not blocked and not already
+       being read. If the word's interval is resolved (``k`` not after the
+       channel's resolved index), the trigger goes to the two-entry drain
+       buffer, the head moves on and the entry goes to the cache. Otherwise
+       the channel is blocked until its resolved index changes. Up to two
+       drain reads are in flight when the buffer has room for both.
+   * - flush
+     - at a loss of lock, one write splices the open list onto the free
+       stack (the tail's next pointer becomes the stack head) and its count
+       is added to ``DROP_FLUSH``. The list keeps its spare.
+
+Entries are counted, not terminated, so a tail's next pointer is never read
+and may name an entry that another list has since taken. One pool read
+starts a cycle, with the priority relink, refill, drain. A relink read runs
+alone, and refills run one at a time. One pool write happens a cycle, with
+the priority initialization, append, relink, flush, spill. A read waits when
+the write of the same cycle uses its macro.
+
+A drain read can return the tail that an append has just scheduled for a
+relink. The drain then takes the relink's new next pointer as the list's
+head and ends the relink, because the entry is free from then on.
+
+Dead time
+---------
+
+The dead-time check uses ``since = m - last`` of the record's channel and
+drops the record when the channel's flag is set, ``since`` is below
+2\ :sup:`24` and below ``DT``. The channel's ``last`` and ``DT`` are picked
+in cycle 8 from the channel that the record carries through the multiplier,
+and the record checked in cycle 8 passes its own time on when it is of the
+same channel. An accepted record sets the flag and writes
+``last``, whose 640 flops sit behind a clock gate enabled by the accept. The
+flags are cleared by a sweep of one channel a cycle, when the watermark is
+at least 2\ :sup:`24` ticks past ``last``. That is past ``last + DT`` for
+every dead time, and far short of the wrap at 2\ :sup:`39`. Clearing later
+than ``last + DT`` changes no result. A record that is not below the
+watermark has ``m - last`` of at least ``DT`` once the watermark has passed
+``last + DT``, and a record below the watermark is dropped by the heap.
+
+The ``DEAD_TIME`` value in force when the record reaches the check is used.
+
+Watermark
+---------
+
+A channel counts when it is locked and enabled, or while it is busy (a
+channel that has lost lock still has records to hand over). For each channel
+the unit
+keeps the number of records in flight, from the direct entry or the drain
+buffer to the heap or a drop, and a bound. A channel is busy while its
+closed list, its drain reads or drain buffer entries, or its in-flight count
+is not empty.
+
+* While the channel is not busy, its bound follows ``M[K-1]``.
+* While it is busy, the bound holds, and at each of its records that the
+  heap takes it becomes the lesser of that record's master time and
+  ``M[K-1]``.
+
+For a conforming sender a channel's records reach the heap in local-time
+order, so the bound is never above a record that is still to come.
+
+The least is formed by a scan of one channel a cycle (the bound is picked
+in one cycle and compared in the next), and the watermark takes the scan's
+result every 16 cycles, in the cycle after the scan, when it is not before
+the current value. ``watermark_valid`` rises with the first result. Each channel's bound
+only grows, and a record that appears after its channel was scanned is not
+below the bound read, so the result of a scan is still a lower bound when it
+is taken. A channel that locks during a scan, or before its result is taken,
+may be missing from it, so that result is discarded.
+
+Latency assertion
+-----------------
+
+The concurrent assertion ``direct_latency`` in ``trigger_path`` starts at a
+record read in cycle 0 that the decode sends on the direct path in cycle 1,
+with no credit in use and no drain entry in the same cycle. It requires that
+in cycle 10 the record is offered to the heap (``insert_valid``), or was
+dropped at the lateness check in cycle 5 or at the dead-time check in cycle
+9. With ``insert_ready`` high in cycle 10 the record is taken in the 11th
+cycle.
+
+Behaviour the specification leaves open
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - behaviour
+   * - channel marker whose pulse number pairs with neither ``Km`` nor
+       ``Km + 1``
+     - a locked channel loses lock, and the channel returns to idle
+   * - interval closed by its channel marker ahead of the master marker, and
+       failed by the master marker
+     - loss of lock; its triggers already in the closed list are dropped and
+       counted in ``DROP_FLUSH`` when they reach the check, and the channel
+       acquires again from marker ``K``
+   * - channel marker while a locked channel's close waits for the master
+     - loss of lock and the waiting interval fails as above; the marker then
+       starts a new acquisition
+   * - master marker out of sequence
+     - locked channels lose lock and return to idle; an acquiring channel
+       drops its waiting close
+   * - a channel marker of a channel whose divider is still busy
+     - the marker waits at decode until the slope is written
+   * - ``DEAD_TIME`` written while a trigger waits in the pool
+     - the value in force at the dead-time check is used
+   * - trigger older than ``L[K-1]`` while the closed list is not empty
+     - it is appended and counted in ``DROP_LATE`` at the check
+   * - waiting records of a channel that has lost lock, and the watermark
+     - they hold the watermark down until they reach the heap

@@ -1,0 +1,497 @@
+module record_decode (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          test_mode,
+  input  logic          record_valid,
+  input  logic [47:0]   record_data,
+  output logic          record_taken,
+  output logic          direct_now,
+  input  logic [15:0]   channel_enable,
+  input  logic [39:0]   watermark,
+  input  logic          watermark_valid,
+  input  logic          pool_hold,
+  input  logic          pool_busy,
+  input  logic          pool_full,
+  input  logic [15:0]   closed_busy,
+  output logic          marker_present,
+  output logic          append_valid,
+  output logic          append_closed,
+  output logic [3:0]    append_channel,
+  output logic [39:0]   append_time,
+  output logic [7:0]    append_index,
+  output logic          concat_valid,
+  output logic [3:0]    concat_channel,
+  output logic [15:0]   flush_request,
+  input  logic          direct_credit,
+  output logic          direct_valid,
+  output logic [3:0]    direct_channel,
+  output logic [39:0]   direct_time,
+  output logic [7:0]    direct_index,
+  input  logic [15:0]   channel_busy,
+  input  logic [15:0]   late_ready,
+  output logic [15:0]   divider_start,
+  output logic [23:0]   master_delta,
+  output logic [15:0]   fail_request,
+  output logic [639:0]  marker_count,
+  output logic [383:0]  interval_length,
+  output logic [255:0]  marker_index,
+  output logic          master_write,
+  output logic [15:0]   master_write_index,
+  output logic [39:0]   master_write_time,
+  output logic [639:0]  marker_bound,
+  output logic [15:0]   lock_status,
+  output logic          lock_event,
+  output logic          count_triggers_in,
+  output logic          count_drop_unlocked,
+  output logic          count_drop_pool,
+  output logic [4:0]    count_lock_losses,
+  output logic          count_master_errors
+);
+
+  localparam logic [1:0] IDLE = 2'd0;
+  localparam logic [1:0] ACQUIRE = 2'd1;
+  localparam logic [1:0] LOCKED = 2'd2;
+
+  localparam logic [1:0] TYPE_TRIGGER = 2'b01;
+  localparam logic [1:0] TYPE_CHANNEL_MARKER = 2'b10;
+  localparam logic [1:0] TYPE_MASTER_MARKER = 2'b11;
+
+  // per-channel state
+  logic [1:0]  state [16];
+  logic        pending [16];
+  logic [15:0] index [16];
+  logic [39:0] count [16];
+  logic [23:0] length [16];
+  logic [39:0] bound [16];
+
+  logic        steady [16];
+
+  logic [1:0]  state_next [16];
+  logic        pending_next [16];
+  logic        steady_next [16];
+
+  // master history
+  logic        master_seen;
+  logic [15:0] master_index;
+  logic [39:0] master_time;
+  logic [39:0] master_time_previous;
+  logic        master_previous_valid;
+
+  // record fields
+  logic [1:0]  record_type;
+  logic [3:0]  channel;
+  logic [1:0]  pulse;
+  logic [39:0] stamp;
+  logic        is_trigger;
+  logic        is_channel_marker;
+  logic        is_master_marker;
+
+  // pairing
+  logic [15:0] index_after;
+  logic        paired;
+  logic [15:0] paired_index;
+  logic        master_has_index;
+
+  // channel marker checks
+  logic [39:0] local_length;
+  logic        local_length_ok;
+  logic [24:0] length_change;
+  logic [24:0] length_change_size;
+  logic        length_steady;
+  logic [39:0] master_length_now;
+  logic        master_length_now_ok;
+  logic        bound_ok_now;
+  logic [39:0] previous_minus_watermark;
+  logic [39:0] latest_minus_watermark;
+  logic        closes_interval;
+
+  // master marker checks
+  logic [1:0]  master_step;
+  logic [2:0]  master_steps;
+  logic        master_error;
+  logic [15:0] master_index_next;
+  logic [39:0] master_length_new;
+  logic        master_length_new_range;
+  logic        bound_ok_new;
+  logic        master_fits [16];
+
+  // trigger judgement
+  logic        trigger_open;
+  logic        trigger_locked;
+
+  // decisions
+  logic        hold;
+  logic        retry;
+  logic        take;
+  logic [15:0] loss;
+  logic [15:0] fail_next;
+  logic [15:0] start_next;
+  logic [23:0] master_delta_next;
+  logic        update_channel;
+  logic [15:0] update_index;
+  logic [39:0] update_count;
+  logic [23:0] update_length;
+  logic [39:0] update_bound;
+  logic        concat_next;
+  logic        append_next;
+  logic        append_closed_next;
+  logic        direct_next;
+  logic        drop_unlocked_next;
+  logic        drop_pool_next;
+  logic        gated_clk;
+  logic [4:0]  loss_total;
+  logic        lock_next;
+
+  assign record_type = record_data[47:46];
+  assign channel = record_data[45:42];
+  assign pulse = record_data[41:40];
+  assign stamp = record_data[39:0];
+  assign is_trigger = record_valid & (record_type == TYPE_TRIGGER);
+  assign is_channel_marker = record_valid & (record_type == TYPE_CHANNEL_MARKER);
+  assign is_master_marker = record_valid & (record_type == TYPE_MASTER_MARKER);
+  assign marker_present = is_channel_marker | is_master_marker;
+
+  // pairing by pulse number
+  assign index_after = master_index + 16'd1;
+  assign paired = master_seen & ((master_index[1:0] == pulse) | (index_after[1:0] == pulse));
+  assign paired_index = (master_index[1:0] == pulse) ? master_index : index_after;
+  assign master_has_index = master_index[1:0] == pulse;
+  assign closes_interval = paired & (paired_index == index[channel] + 16'd1);
+
+  // interval checks for a channel marker
+  assign local_length = stamp - count[channel];
+  assign local_length_ok = (local_length[39:24] == '0) & (local_length[23:8] != '0);
+  assign length_change = {1'b0, local_length[23:0]} - {1'b0, length[channel]};
+  assign length_change_size = length_change[24] ? -length_change : length_change;
+  assign length_steady = length_change_size <= {5'b0, length[channel][23:4]};
+  assign master_length_now = master_time - master_time_previous;
+  assign master_length_now_ok = master_previous_valid
+                              & (master_length_now[39:24] == '0)
+                              & (master_length_now[23:8] != '0)
+                              & ({2'b0, master_length_now[23:0]} < {local_length[23:0], 2'b00});
+  assign previous_minus_watermark = master_time_previous - watermark;
+  assign bound_ok_now = ~watermark_valid | ~previous_minus_watermark[39];
+
+  // master marker sequence
+  assign master_step = pulse - master_index[1:0];
+  assign master_error = master_seen & (master_step != 2'd1);
+  assign master_steps = (master_step == 2'd0) ? 3'd4 : {1'b0, master_step};
+  assign master_index_next = master_seen ? master_index + {13'b0, master_steps} : {14'b0, pulse};
+  assign master_length_new = stamp - master_time;
+  assign master_length_new_range = (master_length_new[39:24] == '0) & (master_length_new[23:8] != '0);
+
+  assign latest_minus_watermark = master_time - watermark;
+  assign bound_ok_new = ~watermark_valid | ~latest_minus_watermark[39];
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      master_fits[c] = {2'b0, master_length_new[23:0]} < {length[c], 2'b00};
+    end
+  end
+
+  // trigger judgement
+  assign trigger_open = ~local_length[39];
+  assign trigger_locked = channel_enable[channel] & (state[channel] == LOCKED);
+
+  // hold the record while a unit it needs is busy
+  always_comb begin
+    logic [15:0] master_affected;
+    for (int c = 0; c < 16; c++) begin
+      master_affected[c] = state[c] != IDLE;
+    end
+    hold = 1'b0;
+    if (is_trigger) begin
+      hold = pool_hold;
+    end
+    if (is_channel_marker) begin
+      hold = pool_busy | channel_busy[channel];
+    end
+    if (is_master_marker) begin
+      hold = pool_busy | ((channel_busy & master_affected) != '0);
+    end
+  end
+
+  // a locked channel whose close is still open for the master gives up its
+  // interval first and sees the marker again once the failure is written
+  assign retry = is_channel_marker & ~hold & channel_enable[channel]
+               & (state[channel] == LOCKED) & pending[channel];
+  assign take = record_valid & ~hold & ~retry;
+  assign record_taken = take;
+
+  // next state of every channel
+  always_comb begin
+    loss = '0;
+    fail_next = '0;
+    start_next = '0;
+    master_delta_next = master_length_now[23:0];
+    update_channel = 1'b0;
+    update_index = paired_index;
+    update_count = stamp;
+    update_length = length[channel];
+    update_bound = master_has_index ? master_time_previous : master_time;
+    concat_next = 1'b0;
+    append_next = 1'b0;
+    append_closed_next = 1'b0;
+    direct_next = 1'b0;
+    drop_unlocked_next = 1'b0;
+    drop_pool_next = 1'b0;
+
+    for (int c = 0; c < 16; c++) begin
+      state_next[c] = state[c];
+      pending_next[c] = pending[c];
+      steady_next[c] = steady[c];
+    end
+
+    // master marker
+    if (is_master_marker & take) begin
+      master_delta_next = master_length_new[23:0];
+      for (int c = 0; c < 16; c++) begin
+        if (state[c] == LOCKED) begin
+          if (master_error) begin
+            loss[c] = 1'b1;
+            fail_next[c] = pending[c];
+            state_next[c] = IDLE;
+            pending_next[c] = 1'b0;
+          end else if (pending[c]) begin
+            pending_next[c] = 1'b0;
+            if (steady[c] & master_length_new_range & master_fits[c]) begin
+              start_next[c] = 1'b1;
+            end else begin
+              loss[c] = 1'b1;
+              fail_next[c] = 1'b1;
+              state_next[c] = ACQUIRE;
+            end
+          end else if (master_index_next == index[c] + 16'd2) begin
+            loss[c] = 1'b1;
+            state_next[c] = IDLE;
+          end
+        end else if ((state[c] == ACQUIRE) & pending[c]) begin
+          pending_next[c] = 1'b0;
+          if (~master_error & master_length_new_range & master_fits[c] & bound_ok_new) begin
+            start_next[c] = 1'b1;
+            state_next[c] = LOCKED;
+          end
+        end
+      end
+    end
+
+    // channel marker
+    if (is_channel_marker & ~hold & channel_enable[channel] & master_seen) begin
+      case (state[channel])
+        ACQUIRE: begin
+          pending_next[channel] = 1'b0;
+          if (~paired) begin
+            state_next[channel] = IDLE;
+          end else begin
+            update_channel = 1'b1;
+            if (closes_interval & local_length_ok & ~pending[channel]) begin
+              update_length = local_length[23:0];
+              if (~master_has_index) begin
+                pending_next[channel] = 1'b1;
+              end else if (master_length_now_ok & bound_ok_now) begin
+                start_next[channel] = 1'b1;
+                state_next[channel] = LOCKED;
+              end
+            end
+          end
+        end
+        LOCKED: begin
+          if (pending[channel]) begin
+            loss[channel] = 1'b1;
+            fail_next[channel] = 1'b1;
+            state_next[channel] = IDLE;
+            pending_next[channel] = 1'b0;
+          end else if (closes_interval
+                       & (~master_has_index | (local_length_ok & length_steady & master_length_now_ok))) begin
+            // ahead of its master marker the whole interval is judged there
+            update_channel = 1'b1;
+            update_length = local_length[23:0];
+            concat_next = 1'b1;
+            if (master_has_index) begin
+              start_next[channel] = 1'b1;
+            end else begin
+              pending_next[channel] = 1'b1;
+              steady_next[channel] = local_length_ok & length_steady;
+            end
+          end else begin
+            loss[channel] = 1'b1;
+            update_channel = paired;
+            state_next[channel] = paired ? ACQUIRE : IDLE;
+          end
+        end
+        default: begin
+          if (paired) begin
+            update_channel = 1'b1;
+            state_next[channel] = ACQUIRE;
+          end
+        end
+      endcase
+    end
+
+    // trigger
+    if (is_trigger & take) begin
+      if (~trigger_locked) begin
+        drop_unlocked_next = 1'b1;
+      end else if (trigger_open | ~late_ready[channel] | closed_busy[channel] | ~direct_credit) begin
+        if (pool_full) begin
+          drop_pool_next = 1'b1;
+        end else begin
+          append_next = 1'b1;
+          append_closed_next = ~trigger_open;
+        end
+      end else begin
+        direct_next = 1'b1;
+      end
+    end
+
+    // disabled channels drop out at once
+    for (int c = 0; c < 16; c++) begin
+      if (~channel_enable[c]) begin
+        if (state[c] == LOCKED) begin
+          loss[c] = 1'b1;
+          fail_next[c] = pending[c];
+        end
+        state_next[c] = IDLE;
+        pending_next[c] = 1'b0;
+      end
+    end
+  end
+
+  assign direct_now = direct_next;
+
+  // lock state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 16; c++) begin
+        state[c] <= IDLE;
+        pending[c] <= 1'b0;
+        steady[c] <= 1'b0;
+      end
+    end else begin
+      for (int c = 0; c < 16; c++) begin
+        state[c] <= state_next[c];
+        pending[c] <= pending_next[c];
+        steady[c] <= steady_next[c];
+      end
+    end
+  end
+
+  // marker history of each channel, clocked only at channel markers
+  clock_gate u_marker_gate (
+    .clk         (clk),
+    .enable      (update_channel),
+    .test_enable (test_mode),
+    .gated_clk   (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    for (int c = 0; c < 16; c++) begin
+      if (update_channel && (channel == c[3:0])) begin
+        index[c] <= update_index;
+        count[c] <= update_count;
+        length[c] <= update_length;
+        bound[c] <= update_bound;
+      end
+    end
+  end
+
+  // master history
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      master_seen <= 1'b0;
+      master_index <= '0;
+      master_previous_valid <= 1'b0;
+    end else if (is_master_marker && take) begin
+      master_seen <= 1'b1;
+      master_index <= master_index_next;
+      master_previous_valid <= master_seen & ~master_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (is_master_marker && take) begin
+      master_time <= stamp;
+      master_time_previous <= master_time;
+    end
+  end
+
+  // requests to the other units
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      append_valid <= 1'b0;
+      concat_valid <= 1'b0;
+      direct_valid <= 1'b0;
+      flush_request <= '0;
+      divider_start <= '0;
+      fail_request <= '0;
+      master_write <= 1'b0;
+      lock_event <= 1'b0;
+    end else begin
+      append_valid <= append_next;
+      concat_valid <= concat_next;
+      direct_valid <= direct_next;
+      flush_request <= loss;
+      divider_start <= start_next;
+      fail_request <= fail_next;
+      master_write <= is_master_marker & take;
+      lock_event <= lock_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    append_closed <= append_closed_next;
+    append_channel <= channel;
+    append_time <= stamp;
+    append_index <= append_closed_next ? index[channel][7:0] - 8'd1 : index[channel][7:0];
+    concat_channel <= channel;
+    direct_channel <= channel;
+    direct_time <= stamp;
+    direct_index <= index[channel][7:0] - 8'd1;
+    master_delta <= master_delta_next;
+    master_write_index <= master_index_next;
+    master_write_time <= stamp;
+  end
+
+  always_comb begin
+    lock_next = 1'b0;
+    for (int c = 0; c < 16; c++) begin
+      lock_next = lock_next | ((state_next[c] == LOCKED) & (state[c] != LOCKED));
+    end
+  end
+
+  // counters; losses are added up from the registered flush requests
+  always_comb begin
+    loss_total = '0;
+    for (int c = 0; c < 16; c++) begin
+      loss_total = loss_total + {4'b0, flush_request[c]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_triggers_in <= 1'b0;
+      count_drop_unlocked <= 1'b0;
+      count_drop_pool <= 1'b0;
+      count_lock_losses <= '0;
+      count_master_errors <= 1'b0;
+    end else begin
+      count_triggers_in <= is_trigger & take;
+      count_drop_unlocked <= drop_unlocked_next;
+      count_drop_pool <= drop_pool_next;
+      count_lock_losses <= loss_total;
+      count_master_errors <= is_master_marker & take & master_error;
+    end
+  end
+
+  // flattened views
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      marker_count[40*c +: 40] = count[c];
+      interval_length[24*c +: 24] = length[c];
+      marker_index[16*c +: 16] = index[c];
+      marker_bound[40*c +: 40] = bound[c];
+      lock_status[c] = state[c] == LOCKED;
+    end
+  end
+
+endmodule

@@ -1,0 +1,150 @@
+module watermark (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic [639:0]  marker_bound,
+  input  logic [15:0]   lock_status,
+  input  logic [15:0]   channel_enable,
+  input  logic [15:0]   closed_pending,
+  input  logic          lock_event,
+  input  logic          direct_enter,
+  input  logic [3:0]    direct_channel,
+  input  logic          drain_enter,
+  input  logic [3:0]    drain_channel,
+  input  logic          early_exit,
+  input  logic [3:0]    early_channel,
+  input  logic          late_exit,
+  input  logic [3:0]    late_channel,
+  input  logic          take,
+  input  logic [3:0]    take_channel,
+  input  logic [39:0]   take_time,
+  output logic [39:0]   watermark,
+  output logic          watermark_valid
+);
+
+  logic [3:0]  flight [16];
+  logic [15:0] busy;
+  logic [39:0] bound [16];
+  logic [39:0] marker [16];
+
+  // bound after a take
+  logic [39:0] take_marker_bound;
+  logic [39:0] take_margin;
+  logic [39:0] take_bound;
+
+  // scan over the channels
+  logic [3:0]  scan_channel;
+  logic        scan_clean;
+  logic        scan_counted;
+  logic [39:0] pick_bound;
+  logic        pick_counted;
+  logic        pick_first;
+  logic        pick_last;
+  logic [39:0] least;
+  logic        least_valid;
+  logic [39:0] scan_margin;
+  logic        scan_lower;
+  logic [39:0] least_next;
+  logic        least_next_valid;
+  logic [39:0] result;
+  logic        result_valid;
+  logic [39:0] advance;
+
+  // records in flight per channel, from leaving the pool or the decode to
+  // the heap or a drop
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 16; c++) begin
+        flight[c] <= '0;
+      end
+    end else begin
+      for (int c = 0; c < 16; c++) begin
+        flight[c] <= flight[c]
+                   + {3'b0, direct_enter && (direct_channel == c[3:0])}
+                   + {3'b0, drain_enter && (drain_channel == c[3:0])}
+                   - {3'b0, early_exit && (early_channel == c[3:0])}
+                   - {3'b0, late_exit && (late_channel == c[3:0])}
+                   - {3'b0, take && (take_channel == c[3:0])};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      busy[c] = closed_pending[c] | (flight[c] != '0);
+    end
+  end
+
+  // an idle channel's bound follows M[K-1]; a busy one's drops to M[K-1]
+  // when it became busy and then follows the master times the heap takes,
+  // never above M[K-1]
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      marker[c] = marker_bound[40*c +: 40];
+    end
+  end
+
+  assign take_marker_bound = marker[take_channel];
+  assign take_margin = take_time - take_marker_bound;
+  assign take_bound = take_margin[39] ? take_time : take_marker_bound;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 16; c++) begin
+      if (!busy[c]) begin
+        bound[c] <= marker[c];
+      end else if (take && (take_channel == c[3:0])) begin
+        bound[c] <= take_bound;
+      end
+    end
+  end
+
+  // least over the counted channels: one channel is picked a cycle, the
+  // least is formed a cycle later, and the result is compared with the
+  // watermark in the cycle after the scan
+  assign scan_counted = (lock_status[scan_channel] & channel_enable[scan_channel]) | busy[scan_channel];
+  assign scan_margin = pick_bound - least;
+  assign scan_lower = ~least_valid | scan_margin[39];
+  assign least_next = (pick_counted & (pick_first | scan_lower)) ? pick_bound : least;
+  assign least_next_valid = pick_counted | (least_valid & ~pick_first);
+  assign advance = result - watermark;
+
+  always_ff @(posedge clk) begin
+    pick_bound <= bound[scan_channel];
+    least <= least_next;
+    if (pick_last) begin
+      result <= least_next;
+    end
+  end
+
+  // a channel that locks during a scan may already have been passed, so
+  // that scan is discarded
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_channel <= '0;
+      scan_clean <= 1'b0;
+      pick_counted <= 1'b0;
+      pick_first <= 1'b0;
+      pick_last <= 1'b0;
+      least_valid <= 1'b0;
+      result_valid <= 1'b0;
+      watermark <= '0;
+      watermark_valid <= 1'b0;
+    end else begin
+      scan_channel <= scan_channel + 4'd1;
+      pick_counted <= scan_counted;
+      pick_first <= scan_channel == 4'd0;
+      pick_last <= scan_channel == 4'd15;
+      if (scan_channel == 4'd0) begin
+        scan_clean <= ~lock_event;
+      end else begin
+        scan_clean <= scan_clean & ~lock_event;
+      end
+      least_valid <= least_next_valid;
+      result_valid <= pick_last & least_next_valid & scan_clean & ~lock_event;
+      if (result_valid && !lock_event && (!watermark_valid || !advance[39])) begin
+        watermark <= result;
+        watermark_valid <= 1'b1;
+      end
+    end
+  end
+
+endmodule
