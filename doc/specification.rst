@@ -119,7 +119,13 @@ Let ``Km`` be the latest master index. A channel marker with pulse ``p`` is
 marker ``k`` of its channel, where ``k`` is the one of ``Km`` and ``Km + 1``
 with ``k mod 4 = p``. A channel marker may therefore arrive up to one marker
 interval before or after the master marker of the same pulse, and no later.
-A channel marker that arrives before any master marker is ignored.
+A channel marker that arrives before any master marker is ignored. A channel
+marker whose pulse number matches neither ``Km`` nor ``Km + 1`` cannot be
+paired: a locked channel loses lock, and an acquiring channel starts again.
+A channel marker that arrives ahead of its master marker closes the channel's
+open interval at once (the open list joins the closed list), and the master
+marker then decides whether the interval is valid. If it is not, the
+triggers of that interval are counted in ``DROP_FLUSH`` as they drain.
 
 Lock
 ~~~~
@@ -144,8 +150,9 @@ by at most 1/16 of it (integer division).
   when it is disabled. Each loss counts one ``LOCK_LOSSES``. A marker that
   ends the lock starts a new acquisition.
 
-At a loss of lock, the triggers of the channel that wait for a closing marker
-are dropped and counted in ``DROP_FLUSH``. Triggers of intervals that were
+A master marker out of sequence ends the lock of every locked channel and
+restarts every acquisition. At a loss of lock, the triggers of the channel
+that wait for a closing marker are dropped and counted in ``DROP_FLUSH``. Triggers of intervals that were
 already closed keep their master times and go on to the heap. Triggers that
 arrive while the channel is not locked, or is disabled, are dropped and
 counted in ``DROP_UNLOCKED``.
@@ -153,7 +160,9 @@ counted in ``DROP_UNLOCKED``.
 Triggers
 --------
 
-A trigger of a locked channel with latest marker ``K`` is judged at decode:
+The triggers of one channel arrive in local-time order among themselves. A
+trigger may arrive after later markers of its channel, within the lateness
+bound below. A trigger of a locked channel with latest marker ``K`` is judged at decode:
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +191,10 @@ the closed list of intervals whose slope is known or being computed. When a
 marker closes interval ``K``, the open list is appended to the closed list.
 A late trigger is appended to the closed list while that list is not empty
 or the slope of its interval is not yet stored, and takes the direct path
-only otherwise. The closed list drains in order. The triggers of one channel
+only otherwise. The closed list drains in order, and the pool serves the channels whose
+closed lists hold triggers with a stored slope in turn (round robin), one
+trigger a slot, so all channels move through an interval together. The
+triggers of one channel
 therefore reach dead-time accounting in the order in which they arrived,
 which is local-time order for a conforming sender.
 
@@ -207,12 +219,21 @@ operation at the root every four core cycles: insert, release (delete-min),
 or replace (release and insert together).
 
 The watermark ``W`` is a lower bound on the master time of every record that
-is not yet in the heap. For each enabled, locked channel it is the least of
-the master time of the channel's oldest trigger still waiting in a closed
-list, in flight or held for the heap, and ``M[K-1]`` for the channel's latest
-marker ``K``. ``W`` is the least over those channels. It never moves back.
-While no channel is locked, ``W`` keeps its last value, and after core reset
-nothing is released until the first channel locks.
+is not yet in the heap. The records of one channel reach the heap in
+master-time order, so each channel ``c`` has the bound
+
+``W[c] = max(last[c], M[k])``,
+
+where ``last[c]`` is the master time of the channel's last record taken by the
+heap, and ``k`` is the interval of the channel's oldest trigger still waiting
+in its closed list or in flight, or ``K - 1`` for its latest marker ``K`` when
+none is. ``W`` is the least of ``W[c]`` over the channels that are enabled and
+locked, or that still have triggers waiting in a closed list or in flight.
+It never moves back. While no channel counts, ``W`` keeps its last value, and
+after core reset nothing is released until the first channel locks. Because
+``last[c]`` rises with every record that the heap takes, ``W`` rises record by
+record while the pool drains, and a replace finds a releasable root in
+nearly every slot.
 
 The root is releasable when its master time is before ``W`` and the output
 FIFO has room. In each slot:
@@ -251,10 +272,13 @@ which the testbench measures as ``core_cycles_per_segment`` (at most 4.0). The
 input link carries at most 32 M records/s and the output link 32 M/s.
 
 A trigger whose interval slope is already stored, arriving with no other
-traffic in the core, is taken by the heap within 11 core cycles of leaving
-the input FIFO. The marker table and the master-time table are read in the
-same cycle, and a wrong prediction of the bracketing marker costs one
-correction of two cycles, so the bound is 13 cycles in every case.
+traffic in the core, is presented to the heap 10 cycles after it leaves the
+input FIFO and taken at the heap's next root slot, at most three cycles
+later, so it enters the heap within 13 core cycles. Each channel's ``L[K]``
+and ``L[K-1]`` are held in flops, so the bracketing marker is known at decode
+and is never mispredicted. The marker table and the master-time table are
+read in the same cycle, and the check at cycle 4 confirms the word read and
+gives ``t - L[k]`` from the same subtraction.
 
 Resets
 ------
