@@ -194,6 +194,10 @@ Input records
      - local timestamp of the marker
      - master timestamp of the marker
 
+A channel's triggers are sent in local-time order. A trigger may follow
+markers of its channel with later counts by at most one marker interval (the
+lateness bound), but never a later trigger of its channel.
+
 Type ``00`` is reserved. A record of type ``00`` is dropped and counted in
 ``FRAMING_ERRORS``. The pulse number is the marker pulse count modulo 4,
 common to the master and to all channels. Local timestamps count in the

@@ -140,7 +140,9 @@ by at most 1/16 of it (integer division).
 
 * Acquisition starts at core reset release, on enable, and at each loss of
   lock. The first marker ``k0`` received starts it. Marker ``k0 + 1`` closes
-  interval ``k0``. The channel locks when interval ``k0`` is valid and
+  interval ``k0``. During acquisition a channel marker other than ``k0 + 1``
+  starts the acquisition again as its marker ``k0``. The channel locks when
+  interval ``k0`` is valid and
   ``M[k0]`` is not below the watermark, at the decode of whichever of
   channel marker ``k0 + 1`` and master marker ``k0 + 1`` comes later. If the
   interval fails, marker ``k0 + 1`` starts the acquisition again.
@@ -151,9 +153,11 @@ by at most 1/16 of it (integer division).
   ends the lock starts a new acquisition.
 
 A master marker out of sequence ends the lock of every locked channel and
-restarts every acquisition. At a loss of lock, the triggers of the channel
-that wait for a closing marker are dropped and counted in ``DROP_FLUSH``. Triggers of intervals that were
-already closed keep their master times and go on to the heap. Triggers that
+restarts every acquisition. At a loss of lock, every trigger of the channel
+whose interval does not yet have both its closing channel marker and its
+closing master marker is dropped and counted in ``DROP_FLUSH``. Triggers of
+intervals with both closing markers keep their master times, go on to the
+heap, and hold the watermark until they reach it. Triggers that
 arrive while the channel is not locked, or is disabled, are dropped and
 counted in ``DROP_UNLOCKED``.
 
@@ -229,8 +233,10 @@ heap, and ``k`` is the interval of the channel's oldest trigger still waiting
 in its closed list or in flight, or ``K - 1`` for its latest marker ``K`` when
 none is. ``W`` is the least of ``W[c]`` over the channels that are enabled and
 locked, or that still have triggers waiting in a closed list or in flight.
-It never moves back. While no channel counts, ``W`` keeps its last value, and
-after core reset nothing is released until the first channel locks. Because
+It never moves back. While no channel counts, nothing waits anywhere, and
+``W`` follows ``M[Km-1]`` so that it stays within the comparison window of
+the channels that lock again. After core reset nothing is released until
+the first channel locks. Because
 ``last[c]`` rises with every record that the heap takes, ``W`` rises record by
 record while the pool drains, and a replace finds a releasable root in
 nearly every slot.
@@ -320,6 +326,11 @@ the logic behind it is in reset.
      - 500 ns
      - frames whose start bit is sampled at or after the third rising
        ``ring_clk`` edge after release
+
+While ``link_rst_n`` blocks the output, the heap keeps its records. A link
+reset held alone for longer than 2\ :sup:`38` master ticks (4.5 minutes at
+1 GS/s) can leave them outside the comparison window, so such a reset must be
+joined by a core reset.
 
 The minimum of 500 ns covers five ``ring_clk`` cycles, the slowest clock
 that any handshake crosses, so every synchronizer of every domain has

@@ -1,0 +1,214 @@
+Design review
+=============
+
+Before design work the plan was read against the requirements by reviewers
+who had no part in writing it. Each reviewer worked concrete cases through
+the plan step by step and reported only faults that could be shown with a
+failing case. The plan was then changed. Rows R1 to R13 come from that
+review, and rows R14 to R19 from a second reading of the changed plan.
+Where a fix belongs in the specification, the specification was checked
+for it. The last column names the testbench run (by its plusargs), model or
+flow check that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - With one heap operation every four cycles and one level every four
+       cycles, a run of replaces down one path needs the results of several
+       levels in the same cycle: six to nine compare and select stages, over
+       9 ns against 8.47 ns. Stalling instead halves the rate.
+     - critical
+     - An operation moves down one level every three cycles (read, read,
+       compare and write), so the operation behind trails by one cycle and
+       takes the entry that the one ahead writes from a register. Each heap
+       SRAM sees read, read, write and one idle cycle.
+     - heap pipeline model (``make model``); heap unit testbench
+       ``+test=spine``. Level loop timing at the slow corner after routing
+       is not covered yet.
+   * - R2
+     - A watermark that counts only triggers already on chip lets a trigger
+       arrive after records later than it were released. A trigger 25 us
+       late is sent out of order.
+     - critical
+     - Lateness bound of one marker interval. The watermark stays at
+       ``M[K-1]`` of each locked channel, and a trigger older than
+       ``L[K-1]`` is dropped and counted in ``DROP_LATE``.
+     - message model (late triggers at the bound and beyond); testbench
+       ``+test=late``
+   * - R3
+     - If the watermark steps once an interval, inserts of interval ``k``
+       can pair only with releases of interval ``k - 1``. Unequal counts
+       per interval leave lone operations, about 4.13 cycles a segment, and
+       the backlog grows.
+     - critical
+     - The watermark is taken record by record, so a release is ready in
+       nearly every slot. The plan's further rule that holds an insert back
+       to pair with a release was withdrawn (R14).
+     - testbench ``+test=workload`` and ``+test=saturate``, each printing
+       ``FIGURE core_cycles_per_segment`` (at most 4.0)
+   * - R4
+     - A channel that loses a marker keeps its waiting triggers. The
+       watermark either stops and the heap fills, or passes them and they
+       leave out of order after relock.
+     - critical
+     - A loss of lock drops and counts the channel's waiting triggers in
+       ``DROP_FLUSH``, and the channel leaves the watermark until it locks
+       again at or above it. The message model showed that the triggers
+       that go on to the heap after the loss must still hold the watermark,
+       and that a trigger whose master marker never comes must be dropped
+       (Protocol models, C4 and C6). The specification does not carry
+       either yet.
+     - message model; testbench ``+test=lock`` (lost channel marker,
+       disabled channel and master marker out of sequence, in a storm)
+   * - R5
+     - Fixed 64-entry queues: 65 triggers of one channel in one interval
+       stall the input FIFO behind them, and the channel's next marker is
+       lost with the overflow.
+     - major
+     - One pool of 1,024 entries kept as per-channel lists. A trigger that
+       finds it full is dropped and counted in ``DROP_POOL``, and the input
+       FIFO is never stalled on a trigger.
+     - testbench ``+test=rates`` (100 triggers of one channel in one
+       interval, the sustained rate on one board)
+   * - R6
+     - At full link load the input FIFO drops records of every type. A lost
+       master marker stops all 16 channels, and lost channel markers drop
+       lock.
+     - major
+     - The last two entries of the input FIFO are kept for markers, so
+       overload drops and counts triggers only.
+     - testbench ``+test=saturate`` (no marker lost, drops counted exactly)
+   * - R7
+     - A link reset released during beat 2 of a record makes ``link_rx``
+       join beats across records, and it stays shifted for good.
+     - major
+     - The sender leaves a gap after at most eight records. ``link_rx``
+       waits for a gap after reset and after a framing error, and a gap
+       inside a record drops and counts it.
+     - testbench ``+test=link_framing``
+   * - R8
+     - March C- leaves every heap vacancy count at 0, and a core reset in
+       mid-traffic leaves stale valid records in the heap SRAMs.
+     - major
+     - The heap levels and the pool are initialized for 512 cycles after
+       every core reset release and after BIST, and the input link waits for
+       ``STATUS`` ready.
+     - testbench ``+test=bist``, ``+test=reset_traffic`` and
+       ``+test=reset_minimum``; heap unit testbench ``+test=init``. Reset
+       from a random start state on the netlist is not covered yet.
+   * - R9
+     - At the 40-bit wrap an unsigned least of the channel bounds releases
+       the channel past the wrap first, and the other channel's records
+       follow out of order.
+     - major
+     - Every comparison of timestamps and marker indices uses the sign of
+       the difference in the field's width.
+     - every testbench run (local counters start below 2\ :sup:`40` and
+       cross it), heap unit testbench (times cross the wrap); message model
+       (window check on every comparison). The model found that the
+       watermark leaves the window while no channel is locked (Protocol
+       models, C7), which the specification does not cover yet.
+   * - R10
+     - Metal1 rails fed from Metal5 straps: both run horizontally, so most
+       rows stay unconnected, and the heap's vertical loop wires cannot use
+       Metal5.
+     - major
+     - Vertical TopMetal1 straps feed the rails through via stacks, and
+       Metal5 straps run only over the SRAMs. Only the level 7 stage crosses
+       an SRAM, on tracks that the straps leave free.
+     - power grid stage (run record "Supply pads joined to the core
+       ring"). Sign-off power grid and drop checks are not covered yet.
+   * - R11
+     - A pad ring of 180 um a side leaves a 1.93 mm core in a 2.6 mm die,
+       60% utilization against the planned 53%.
+     - major
+     - The die is the core plus 340 um a side (seal ring, bond pad, IO cell,
+       core ring).
+     - floorplan stage; placed floorplan check (utilization, keep-outs, pad
+       sides)
+   * - R12
+     - Sign-off power taken from the storm alone, while BIST on all SRAMs
+       draws more. A grid that passes on the storm would drop about 2.6%
+       under BIST.
+     - major
+     - Both runs are measured on the final netlist, and sign-off uses the
+       worse.
+     - not covered yet (needs the final netlist)
+   * - R13
+     - The locked ceiling of 64,000 cells lets a netlist of 90,000 cells
+       pass the size check.
+     - major
+     - No change. The ceiling allows for the spread of synthesis results,
+       and the planned 32,000 is reported against the target.
+     - synthesis summary (cell count). A record by unit in the runs table
+       is not covered yet.
+   * - R14
+     - An insert held back to pair with a release deadlocks the heap when
+       that insert holds the watermark below the root. Held for the plan.
+     - critical
+     - An insert is never held back. The specification carries this
+       (Merge heap and release).
+     - message model (liveness, inserts never wait); testbench
+       ``+test=rates`` (a trigger at the bound holds the watermark below the
+       root of a full heap)
+   * - R15
+     - Nothing identified which master marker a channel marker belonged to,
+       so a channel marker late by a whole interval was paired with the
+       wrong one. Held for the plan.
+     - critical
+     - Markers carry a 2-bit pulse number, and a channel marker is paired
+       with ``Km`` or ``Km + 1``. The specification carries this (Pairing
+       channel markers) but does not yet say what a marker that matches
+       neither does, nor what an acquisition does after a master marker out
+       of sequence. The message model fixes both (Protocol models, C1 to
+       C3).
+     - message model; testbench ``+test=lock``
+   * - R16
+     - A reset of one domain changed signals that a running domain sampled,
+       asynchronously to it. Held for the plan.
+     - major
+     - A running domain synchronizes the assertion of a foreign reset,
+       blocks its side of the crossing, clears it, and unblocks after the
+       release. The specification carries this (Resets).
+     - testbench ``+test=reset_minimum`` and ``+test=reset_traffic``;
+       clock-domain crossing check in sign-off
+   * - R17
+     - A channel quiet for more than 2\ :sup:`39` ticks (about nine
+       minutes) had its next trigger dropped by dead time, because the
+       modular difference to ``last`` looked small. Held for the plan.
+     - major
+     - A per-channel dead-time flag, cleared once the watermark passes
+       ``last + DT``. The specification carries this (Dead time).
+     - testbench ``+test=dead_time`` (a channel quiet for
+       2\ :sup:`40` + 500 ticks)
+   * - R18
+     - A late trigger took the direct path past triggers of its channel
+       that still waited for their slope, so dead time saw the channel out
+       of order. Held for the plan.
+     - major
+     - Open and closed lists per channel, and a late trigger is appended to
+       the closed list unless the list is empty and its slope is stored.
+       The specification carries this (Order within a channel). The message
+       model found that the order holds only if a channel's triggers are
+       sent in local-time order among themselves (Protocol models, C5),
+       which the specification does not yet require.
+     - message model (arrival order into dead time); testbench
+       ``+test=late``
+   * - R19
+     - A mispredicted marker search took 15 cycles against the 13 stated.
+       Held for the plan.
+     - major
+     - The marker table and the master-time table are read in the same
+       cycle and the check reuses the subtraction ``t - L[k]``: 11 cycles
+       on a hit, 13 with a correction. The specification carries the bound.
+       The trigger path finds the interval exactly at decode, so no
+       correction is needed and the bound is 11 cycles.
+     - assertion ``direct_latency`` and the trigger path unit testbench
+       (11 cycles)
