@@ -379,8 +379,10 @@ Modes
      - as in func
      - input ignored, output idle
 
-Scan has eight chains of about 1,250 flops each. Chains 0 to 5 are clocked by
-``core_clk``, chain 6 by ``link_clk`` and chain 7 by ``ring_clk``. No chain
+Scan has eight chains, each in one clock domain, so no lockup latch is
+needed. Chains 0 to 5 are clocked by ``core_clk`` and split its flops
+evenly (about 2,340 each), chain 6 holds the ``link_clk`` flops (about 1,050)
+and chain 7 the ``ring_clk`` flops (about 120). No chain
 ends on a synchronizer's first stage.
 
 Memory BIST
