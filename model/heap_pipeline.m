@@ -310,8 +310,12 @@ begin
       endif;
       clear_stage(stage[k]);
 
-      if go_on then
+      -- the level below takes its registers on every compare
+      if k < LAST then
         assert !old_stage[k + 1].busy "next level register still busy";
+      endif;
+
+      if go_on then
         undefine stage[k + 1];
         stage[k + 1].busy := true;
         stage[k + 1].kind := s.kind;
@@ -379,8 +383,8 @@ begin
       contents[insert] := contents[insert] + 1;
     endif;
 
+    assert !old_stage[0].busy "root register still busy";
     if release | insert < TIMES then
-      assert !old_stage[0].busy "root register still busy";
       undefine stage[0];
       stage[0].busy := true;
       stage[0].node := 1;

@@ -19,8 +19,6 @@ module heap_level #(
   input  logic [63:0] write_word,
 
   output logic [63:0] read_data,
-  output logic        forward_valid,
-  output logic [8:0]  forward_node,
   output logic [63:0] forward_word,
 
   input  logic        bist_mode,
@@ -35,6 +33,8 @@ module heap_level #(
   localparam logic [9:0] SUBTREE = 10'((1 << (10 - LEVEL)) - 1);
   localparam logic [63:0] EMPTY_WORD = {9'b0, SUBTREE, 45'b0};
 
+  logic        forward_valid;
+  logic [8:0]  forward_node;
   logic        enable;
   logic        write;
   logic [8:0]  address;

@@ -8,6 +8,7 @@ module heap_stage #(
   input  logic        flush,
   input  logic [1:0]  phase,
 
+  input  logic        load_strobe,
   input  logic        load_valid,
   input  logic        load_insert,
   input  logic        load_carry,
@@ -18,8 +19,8 @@ module heap_stage #(
   input  logic [43:0] load_resident,
 
   input  logic [63:0] child_data,
-  input  logic        forward_valid,
-  input  logic [8:0]  forward_node,
+  input  logic        child_write_valid,
+  input  logic [8:0]  child_write_node,
   input  logic [63:0] forward_word,
 
   output logic        read_valid,
@@ -59,24 +60,25 @@ module heap_stage #(
   logic [9:0]  vacancy;
   logic        resident_valid;
   logic [43:0] resident;
-  logic [63:0] child_a;
   logic        load_clk;
 
   logic        compare;
   logic [63:0] word_a;
   logic [63:0] word_b;
+  logic        b_before_a;
+  logic        a_before_record;
+  logic        b_before_record;
+  logic        record_first;
   logic        a_valid;
   logic        b_valid;
   logic        a_first;
-  logic        carry_fits_a;
-  logic        carry_fits_b;
-  logic        carry_fits;
   logic        steer_a;
-  logic        record_first;
-  logic        settle;
+  logic        move_a;
+  logic        move_b;
+  logic        move;
+  logic        proceed;
   logic        take_a;
-  logic [63:0] follow;
-  logic [43:0] lower_record;
+  logic [43:0] kept_record;
   logic        write_entry_valid;
   logic [43:0] write_record;
   logic [9:0]  write_vacancy;
@@ -87,16 +89,18 @@ module heap_stage #(
       busy <= 1'b0;
     end else if (flush) begin
       busy <= 1'b0;
-    end else if (load_valid) begin
-      busy <= 1'b1;
+    end else if (load_strobe) begin
+      busy <= load_valid;
     end else if (compare) begin
       busy <= 1'b0;
     end
   end
 
+  // loaded on every strobe, so that the enable does not wait for the compare
+  // above; the registers are only read while busy
   clock_gate u_load_gate (
     .clk         (clk),
-    .enable      (load_valid),
+    .enable      (load_strobe),
     .test_enable (test_mode),
     .gated_clk   (load_clk)
   );
@@ -113,11 +117,18 @@ module heap_stage #(
 
   assign compare = busy & (phase == COMPARE_PHASE);
 
-  // children, with the entry that the operation ahead is about to write
+  // children and their compares
   if (HAS_CHILDREN) begin : g_children
-    logic forward_a;
-    logic forward_b;
-    logic capture_clk;
+    logic        capture_clk;
+    logic [63:0] child_a;
+    logic        forward_a;
+    logic        forward_b;
+    logic        b_before_a_stored;
+    logic        b_before_forward;
+    logic        forward_before_a;
+    logic        a_before_record_stored;
+    logic        b_before_record_stored;
+    logic        forward_before_record;
 
     clock_gate u_capture_gate (
       .clk         (clk),
@@ -126,64 +137,67 @@ module heap_stage #(
       .gated_clk   (capture_clk)
     );
 
+    // the operation ahead decides its child write in this cycle, so the match
+    // with the write register is registered a cycle before it is used, and so
+    // is the insert's own compare
     always_ff @(posedge capture_clk) begin
       child_a <= child_data;
+      forward_a <= child_write_valid & (child_write_node == {node[7:0], 1'b0});
+      forward_b <= child_write_valid & (child_write_node == {node[7:0], 1'b1});
+      record_first <= earlier(record[39:0], resident[39:0]);
     end
 
-    assign forward_a = forward_valid & (forward_node == {node[7:0], 1'b0});
-    assign forward_b = forward_valid & (forward_node == {node[7:0], 1'b1});
     assign word_a = forward_a ? forward_word : child_a;
     assign word_b = forward_b ? forward_word : child_data;
     assign read_valid = busy & (phase == READ_PHASE);
+
+    // every pairing of stored and forwarded children, all in parallel
+    assign b_before_a_stored = earlier(child_data[39:0], child_a[39:0]);
+    assign b_before_forward = earlier(child_data[39:0], forward_word[39:0]);
+    assign forward_before_a = earlier(forward_word[39:0], child_a[39:0]);
+    assign a_before_record_stored = earlier(child_a[39:0], record[39:0]);
+    assign b_before_record_stored = earlier(child_data[39:0], record[39:0]);
+    assign forward_before_record = earlier(forward_word[39:0], record[39:0]);
+
+    // at most one of forward_a and forward_b is set
+    assign b_before_a = (forward_a & b_before_forward)
+                      | (forward_b & forward_before_a)
+                      | (~forward_a & ~forward_b & b_before_a_stored);
+    assign a_before_record = (forward_a & forward_before_record)
+                           | (~forward_a & a_before_record_stored);
+    assign b_before_record = (forward_b & forward_before_record)
+                           | (~forward_b & b_before_record_stored);
   end else begin : g_leaf
-    assign child_a = '0;
+    assign record_first = earlier(record[39:0], resident[39:0]);
     assign word_a = '0;
     assign word_b = '0;
+    assign b_before_a = 1'b0;
+    assign a_before_record = 1'b0;
+    assign b_before_record = 1'b0;
     assign read_valid = 1'b0;
   end
 
   assign read_node = node;
 
-  // compares
+  // decision
   assign a_valid = word_a[44];
   assign b_valid = word_b[44];
-  assign a_first = a_valid & (~b_valid | ~earlier(word_b[39:0], word_a[39:0]));
-  assign carry_fits_a = ~earlier(word_a[39:0], record[39:0]);
-  assign carry_fits_b = ~earlier(word_b[39:0], record[39:0]);
-  assign carry_fits = a_first ? carry_fits_a : carry_fits_b;
-  assign record_first = earlier(record[39:0], resident[39:0]);
+  assign a_first = a_valid & (~b_valid | ~b_before_a);
   assign steer_a = word_a[54:45] != '0;
 
-  // an insert settles on an empty node, a sift when no child is lower
-  always_comb begin
-    if (insert) begin
-      settle = ~resident_valid | ~HAS_CHILDREN;
-    end else begin
-      settle = ~(a_valid | b_valid) | (carry & carry_fits);
-    end
-  end
-
+  // a sift moves the earlier child up unless the carried record fits here
+  assign move_a = ~insert & a_first & ~(carry & ~a_before_record);
+  assign move_b = ~insert & ~a_first & b_valid & ~(carry & ~b_before_record);
+  assign move = move_a | move_b;
+  assign proceed = insert ? resident_valid & HAS_CHILDREN : move;
   assign take_a = insert ? steer_a : a_first;
-  assign follow = take_a ? word_a : word_b;
-  assign lower_record = follow[43:0];
 
   // write data
-  always_comb begin
-    if (insert) begin
-      write_entry_valid = 1'b1;
-      if (resident_valid & ~record_first) begin
-        write_record = resident;
-      end else begin
-        write_record = record;
-      end
-    end else if (settle) begin
-      write_entry_valid = carry;
-      write_record = record;
-    end else begin
-      write_entry_valid = 1'b1;
-      write_record = lower_record;
-    end
-  end
+  assign kept_record = (insert & resident_valid & ~record_first) ? resident : record;
+  assign write_entry_valid = insert | carry | move;
+  assign write_record = ({44{move_a}} & word_a[43:0])
+                      | ({44{move_b}} & word_b[43:0])
+                      | ({44{~move}} & kept_record);
 
   always_comb begin
     if (insert) begin
@@ -199,14 +213,14 @@ module heap_stage #(
   assign write_node = node;
   assign write_word = {9'b0, write_vacancy, write_entry_valid, write_record};
 
-  // operation handed to the level below
-  assign next_valid = compare & ~settle;
+  // operation handed to the level below; only an insert reads the resident
+  assign next_valid = compare & proceed;
   assign next_insert = insert;
   assign next_carry = carry;
   assign next_record = (insert & record_first) ? resident : record;
   assign next_node = {node[7:0], ~take_a};
-  assign next_vacancy = follow[54:45];
-  assign next_resident_valid = follow[44];
-  assign next_resident = follow[43:0];
+  assign next_vacancy = take_a ? word_a[54:45] : word_b[54:45];
+  assign next_resident_valid = steer_a ? word_a[44] : word_b[44];
+  assign next_resident = steer_a ? word_a[43:0] : word_b[43:0];
 
 endmodule

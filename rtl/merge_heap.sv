@@ -66,6 +66,7 @@ module merge_heap #(
   logic        insert_accepted;
 
   // operation entering each level, and the level's compare outputs
+  logic        load_strobe [LEVELS];
   logic        load_valid [LEVELS];
   logic        load_insert [LEVELS];
   logic        load_carry [LEVELS];
@@ -87,14 +88,12 @@ module merge_heap #(
   logic        read_a_valid [LEVELS];
   logic        read_valid [LEVELS];
   logic [8:0]  read_node [LEVELS];
-  logic        write_valid [LEVELS];
-  logic [8:0]  write_node [LEVELS];
+  logic        write_valid [LEVELS + 1];
+  logic [8:0]  write_node [LEVELS + 1];
   logic [63:0] write_word [LEVELS];
 
   // storage outputs; index 0 (the root) and LEVELS stay unused
   logic [63:0] read_data [LEVELS + 1];
-  logic        forward_valid [LEVELS + 1];
-  logic [8:0]  forward_node [LEVELS + 1];
   logic [63:0] forward_word [LEVELS + 1];
   logic        level_bist_error [LEVELS];
 
@@ -170,6 +169,7 @@ module merge_heap #(
   assign occupancy = {1'b0, ~root_vacancy};
 
   // operation entering the root
+  assign load_strobe[0] = slot;
   assign load_valid[0] = insert_accepted | release_taken;
   assign load_insert[0] = ~release_taken;
   assign load_carry[0] = insert_accepted;
@@ -215,6 +215,7 @@ module merge_heap #(
       .test_mode           (test_mode),
       .flush               (flush),
       .phase               (phase),
+      .load_strobe         (load_strobe[k]),
       .load_valid          (load_valid[k]),
       .load_insert         (load_insert[k]),
       .load_carry          (load_carry[k]),
@@ -224,8 +225,8 @@ module merge_heap #(
       .load_resident_valid (load_resident_valid[k]),
       .load_resident       (load_resident[k]),
       .child_data          (read_data[k + 1]),
-      .forward_valid       (forward_valid[k + 1]),
-      .forward_node        (forward_node[k + 1]),
+      .child_write_valid   (write_valid[k + 1]),
+      .child_write_node    (write_node[k + 1]),
       .forward_word        (forward_word[k + 1]),
       .read_valid          (read_valid[k]),
       .read_node           (read_node[k]),
@@ -243,6 +244,7 @@ module merge_heap #(
     );
 
     if (k > 0) begin : g_load
+      assign load_strobe[k] = write_valid[k - 1];
       assign load_valid[k] = next_valid[k - 1];
       assign load_insert[k] = next_insert[k - 1];
       assign load_carry[k] = next_carry[k - 1];
@@ -255,21 +257,19 @@ module merge_heap #(
   end
 
   assign read_data[0] = '0;
-  assign forward_valid[0] = 1'b0;
-  assign forward_node[0] = '0;
   assign forward_word[0] = '0;
   assign read_data[LEVELS] = '0;
-  assign forward_valid[LEVELS] = 1'b0;
-  assign forward_node[LEVELS] = '0;
   assign forward_word[LEVELS] = '0;
+  assign write_valid[LEVELS] = 1'b0;
+  assign write_node[LEVELS] = '0;
   assign read_a_valid[0] = 1'b0;
   assign level_bist_error[0] = 1'b0;
 
   // each level is read for child A in the cycle its parent is decided, so
-  // the address comes from the compare two levels above; the read follows
-  // that compare's strobe alone, to keep the SRAM enable out of the level
-  // loop, and is wasted when the operation settles
-  assign read_a_valid[1] = load_valid[0];
+  // the address comes from the compare two levels above; to keep the enables
+  // out of the compares, that read follows the compare's strobe alone and
+  // level 1 is read in every slot, and the data is dropped when nothing goes on
+  assign read_a_valid[1] = slot;
 
   for (genvar k = 1; k < LEVELS; k++) begin : g_levels
     if (k > 1) begin : g_read_a
@@ -294,8 +294,6 @@ module merge_heap #(
       .write_node    (write_node[k]),
       .write_word    (write_word[k]),
       .read_data     (read_data[k]),
-      .forward_valid (forward_valid[k]),
-      .forward_node  (forward_node[k]),
       .forward_word  (forward_word[k]),
       .bist_mode     (bist_mode),
       .bist_enable   (bist_enable),

@@ -19,8 +19,8 @@ storage port (``heap_level``).
      - job
    * - ``heap_stage``
      - ``g_stages[k].u_stage``, k = 0 to 9
-     - operation registers, child A register, forwarding, compares, write
-       word and the operation handed to the next level
+     - operation registers, child A register, registered forward match,
+       compares, write word and the operation handed to the next level
    * - ``heap_level``
      - ``g_levels[k].u_level``, k = 1 to 9
      - write register (also the forwarded entry), storage port, storage
@@ -169,7 +169,9 @@ root slot is cycle ``s``:
    * - ``s + 3k + 1``
      - child B read from level ``k+1``
    * - ``s + 3k + 2``
-     - child A read data taken into the child A register
+     - child A read data taken into the child A register; forward match
+       and, for an insert, the carried record against the stored one,
+       both registered
    * - ``s + 3k + 3``
      - compare: child A register, child B straight from the wrapper's read
        register, forwarded entry; root written, or the write register of
@@ -211,9 +213,13 @@ write of the operation ahead:
      - 0
 
 Read A is made on every compare two levels above, also when that operation
-settles and the data is not used, so that the SRAM enable does not wait for
-the compare result. The initialization writes every level in every cycle
-and no operation runs during it.
+settles and the data is not used, and level 1 is read in every slot, so
+that no SRAM enable waits for a compare. For the same reason the operation
+registers of level ``k`` are loaded on every compare at level ``k-1`` (at
+the root, in every slot), and the busy flag alone tells whether an
+operation arrived. The level is always free by then, because the operation
+ahead left it one cycle before. The initialization writes every level in
+every cycle and no operation runs during it.
 
 Forwarding
 ----------
@@ -229,6 +235,11 @@ per level is enough. The node's own record and vacancy count, taken at the
 compare above, need no forwarding, because no other operation writes the
 node between that compare and this one. The pipeline model checks both
 statements.
+
+The match of the write register with ``2p`` and ``2p+1`` is made a cycle
+early, in the capture cycle, from the strobe and node of the compare at
+level ``k+1`` that loads the write register. Two flags beside the child A
+register hold it, so the node compare stays out of the compare cycle.
 
 Flop levels keep the wrapper's read timing so that every level follows one
 schedule. A flop level takes its entry one cycle later than a macro would,
@@ -337,60 +348,121 @@ Ports
 Timing
 ------
 
-The level loop starts at the child A register, the wrapper's read register
-of level ``k+1`` and the write register of level ``k+1``. The forward
-select is a 9-bit compare of registers. Three 40-bit compares run in
-parallel (A against B, the carried record against A and against B), with a
-fourth between the carried and the stored record for inserts. The select
-then drives the write word into the write register of level ``k``, the
-operation registers of level ``k+1`` and the address pins of the SRAM of
-level ``k+2``. SRAM write data and write addresses come from the write
-register, one cycle after the compare, and are not part of the loop. The
-floorplan must therefore keep each stage's logic near the read register of
-level ``k+1`` and the address pins of level ``k+2``.
+The level loop of level ``k`` starts at registers only: the child A
+register, the wrapper's read register of level ``k+1`` (child B), the
+write register of level ``k+1`` (the forwarded entry), the operation
+registers and the two forward flags. Six 40-bit compares run in parallel,
+one for every pairing that forwarding can give, and the forward flags
+pick one result of each row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - result
+     - no forwarding
+     - child A forwarded
+     - child B forwarded
+   * - B before A
+     - B, A
+     - B, forwarded entry
+     - forwarded entry, A
+   * - A before the carried record
+     - A, record
+     - forwarded entry, record
+     - A, record
+   * - B before the carried record
+     - B, record
+     - B, record
+     - forwarded entry, record
+
+One select then drives the write word into the write register of level ``k``
+(or the root), the node bit and vacancy of the operation handed to level
+``k+1``, and address bit 1 of the SRAM of level ``k+2``. The resident record
+handed on is read only by an insert, so it is steered by the vacancy of
+child A, like the insert itself, and does not wait for a compare. The
+compare of the carried record with the resident one, which only an insert
+uses, is registered in the capture cycle. In the root slot the releasable
+test and the late test are two compares against the registered watermark
+that run side by side, and the root operation registers load on the slot
+alone. SRAM write data and write addresses come from the write register, one
+cycle after the compare, and no SRAM enable depends on a compare. No path
+runs from a read register through more than one compare and select before a
+register or an SRAM pin.
+
+The synthesis of ``merge_heap`` alone, at the slow corner with 0.25 ns of
+setup uncertainty and 2.0 ns at every port, gives the worst slack below,
+before wires and repair. Synthesis gives up speed for area until its own
+layout estimate just meets the clock, so the slack at 8.474 ns stays small
+however short the loop is, and the shorter clocks show how fast the logic
+can be built. The last row leaves out the ports and the SRAM read paths,
+which do not depend on this logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - worst slack
+     - worst path
+   * - 8.474 ns
+     - +0.45 ns
+     - level 1 read register to the root record
+   * - 7.0 ns
+     - +0.03 ns
+     - level 3 read register to the write register of level 2
+   * - 4.5 ns, register to register
+     - -0.20 ns
+     - level 9 read register through the compare at level 8 to the
+       vacancy register of stage 9
+
+At 8.474 ns the path from the compare at level 2 to the address pin of the
+level 4 SRAM keeps 2.4 ns, because the macro's address setup time is
+negative.
 
 Size
 ----
 
-A quick synthesis (Yosys, flattened, mapped by ABC to the slow-corner
-library, no scan) gives the following. Figures are estimates, the team's
-synthesis will differ.
+The same synthesis at 8.474 ns gives the following. Area includes the
+SRAMs.
 
 .. list-table::
    :header-rows: 1
 
    * - ``HEAP_FLOP_LEVELS``
      - cells
-     - flops
+     - registers
      - clock gates
-     - cell area (um2)
+     - area (um2)
      - SRAMs
    * - 3
-     - 15,160
-     - 3,117
+     - 20,336
+     - 3,281
      - 37
-     - 273,215
+     - 849,968
      - 7
    * - 4
-     - 15,847
-     - 3,552
+     - 19,841
+     - 3,708
      - 46
-     - 300,210
+     - 814,652
      - 6
    * - 5
-     - 17,075
-     - 4,428
+     - 21,465
+     - 4,576
      - 63
-     - 354,269
+     - 814,794
      - 5
 
 Findings
 --------
 
-* The compare at level ``k`` drives the address pins of the SRAM of level
-  ``k+2``, not only the SRAMs of levels ``k`` and ``k+1``. With a read
-  latency of two cycles and three cycles a level there is no cycle in which
-  to register that address.
+* The compare at level ``k`` drives address bit 1 of the SRAM of level
+  ``k+2`` (which child of the chosen node is read as child A). With a read
+  latency of two cycles and three cycles a level, child A of the next level
+  must be addressed in the compare cycle, so no register can take that bit
+  without a fourth cycle a level. The floorplan must therefore keep the SRAM
+  of level ``k+2`` near the logic of stage ``k``, besides the read register
+  of level ``k+1``.
 * ``insert_ready`` is high one cycle in four, so a record offered just after
   a slot waits up to three cycles before the heap takes it. Latency figures
   that assume ``insert_ready`` high on arrival must add this wait.
@@ -420,8 +492,9 @@ the phase counter, and the slot rule with a nondeterministic insert,
 
 Checks:
 
-* one access per level and cycle, and no operation register loaded while
-  busy;
+* one access per level and cycle, and every level free at each compare
+  above it and the root free at each slot, since their registers are
+  loaded then;
 * the children after forwarding equal storage with the pending writes
   applied, and the node's vacancy and stored record equal their registers;
 * heap order and the empty-subtree rule at every write, and every vacancy
@@ -435,7 +508,7 @@ Checks:
 * from every state, a state with an empty heap and no operation in flight
   can be reached (no deadlock).
 
-The model passes with 629,902 states in about 35 s on two threads. With
+The model passes with 629,902 states in about 31 s on two threads. With
 forwarding removed it fails at once on a stale child, and with those
 assertions also removed, on the empty-subtree rule; with the release
 taking the later child it fails on heap order. A fourth record time gives
@@ -542,12 +615,15 @@ from ``tb/kit_cells.sv``.
      - 4.000
      - 1,023
 
-Faults put into copies of the RTL by hand were all caught: forwarding of
-child A or child B removed, vacancy steering inverted, the release taking
-the later child, the carried record compared with child A only, the release
-vacancy not incremented, read A at the address of child B, ``drop_full``
-without the release term, an insert at a full heap without the release
-term, the late test without ``watermark_valid``, the slot open in the cycle
-of ``init_start``, no flush on ``init_start`` (at the top and in the stages),
-an initialization one cycle short, the root vacancy reset wrong and the
-releasable test without the valid flag.
+Faults put into copies of the RTL by hand were all caught: a forward flag
+that is never set, a forwarded child judged by the compare of the stored one
+(in each of the four places), the resident handed on by the compare instead
+of the vacancy, forwarding of child A or child B removed, vacancy steering
+inverted, the release taking the later child, the carried record compared
+with child A only, the release vacancy not incremented, read A at the
+address of child B, ``drop_full`` without the release term, an insert at a
+full heap without the release term, the late test without
+``watermark_valid``, the slot open in the cycle of ``init_start``, no flush
+on ``init_start`` (at the top and in the stages), an initialization one
+cycle short, the root vacancy reset wrong and the releasable test without
+the valid flag.
