@@ -16,3 +16,7 @@ LAYOUT_RUN = $(LAYOUT_TOOL) -exit
 
 # a netlist against the RTL: $(EQUIV_RUN) NETLIST FOLDER [STAGES]
 EQUIV_RUN = TOP=$(TOP) RTL_FILES="$(RTL_FILES)" THREADS=$(THREADS) tools/equiv.sh
+
+# gate-level simulation, four states, cells without delays: $(call GATESIM_RUN,BENCH,FILE_LIST)
+SIM_TOOL := poppy
+GATESIM_RUN = $(SIM_TOOL) sim --threads 1 --build-threads 1 -nospecify --top $(1) -f $(2)
