@@ -79,10 +79,16 @@ $(FLOW_DIR)/timing/%.summary: $(STAMPS)/timing.sha
 	@mkdir -p $(FLOW_DIR)/timing
 	$(FLOW_ENV) MODE=$* $(LAYOUT_RUN) flow/timing.tcl > $(FLOW_DIR)/timing/$*.log 2>&1 || { tail -n 30 $(FLOW_DIR)/timing/$*.log; exit 1; }
 
-runs/placed-timing.txt: $(foreach mode,$(MODES),$(FLOW_DIR)/timing/$(mode).summary)
+$(FLOW_DIR)/timing/%.paths: $(FLOW_DIR)/timing/%.summary ;
+
+TIMING_SUMMARIES := $(foreach mode,$(MODES),$(FLOW_DIR)/timing/$(mode).summary)
+runs/placed-timing.txt: $(TIMING_SUMMARIES) $(FLOW_DIR)/timing/func.paths
 	{ echo "placed, slow corner, ideal clocks (ns)"; \
 	  printf '%-8s %9s %10s %9s %10s\n' mode setup_wns setup_tns hold_wns hold_tns; \
-	  cat $^; } > $@
+	  cat $(TIMING_SUMMARIES); \
+	  echo; echo "worst 20 func setup paths, by start and end unit (ns)"; \
+	  head -n 1 $(FLOW_DIR)/timing/func.paths; \
+	  tail -n +2 $(FLOW_DIR)/timing/func.paths | sort -k3,3 -k4,4 -k1,1n; } > $@
 	cat $@
 
 # picture of the placed chip
@@ -123,3 +129,183 @@ check-floorplan-bad: $(FLOW_DIR)/8_place.odb
 	else \
 	  echo "check-floorplan-bad: the check failed, as it must"; \
 	fi
+
+# flow checks on the placed design: constraints of every mode, macros and supplies
+.PHONY: ci-flow ci-flow-bad
+ci-flow: $(FLOW_DIR)/8_place.odb
+	$(FLOW_ENV) CHECK_DIR=$(FLOW_DIR)/checks $(LAYOUT_RUN) flow/check_ci.tcl > $(FLOW_DIR)/checks.log 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL|check:)' $(FLOW_DIR)/checks.log; \
+	  if [ $$status -ne 0 ]; then tail -n 30 $(FLOW_DIR)/checks.log; exit 1; fi
+
+# Each case under tests/cases/flow_KIND_*.tcl edits the placed design or its
+# constraints, and the checks must fail on it with a finding of that kind.
+FLOW_CASES := $(sort $(wildcard tests/cases/flow_*.tcl))
+CASE_DIR := $(BUILD)/ci-check
+ci-flow-bad: $(FLOW_DIR)/8_place.odb
+	@mkdir -p $(CASE_DIR); status=0; \
+	for case in $(FLOW_CASES); do \
+	  name=$$(basename $$case .tcl); kind=$$(echo $$name | cut -d_ -f2); log=$(CASE_DIR)/$$name.log; \
+	  if $(FLOW_ENV) CHECK_DIR=$(CASE_DIR)/$$name CHECK_EDITS=$$case $(LAYOUT_RUN) flow/check_ci.tcl > $$log 2>&1; then \
+	    echo "$$name: the checks passed a bad design"; status=1; \
+	  elif ! grep -q "^FAIL $$kind:" $$log; then \
+	    echo "$$name: the checks failed, but with no $$kind finding (see $$log)"; status=1; \
+	  else \
+	    echo "$$name: $$(grep -m 1 "^FAIL $$kind:" $$log)"; \
+	  fi; \
+	done; exit $$status
+
+# continuous integration: every part runs, in this order, and any failure fails the whole
+CI_PARTS := ci-bench ci-flow ci-equiv ci-early check-floorplan
+SIGNOFF_RUN = signoff run signoff/minorca.toml -j $(THREADS)
+.PHONY: ci $(CI_PARTS)
+ci:
+	$(MAKE) --keep-going $(CI_PARTS)
+
+ci-bench:
+	$(SIGNOFF_RUN) --only lock,design,bench --out $(BUILD)/signoff/ci-bench
+
+ci-equiv: $(EQUIV_DIR)/place.pass
+
+ci-early: $(FLOW_DIR)/8_place.def
+	$(SIGNOFF_RUN) --early $(FLOW_DIR)/8_place.def --out $(BUILD)/signoff/ci-early
+
+# clock tree, routing and finishing
+ROUTE_SETTINGS := $(SETTINGS) flow/settings/place.tcl
+$(eval $(call layout_stage,9_cts,flow/cts.tcl,$(ROUTE_SETTINGS) flow/settings/cts.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/8_place.odb))
+$(eval $(call layout_stage,10_groute,flow/global_route.tcl,$(ROUTE_SETTINGS) flow/settings/route.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/9_cts.odb))
+$(eval $(call layout_stage,11_route,flow/route.tcl,$(ROUTE_SETTINGS) flow/settings/route.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/10_groute.odb))
+$(eval $(call layout_stage,12_finish,flow/finish.tcl,$(ROUTE_SETTINGS) flow/settings/finish.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/11_route.odb))
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/12_finish.odb ;
+
+.PHONY: cts groute route finish gds
+cts: $(FLOW_DIR)/9_cts.odb
+groute: $(FLOW_DIR)/10_groute.odb
+route: $(FLOW_DIR)/11_route.odb
+finish: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
+
+# The layout tool's database is its own, so OpenROAD and sign-off get one built from the DEF.
+$(eval $(call stamp,final_db,flow/final_db.tcl $(SETTINGS) $(FLOW_DIR)/final.def))
+$(FLOW_DIR)/final.odb: $(STAMPS)/final_db.sha
+	$(FLOW_ENV) openroad -no_init -threads $(THREADS) -exit flow/final_db.tcl > $(FLOW_DIR)/final_db.log 2>&1 || { tail -n 30 $(FLOW_DIR)/final_db.log; exit 1; }
+
+# GDS: the kit's cell layouts, seal ring and fill
+GDS_DIR := $(BUILD)/gds
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_LAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts
+$(eval $(call stamp,gds,flow/gds_merge.py $(FLOW_DIR)/final.def))
+$(FLOW_DIR)/final.gds: $(STAMPS)/gds.sha
+	@mkdir -p $(GDS_DIR)
+	klayout -zz -r flow/gds_merge.py -rd def_file=$(FLOW_DIR)/final.def -rd top=$(TOP) \
+	  -rd output=$(GDS_DIR)/merged.gds > $(GDS_DIR)/merge.log 2>&1 || { tail -n 30 $(GDS_DIR)/merge.log; exit 1; }
+	side=$$(awk '/^UNITS/ {units = $$4} /^DIEAREA/ {print $$7 / units; exit}' $(FLOW_DIR)/final.def); \
+	  $(KIT_LAYOUT_RUN)/sealring.py -rd width=$$side -rd height=$$side -rd input=$(GDS_DIR)/merged.gds \
+	  -rd output=$(GDS_DIR)/sealed.gds > $(GDS_DIR)/sealring.log 2>&1 || { tail -n 30 $(GDS_DIR)/sealring.log; exit 1; }
+	$(KIT_LAYOUT_RUN)/filler.py -rd output_file=$(GDS_DIR)/filled.gds -rd no_activ $(GDS_DIR)/sealed.gds \
+	  > $(GDS_DIR)/filler.log 2>&1 || { tail -n 30 $(GDS_DIR)/filler.log; exit 1; }
+	cp $(GDS_DIR)/filled.gds $@
+
+# routed timing, every mode at the slow and fast corners, extracted wires
+CORNERS := slow fast
+ROUTED_SUMMARIES := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(FLOW_DIR)/routed_timing/$(mode).$(corner).summary))
+.PHONY: routed-timing
+routed-timing: runs/routed-timing.txt
+
+$(eval $(call stamp,routed_timing,flow/routed_timing.tcl $(ROUTE_SETTINGS) flow/settings/cts.tcl flow/settings/finish.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/12_finish.odb $(FLOW_DIR)/final.spef))
+$(FLOW_DIR)/routed_timing/%.summary: $(STAMPS)/routed_timing.sha
+	@mkdir -p $(FLOW_DIR)/routed_timing
+	$(FLOW_ENV) MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) $(LAYOUT_RUN) flow/routed_timing.tcl \
+	  > $(FLOW_DIR)/routed_timing/$*.log 2>&1 || { tail -n 30 $(FLOW_DIR)/routed_timing/$*.log; exit 1; }
+
+runs/routed-timing.txt: $(ROUTED_SUMMARIES)
+	{ echo "routed, propagated clocks, extracted wires (ns)"; \
+	  printf '%-8s %-5s %9s %10s %9s %10s\n' mode corner setup_wns setup_tns hold_wns hold_tns; \
+	  cat $^; } > $@
+	cat $@
+
+# picture of the routed chip
+.PHONY: routed-picture
+routed-picture: runs/minorca-routed.png
+
+runs/minorca-routed.png: $(FLOW_DIR)/final.odb flow/routed_picture.tcl
+	$(FLOW_ENV) PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit flow/routed_picture.tcl \
+	  > $(FLOW_DIR)/routed_picture.log 2>&1 || { tail -n 30 $(FLOW_DIR)/routed_picture.log; exit 1; }
+
+# gate-level checks
+# A check exits 1 when the netlist fails it and 2 when it cannot run. Each -bad twin
+# gives its check a broken copy of the input and passes only on an exit status of 1.
+CHECK_NETLIST ?= $(FLOW_DIR)/8_place.v
+BIST_NETLIST ?= $(FLOW_DIR)/final.v
+SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+CHECK_DIR := $(BUILD)/checks
+GATESIM_FILES := checks/gatesim.tcl tools/tools.mk
+SCAN_CHECK := $(GATESIM_FILES) checks/scan_shift/run.tcl checks/scan_shift/scan_shift_tb.sv
+RESET_CHECK := $(GATESIM_FILES) checks/reset_x/run.tcl checks/reset_x/reset_x_tb.sv
+BIST_CHECK := $(GATESIM_FILES) checks/bist_gate/run.tcl checks/bist_gate/bist_gate_tb.sv
+
+# $(call gate_check,NAME,BENCH,SCRIPT,NETLIST,MORE_ENVIRONMENT)
+gate_check = CHECK_DIR=$(CHECK_DIR)/$(1) CHECK_FILES=$(CHECK_DIR)/$(1)/files.f CHECK_NETLIST=$(4) \
+  SIM_COMMAND='$(call GATESIM_RUN,$(2),$(CHECK_DIR)/$(1)/files.f)' $(5) tclsh $(3)
+
+# $(call expect_failure,TARGET,CASE,COMMAND)
+define expect_failure
+@status=0; $(3) || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "$(1): the check failed on $(2), as it must"; \
+	else \
+	  echo "$(1): the check gave exit status $$status on $(2), not 1"; exit 1; \
+	fi
+endef
+
+.PHONY: check-scan check-scan-bad check-reset-x check-reset-x-bad check-bist-gate check-bist-gate-bad
+check-scan: $(CHECK_DIR)/scan.pass
+check-scan-bad: $(CHECK_DIR)/scan_bad.pass
+check-reset-x: $(CHECK_DIR)/reset_x.pass
+check-reset-x-bad: $(CHECK_DIR)/reset_x_bad.pass
+check-bist-gate: $(CHECK_DIR)/bist_gate.pass
+check-bist-gate-bad: $(CHECK_DIR)/bist_gate_bad.pass
+
+# scan shift through every chain
+$(eval $(call stamp,check_scan,$(SCAN_CHECK) $(CHECK_NETLIST) $(SCAN_CHAINS)))
+$(CHECK_DIR)/scan.pass: $(STAMPS)/check_scan.sha
+	@rm -f $@
+	$(call gate_check,scan,scan_shift_tb,checks/scan_shift/run.tcl,$(CHECK_NETLIST),SCAN_CHAINS=$(SCAN_CHAINS))
+	@touch $@
+
+# chain 6 cut before its last flop
+$(eval $(call stamp,check_scan_bad,$(SCAN_CHECK) tests/cases/scan_break.tcl $(CHECK_NETLIST) $(SCAN_CHAINS)))
+$(CHECK_DIR)/scan_bad.pass: $(STAMPS)/check_scan_bad.sha
+	@rm -f $@
+	tclsh tests/cases/scan_break.tcl $(SCAN_CHAINS) 6 $(CHECK_NETLIST) $(CHECK_DIR)/scan_bad.v
+	$(call expect_failure,check-scan-bad,a cut chain,$(call gate_check,scan_bad,scan_shift_tb,checks/scan_shift/run.tcl,$(CHECK_DIR)/scan_bad.v,SCAN_CHAINS=$(SCAN_CHAINS)))
+	@touch $@
+
+# control outputs known after reset
+$(eval $(call stamp,check_reset_x,$(RESET_CHECK) $(CHECK_NETLIST)))
+$(CHECK_DIR)/reset_x.pass: $(STAMPS)/check_reset_x.sha
+	@rm -f $@
+	$(call gate_check,reset_x,reset_x_tb,checks/reset_x/run.tcl,$(CHECK_NETLIST))
+	@touch $@
+
+# the done flop of the memory BIST without its reset
+$(eval $(call stamp,check_reset_x_bad,$(RESET_CHECK) tests/cases/reset_tie.tcl $(CHECK_NETLIST)))
+$(CHECK_DIR)/reset_x_bad.pass: $(STAMPS)/check_reset_x_bad.sha
+	@rm -f $@
+	tclsh tests/cases/reset_tie.tcl u_core.u_mbist.done $(CHECK_NETLIST) $(CHECK_DIR)/reset_x_bad.v
+	$(call expect_failure,check-reset-x-bad,a flop without reset,$(call gate_check,reset_x_bad,reset_x_tb,checks/reset_x/run.tcl,$(CHECK_DIR)/reset_x_bad.v))
+	@touch $@
+
+# memory BIST from reset release to STATUS
+$(eval $(call stamp,check_bist_gate,$(BIST_CHECK) $(BIST_NETLIST)))
+$(CHECK_DIR)/bist_gate.pass: $(STAMPS)/check_bist_gate.sha
+	@rm -f $@
+	$(call gate_check,bist_gate,bist_gate_tb,checks/bist_gate/run.tcl,$(BIST_NETLIST))
+	@touch $@
+
+# the 64x64 SRAMs with read data bit 17 stuck at 1
+$(eval $(call stamp,check_bist_gate_bad,$(BIST_CHECK) tests/cases/sram_stuck_bit.tcl $(BIST_NETLIST)))
+$(CHECK_DIR)/bist_gate_bad.pass: $(STAMPS)/check_bist_gate_bad.sha
+	@rm -f $@
+	tclsh tests/cases/sram_stuck_bit.tcl 64 17 $(CHECK_DIR)/bist_gate_bad/sram
+	$(call expect_failure,check-bist-gate-bad,a stuck SRAM bit,$(call gate_check,bist_gate_bad,bist_gate_tb,checks/bist_gate/run.tcl,$(BIST_NETLIST),SRAM_MODEL_DIR=$(CHECK_DIR)/bist_gate_bad/sram))
+	@touch $@

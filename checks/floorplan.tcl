@@ -335,21 +335,31 @@ proc clock_domain {inst} {
   return ""
 }
 # scan data pins and scan output muxes behind a net, through repair buffers
+# repair may put buffers or inverter pairs behind a chain link; a load
+# reached through an odd number of inverters would invert the shift data
 proc scan_loads {net} {
   set loads {}
-  set nets [list $net]
+  set nets [list [list $net 0]]
   while {[llength $nets]} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets entry]
+    lassign $entry net inverted
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
       }
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
       if {$pin eq "SCD" || ($pin eq "A1" && [lsearch $::scan_muxes $inst] >= 0)} {
-        lappend loads $inst
-      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm X] getNet]
+        if {$inverted} {
+          lappend loads "inverted:[$inst getName]"
+        } else {
+          lappend loads $inst
+        }
+      } elseif {[string match sg13g2_buf_* $master]} {
+        lappend nets [list [[$inst findITerm X] getNet] $inverted]
+      } elseif {[string match sg13g2_inv_* $master]} {
+        lappend nets [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
       }
     }
   }
@@ -380,6 +390,10 @@ foreach {chain domain} $chain_domains {
     set loads [scan_loads $net]
     if {[llength $loads] != 1} {
       set broken "[llength $loads] scan loads behind [$net getName]"
+      break
+    }
+    if {[string match inverted:* [lindex $loads 0]]} {
+      set broken "shift data inverted on its way to [string range [lindex $loads 0] 9 end]"
       break
     }
     if {[lindex $loads 0] eq $mux} {

@@ -14,10 +14,13 @@ create_clock -name ring_clk -period $clock_period(ring_clk) [get_ports ring_clk]
 # forwarded link clock
 create_generated_clock -name link_out_clk -source [get_ports link_clk] -divide_by 1 [get_ports link_out_clk]
 
-# The forwarded clock's own port carries the clock, not data. Its delay against
-# the master clock times no path and only marks the port as constrained.
-set_output_delay -clock link_clk -max 0.0 [get_ports link_out_clk]
-set_output_delay -clock link_clk -min 0.0 [get_ports link_out_clk]
+# Each edge at the forwarded clock's own port is timed against the edge of link_clk
+# that launches it, and asks nothing of the board. Against the rising edge alone, the
+# falling one would be due half a period after it left, which the pad nearly takes.
+set_output_delay -clock link_clk -rise -max 0.0 [get_ports link_out_clk]
+set_output_delay -clock link_clk -rise -min 0.0 [get_ports link_out_clk]
+set_output_delay -clock link_clk -clock_fall -fall -max 0.0 -add_delay [get_ports link_out_clk]
+set_output_delay -clock link_clk -clock_fall -fall -min 0.0 -add_delay [get_ports link_out_clk]
 
 # uncertainty
 set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
@@ -28,11 +31,13 @@ set_clock_uncertainty -setup 3.0 [get_clocks ring_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
 
 # Clocks are ideal until the tree is built. Until then the forwarded clock is given
-# the delay of its output pad into the board load, which its data passes too.
+# the delay of its output pad into the board load, which its data passes too. It is
+# source latency, since it lies ahead of the port where the clock is defined, so that
+# the port's own check sees it too.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 } else {
-  set_clock_latency 4.2 [get_clocks link_out_clk]
+  set_clock_latency -source 4.2 [get_clocks link_out_clk]
 }
 
 # on-chip variation

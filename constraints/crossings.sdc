@@ -19,6 +19,17 @@ if {$minorca_mode in {func mbist}} {
   }
 }
 
+# In shift and capture, test mode takes each reset pin straight to the clears of its
+# domain and to the reset-state synchronizers of the others. The tester moves a reset
+# pin only in a cycle of its own, with no clock pulse, so the pin is bounded to one
+# tester cycle (40 ns) after the latest strobe of any input (the ring's, at 40 ns).
+if {$minorca_mode in {shift capture}} {
+  foreach port {core_rst_n link_rst_n ring_rst_n} {
+    set_max_delay -ignore_clock_latency -from [get_ports $port] 80.0
+    set_false_path -hold -from [get_ports $port]
+  }
+}
+
 # bist_en is static while the chip runs and is synchronized wherever it is read,
 # so in the test modes that leave it free its path is bounded to one core period.
 set_max_delay -ignore_clock_latency -from [get_ports bist_en] $clock_period(core_clk)

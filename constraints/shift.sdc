@@ -4,9 +4,8 @@ set sdc_dir [file dirname [info script]]
 # Test mode forces every clock gate on and takes each reset straight from its pin.
 set_case_analysis 1 [get_ports test_mode]
 
-# Sign-off holds scan_en high, because the tester settles it cycles ahead of the
-# first shift edge. The flow leaves it free, so that hold repair also sees the
-# capture paths.
+# Sign-off and the flow hold scan_en high through shift_scan_en, because the tester
+# settles it cycles ahead of the first shift edge. Capture times scan_en low.
 if {[info exists ::shift_scan_en]} {
   set_case_analysis $::shift_scan_en [get_ports scan_en]
 }

@@ -7,13 +7,27 @@ load_stage 7_stitch
 source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-read_sdc $constraints_dir/func.sdc
+
+# every mode at the slow corner, clocks ideal
+foreach mode $modes {
+  read_mode_constraints $mode -mode $mode
+}
+foreach mode $modes {
+  define_scene $mode -mode $mode -liberty $slow_libs
+}
 
 # slew, load and fanout, which also gives scan_en its buffer tree
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# setup, then hold, in every mode
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin
+repair_timing -hold -hold_margin $place_hold_margin
+detailed_placement
 check_placement -verbose
+
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $build_dir/8_place_$net.rpt
 }
