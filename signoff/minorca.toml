@@ -21,7 +21,7 @@ top_layer = "TopMetal2"
 name = "func"
 sdc = ["constraints/func.sdc"]
 
-# scan_en is held high here, and left free in the flow
+# scan_en is held high in shift, here and in the flow
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
