@@ -20,3 +20,7 @@ EQUIV_RUN = TOP=$(TOP) RTL_FILES="$(RTL_FILES)" THREADS=$(THREADS) tools/equiv.s
 # gate-level simulation, four states, cells without delays: $(call GATESIM_RUN,BENCH,FILE_LIST)
 SIM_TOOL := poppy
 GATESIM_RUN = $(SIM_TOOL) sim --threads 1 --build-threads 1 -nospecify --top $(1) -f $(2)
+
+# model checker for the Murphi models: its C output is built with -O2 -mcx16
+MODEL_CHECK = rumur --deadlock-detection stuck --threads 2
+MODEL_CC = gcc -std=c11 -O2 -mcx16
