@@ -309,3 +309,19 @@ $(CHECK_DIR)/bist_gate_bad.pass: $(STAMPS)/check_bist_gate_bad.sha
 	tclsh tests/cases/sram_stuck_bit.tcl 64 17 $(CHECK_DIR)/bist_gate_bad/sram
 	$(call expect_failure,check-bist-gate-bad,a stuck SRAM bit,$(call gate_check,bist_gate_bad,bist_gate_tb,checks/bist_gate/run.tcl,$(BIST_NETLIST),SRAM_MODEL_DIR=$(CHECK_DIR)/bist_gate_bad/sram))
 	@touch $@
+
+# protocol and heap pipeline models, outside CI
+MODEL_DIR := $(BUILD)/model
+MODELS := messages heap_pipeline
+
+.PHONY: model
+model: $(foreach name,$(MODELS),$(MODEL_DIR)/$(name).pass)
+
+$(MODEL_DIR)/%.pass: model/%.m
+	@mkdir -p $(MODEL_DIR)
+	@rm -f $@
+	$(MODEL_CHECK) --output $(MODEL_DIR)/$*.c $<
+	$(MODEL_CC) -o $(MODEL_DIR)/$* $(MODEL_DIR)/$*.c -lpthread
+	$(MODEL_DIR)/$* > $(MODEL_DIR)/$*.log 2>&1 || { tail -n 30 $(MODEL_DIR)/$*.log; exit 1; }
+	@tail -n 5 $(MODEL_DIR)/$*.log
+	@touch $@
