@@ -175,7 +175,7 @@ $(eval $(call layout_stage,9_cts,flow/cts.tcl,$(ROUTE_SETTINGS) flow/settings/ct
 $(eval $(call layout_stage,10_groute,flow/global_route.tcl,$(ROUTE_SETTINGS) flow/settings/route.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/9_cts.odb))
 $(eval $(call layout_stage,11_route,flow/route.tcl,$(ROUTE_SETTINGS) flow/settings/route.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/10_groute.odb))
 $(eval $(call layout_stage,12_finish,flow/finish.tcl,$(ROUTE_SETTINGS) flow/settings/finish.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/11_route.odb))
-$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/12_finish.odb ;
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/12_finish.odb ;
 
 .PHONY: cts groute route finish gds
 cts: $(FLOW_DIR)/9_cts.odb
@@ -189,7 +189,14 @@ $(eval $(call stamp,final_db,flow/final_db.tcl $(SETTINGS) $(FLOW_DIR)/final.def
 $(FLOW_DIR)/final.odb: $(STAMPS)/final_db.sha
 	$(FLOW_ENV) openroad -no_init -threads $(THREADS) -exit flow/final_db.tcl > $(FLOW_DIR)/final_db.log 2>&1 || { tail -n 30 $(FLOW_DIR)/final_db.log; exit 1; }
 
+# parasitics for the routed timing and the hand-off, extracted as at sign-off
+$(eval $(call stamp,extract,flow/extract.tcl $(SETTINGS) flow/settings/finish.tcl $(FLOW_DIR)/final.odb))
+$(FLOW_DIR)/final.spef: $(STAMPS)/extract.sha
+	$(FLOW_ENV) openroad -no_init -threads $(THREADS) -exit flow/extract.tcl > $(FLOW_DIR)/extract.log 2>&1 || { tail -n 30 $(FLOW_DIR)/extract.log; exit 1; }
+
 # GDS: the kit's cell layouts, seal ring and fill
+# The kit's Activ and GatPoly fill runs apart from the metal fill, since on this die
+# it takes about 35 minutes and 32 GB.
 GDS_DIR := $(BUILD)/gds
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_LAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts
@@ -201,8 +208,10 @@ $(FLOW_DIR)/final.gds: $(STAMPS)/gds.sha
 	side=$$(awk '/^UNITS/ {units = $$4} /^DIEAREA/ {print $$7 / units; exit}' $(FLOW_DIR)/final.def); \
 	  $(KIT_LAYOUT_RUN)/sealring.py -rd width=$$side -rd height=$$side -rd input=$(GDS_DIR)/merged.gds \
 	  -rd output=$(GDS_DIR)/sealed.gds > $(GDS_DIR)/sealring.log 2>&1 || { tail -n 30 $(GDS_DIR)/sealring.log; exit 1; }
-	$(KIT_LAYOUT_RUN)/filler.py -rd output_file=$(GDS_DIR)/filled.gds -rd no_activ $(GDS_DIR)/sealed.gds \
-	  > $(GDS_DIR)/filler.log 2>&1 || { tail -n 30 $(GDS_DIR)/filler.log; exit 1; }
+	$(KIT_LAYOUT_RUN)/filler.py -rd output_file=$(GDS_DIR)/metal_filled.gds -rd no_activ $(GDS_DIR)/sealed.gds \
+	  > $(GDS_DIR)/metal_fill.log 2>&1 || { tail -n 30 $(GDS_DIR)/metal_fill.log; exit 1; }
+	$(KIT_LAYOUT_RUN)/filler.py -rd output_file=$(GDS_DIR)/filled.gds -rd no_metal -rd no_topmetal \
+	  $(GDS_DIR)/metal_filled.gds > $(GDS_DIR)/activ_fill.log 2>&1 || { tail -n 30 $(GDS_DIR)/activ_fill.log; exit 1; }
 	cp $(GDS_DIR)/filled.gds $@
 
 # routed timing, every mode at the slow and fast corners, extracted wires
@@ -211,10 +220,10 @@ ROUTED_SUMMARIES := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(FLOW_D
 .PHONY: routed-timing
 routed-timing: runs/routed-timing.txt
 
-$(eval $(call stamp,routed_timing,flow/routed_timing.tcl $(ROUTE_SETTINGS) flow/settings/cts.tcl flow/settings/finish.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/12_finish.odb $(FLOW_DIR)/final.spef))
+$(eval $(call stamp,routed_timing,flow/routed_timing.tcl $(ROUTE_SETTINGS) flow/settings/cts.tcl flow/settings/finish.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef))
 $(FLOW_DIR)/routed_timing/%.summary: $(STAMPS)/routed_timing.sha
 	@mkdir -p $(FLOW_DIR)/routed_timing
-	$(FLOW_ENV) MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) $(LAYOUT_RUN) flow/routed_timing.tcl \
+	$(FLOW_ENV) MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) openroad -no_init -threads 1 -exit flow/routed_timing.tcl \
 	  > $(FLOW_DIR)/routed_timing/$*.log 2>&1 || { tail -n 30 $(FLOW_DIR)/routed_timing/$*.log; exit 1; }
 
 runs/routed-timing.txt: $(ROUTED_SUMMARIES)
