@@ -24,7 +24,14 @@ module dead_time (
 
   // flag sweep, one channel a cycle
   logic [3:0]  sweep_channel;
-  logic [39:0] sweep_margin;
+  logic [3:0]  sweep_pick;
+  logic [39:0] sweep_last;
+  logic        sweep_stale;
+  logic [24:0] sweep_low;
+  logic [15:0] sweep_high;
+  logic [3:0]  sweep_test;
+  logic        sweep_test_stale;
+  logic [15:0] sweep_margin;
   logic        sweep_clear;
 
   always_comb begin
@@ -71,8 +78,29 @@ module dead_time (
     end
   end
 
-  assign sweep_margin = watermark - last[sweep_channel];
-  assign sweep_clear = watermark_valid & ~sweep_margin[39] & (sweep_margin[38:24] != '0);
+  // the channel's last time is picked two cycles before the test, and the
+  // difference to the watermark is formed in halves in between; a record of
+  // that channel accepted meanwhile makes the test stale
+  always_ff @(posedge clk) begin
+    sweep_pick <= sweep_channel;
+    sweep_last <= last[sweep_channel];
+    sweep_test <= sweep_pick;
+    sweep_low <= {1'b0, watermark[23:0]} - {1'b0, sweep_last[23:0]};
+    sweep_high <= watermark[39:24] - sweep_last[39:24];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_stale <= 1'b1;
+      sweep_test_stale <= 1'b1;
+    end else begin
+      sweep_stale <= accept & (in_channel == sweep_channel);
+      sweep_test_stale <= sweep_stale | (accept & (in_channel == sweep_pick));
+    end
+  end
+
+  assign sweep_margin = sweep_low[24] ? sweep_high - 16'd1 : sweep_high;
+  assign sweep_clear = watermark_valid & ~sweep_test_stale & ~sweep_margin[15] & (sweep_margin[14:0] != '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -81,7 +109,7 @@ module dead_time (
       for (int c = 0; c < 16; c++) begin
         if (accept && (in_channel == c[3:0])) begin
           armed[c] <= 1'b1;
-        end else if (sweep_clear && (sweep_channel == c[3:0])) begin
+        end else if (sweep_clear && (sweep_test == c[3:0])) begin
           armed[c] <= 1'b0;
         end
       end

@@ -77,8 +77,14 @@ module marker_lock (
   logic [7:0]  master_address;
   logic [63:0] master_read;
 
-  logic [63:0] marker_word;
-  logic [39:0] offset;
+  logic [23:0] marker_slope;
+  logic [24:0] offset_low [2];
+  logic [15:0] offset_high [2];
+  logic [15:0] offset_high_less [2];
+  logic        offset_wide [2];
+  logic        offset_negative [2];
+  logic [23:0] offset;
+  logic        wide;
   logic        failed;
   logic        too_old;
 
@@ -302,11 +308,24 @@ module marker_lock (
     read_time_4 <= read_time_3;
   end
 
-  // check against the interval start; the same difference is the offset
-  assign marker_word = read_channel_4[3] ? table_read[1] : table_read[0];
-  assign offset = read_time_4 - marker_word[39:0];
-  assign failed = marker_word[63:40] == '0;
-  assign too_old = offset[39];
+  // check against the interval start; the same difference is the offset.
+  // It is formed for both tables in two halves, and the table and the
+  // borrow into the upper half are chosen last.
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      offset_low[t] = {1'b0, read_time_4[23:0]} - {1'b0, table_read[t][23:0]};
+      offset_high[t] = read_time_4[39:24] - table_read[t][39:24];
+      offset_high_less[t] = offset_high[t] - 16'd1;
+      offset_wide[t] = offset_low[t][24] ? (offset_high_less[t] != '0) : (offset_high[t] != '0);
+      offset_negative[t] = offset_low[t][24] ? offset_high_less[t][15] : offset_high[t][15];
+    end
+  end
+
+  assign marker_slope = read_channel_4[3] ? table_read[1][63:40] : table_read[0][63:40];
+  assign offset = read_channel_4[3] ? offset_low[1][23:0] : offset_low[0][23:0];
+  assign wide = read_channel_4[3] ? offset_wide[1] : offset_wide[0];
+  assign too_old = read_channel_4[3] ? offset_negative[1] : offset_negative[0];
+  assign failed = marker_slope == '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -324,8 +343,8 @@ module marker_lock (
   // and is held at the range's end
   always_ff @(posedge clk) begin
     interp_channel <= read_channel_4;
-    interp_offset <= (offset[39:24] != '0) ? 24'hFFFFFF : offset[23:0];
-    interp_slope <= marker_word[63:40];
+    interp_offset <= wide ? 24'hFFFFFF : offset;
+    interp_slope <= marker_slope;
     interp_base <= master_read[39:0];
   end
 

@@ -11,9 +11,11 @@ module record_decode (
   input  logic          watermark_valid,
   input  logic          pool_hold,
   input  logic          pool_busy,
+  input  logic [15:0]   drain_busy,
   input  logic          pool_full,
   input  logic [15:0]   closed_busy,
   output logic          marker_present,
+  output logic [3:0]    marker_channel,
   output logic          append_valid,
   output logic          append_closed,
   output logic [3:0]    append_channel,
@@ -39,8 +41,12 @@ module record_decode (
   output logic [15:0]   master_write_index,
   output logic [39:0]   master_write_time,
   output logic [639:0]  marker_bound,
+  output logic [15:0]   bound_update,
+  output logic [39:0]   master_previous,
+  output logic          master_previous_valid,
   output logic [15:0]   lock_status,
   output logic          lock_event,
+  output logic          marker_wait,
   output logic          count_triggers_in,
   output logic          count_drop_unlocked,
   output logic          count_drop_pool,
@@ -75,7 +81,6 @@ module record_decode (
   logic [15:0] master_index;
   logic [39:0] master_time;
   logic [39:0] master_time_previous;
-  logic        master_previous_valid;
 
   // record fields
   logic [1:0]  record_type;
@@ -95,10 +100,8 @@ module record_decode (
   // channel marker checks
   logic [39:0] local_length;
   logic        local_length_ok;
-  logic [24:0] length_change;
-  logic [24:0] length_change_size;
   logic        length_steady;
-  logic [39:0] master_length_now;
+  logic [39:0] master_length;
   logic        master_length_now_ok;
   logic        bound_ok_now;
   logic [39:0] previous_minus_watermark;
@@ -110,10 +113,33 @@ module record_decode (
   logic [2:0]  master_steps;
   logic        master_error;
   logic [15:0] master_index_next;
-  logic [39:0] master_length_new;
+  logic [15:0] master_index_before;
   logic        master_length_new_range;
   logic        bound_ok_new;
   logic        master_fits [16];
+
+  // a marker's interval lengths and checks, registered in its first two
+  // cycles at decode
+  logic [1:0]  check_step;
+  logic [39:0] marker_local;
+  logic [20:0] master_new_low;
+  logic [19:0] master_new_high;
+  logic [19:0] master_new_high_less;
+  logic [39:0] marker_master;
+  logic [24:0] marker_length_high;
+  logic [24:0] marker_length_low;
+  logic        check_closes;
+  logic        check_local_ok;
+  logic [23:0] check_local_length;
+  logic        check_steady;
+  logic        check_master_now_ok;
+  logic        check_bound_now;
+  logic        check_master_error;
+  logic        check_master_range;
+  logic [23:0] check_master_length;
+  logic        check_bound_new;
+  logic [15:0] check_master_fits;
+  logic [15:0] check_master_skip;
 
   // trigger judgement
   logic        trigger_open;
@@ -134,13 +160,12 @@ module record_decode (
   logic [39:0] update_bound;
   logic        concat_next;
   logic        append_next;
-  logic        append_closed_next;
   logic        direct_next;
   logic        drop_unlocked_next;
   logic        drop_pool_next;
   logic        gated_clk;
   logic [4:0]  loss_total;
-  logic        lock_next;
+  logic [15:0] locked_previous;
 
   assign record_type = record_data[47:46];
   assign channel = record_data[45:42];
@@ -149,7 +174,8 @@ module record_decode (
   assign is_trigger = record_valid & (record_type == TYPE_TRIGGER);
   assign is_channel_marker = record_valid & (record_type == TYPE_CHANNEL_MARKER);
   assign is_master_marker = record_valid & (record_type == TYPE_MASTER_MARKER);
-  assign marker_present = is_channel_marker | is_master_marker;
+  assign marker_present = is_channel_marker;
+  assign marker_channel = channel;
 
   // pairing by pulse number
   assign index_after = master_index + 16'd1;
@@ -160,15 +186,13 @@ module record_decode (
 
   // interval checks for a channel marker
   assign local_length = stamp - count[channel];
-  assign local_length_ok = (local_length[39:24] == '0) & (local_length[23:8] != '0);
-  assign length_change = {1'b0, local_length[23:0]} - {1'b0, length[channel]};
-  assign length_change_size = length_change[24] ? -length_change : length_change;
-  assign length_steady = length_change_size <= {5'b0, length[channel][23:4]};
-  assign master_length_now = master_time - master_time_previous;
+  assign local_length_ok = (marker_local[39:24] == '0) & (marker_local[23:8] != '0);
+  assign length_steady = ({1'b0, marker_local[23:0]} <= marker_length_high)
+                       & ({1'b0, marker_local[23:0]} >= marker_length_low);
   assign master_length_now_ok = master_previous_valid
-                              & (master_length_now[39:24] == '0)
-                              & (master_length_now[23:8] != '0)
-                              & ({2'b0, master_length_now[23:0]} < {local_length[23:0], 2'b00});
+                              & (master_length[39:24] == '0)
+                              & (master_length[23:8] != '0)
+                              & ({2'b0, master_length[23:0]} < {marker_local[23:0], 2'b00});
   assign previous_minus_watermark = master_time_previous - watermark;
   assign bound_ok_now = ~watermark_valid | ~previous_minus_watermark[39];
 
@@ -177,15 +201,16 @@ module record_decode (
   assign master_error = master_seen & (master_step != 2'd1);
   assign master_steps = (master_step == 2'd0) ? 3'd4 : {1'b0, master_step};
   assign master_index_next = master_seen ? master_index + {13'b0, master_steps} : {14'b0, pulse};
-  assign master_length_new = stamp - master_time;
-  assign master_length_new_range = (master_length_new[39:24] == '0) & (master_length_new[23:8] != '0);
+  assign master_index_before = master_index_next - 16'd2;
+  assign marker_master = {master_new_low[20] ? master_new_high_less : master_new_high, master_new_low[19:0]};
+  assign master_length_new_range = (marker_master[39:24] == '0) & (marker_master[23:8] != '0);
 
   assign latest_minus_watermark = master_time - watermark;
   assign bound_ok_new = ~watermark_valid | ~latest_minus_watermark[39];
 
   always_comb begin
     for (int c = 0; c < 16; c++) begin
-      master_fits[c] = {2'b0, master_length_new[23:0]} < {length[c], 2'b00};
+      master_fits[c] = {2'b0, marker_master[23:0]} < {length[c], 2'b00};
     end
   end
 
@@ -204,10 +229,49 @@ module record_decode (
       hold = pool_hold;
     end
     if (is_channel_marker) begin
-      hold = pool_busy | channel_busy[channel];
+      hold = ~check_step[1] | pool_busy | drain_busy[channel] | channel_busy[channel];
     end
     if (is_master_marker) begin
-      hold = pool_busy | ((channel_busy & master_affected) != '0);
+      hold = ~check_step[1] | pool_busy | ((channel_busy & master_affected) != '0);
+    end
+  end
+
+  // a marker spends two cycles at decode on its lengths and checks, which
+  // keeps the interval arithmetic out of the lock state logic
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_step <= '0;
+    end else if (take || retry) begin
+      check_step <= '0;
+    end else if ((is_channel_marker || is_master_marker) && !check_step[1]) begin
+      check_step <= check_step + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_step == 2'd0) begin
+      marker_local <= local_length;
+      master_new_low <= {1'b0, stamp[19:0]} - {1'b0, master_time[19:0]};
+      master_new_high <= stamp[39:20] - master_time[39:20];
+      master_new_high_less <= stamp[39:20] + ~master_time[39:20];
+      marker_length_high <= {1'b0, length[channel]} + {5'b0, length[channel][23:4]};
+      marker_length_low <= {1'b0, length[channel]} - {5'b0, length[channel][23:4]};
+    end
+    if (check_step == 2'd1) begin
+      check_closes <= closes_interval;
+      check_local_ok <= local_length_ok;
+      check_local_length <= marker_local[23:0];
+      check_steady <= length_steady;
+      check_master_now_ok <= master_length_now_ok;
+      check_bound_now <= bound_ok_now;
+      check_master_error <= master_error;
+      check_master_range <= master_length_new_range;
+      check_master_length <= marker_master[23:0];
+      check_bound_new <= bound_ok_new;
+      for (int c = 0; c < 16; c++) begin
+        check_master_fits[c] <= master_fits[c];
+        check_master_skip[c] <= master_index_before == index[c];
+      end
     end
   end
 
@@ -223,7 +287,7 @@ module record_decode (
     loss = '0;
     fail_next = '0;
     start_next = '0;
-    master_delta_next = master_length_now[23:0];
+    master_delta_next = master_length[23:0];
     update_channel = 1'b0;
     update_index = paired_index;
     update_count = stamp;
@@ -231,7 +295,6 @@ module record_decode (
     update_bound = master_has_index ? master_time_previous : master_time;
     concat_next = 1'b0;
     append_next = 1'b0;
-    append_closed_next = 1'b0;
     direct_next = 1'b0;
     drop_unlocked_next = 1'b0;
     drop_pool_next = 1'b0;
@@ -244,30 +307,33 @@ module record_decode (
 
     // master marker
     if (is_master_marker & take) begin
-      master_delta_next = master_length_new[23:0];
+      master_delta_next = check_master_length;
       for (int c = 0; c < 16; c++) begin
         if (state[c] == LOCKED) begin
-          if (master_error) begin
+          if (check_master_error) begin
             loss[c] = 1'b1;
             fail_next[c] = pending[c];
             state_next[c] = IDLE;
             pending_next[c] = 1'b0;
           end else if (pending[c]) begin
             pending_next[c] = 1'b0;
-            if (steady[c] & master_length_new_range & master_fits[c]) begin
+            if (steady[c] & check_master_range & check_master_fits[c]) begin
               start_next[c] = 1'b1;
             end else begin
               loss[c] = 1'b1;
               fail_next[c] = 1'b1;
               state_next[c] = ACQUIRE;
             end
-          end else if (master_index_next == index[c] + 16'd2) begin
+          end else if (check_master_skip[c]) begin
             loss[c] = 1'b1;
             state_next[c] = IDLE;
           end
+        end else if ((state[c] == ACQUIRE) & check_master_error) begin
+          state_next[c] = IDLE;
+          pending_next[c] = 1'b0;
         end else if ((state[c] == ACQUIRE) & pending[c]) begin
           pending_next[c] = 1'b0;
-          if (~master_error & master_length_new_range & master_fits[c] & bound_ok_new) begin
+          if (check_master_range & check_master_fits[c] & check_bound_new) begin
             start_next[c] = 1'b1;
             state_next[c] = LOCKED;
           end
@@ -284,11 +350,11 @@ module record_decode (
             state_next[channel] = IDLE;
           end else begin
             update_channel = 1'b1;
-            if (closes_interval & local_length_ok & ~pending[channel]) begin
-              update_length = local_length[23:0];
+            if (check_closes & check_local_ok & ~pending[channel]) begin
+              update_length = check_local_length;
               if (~master_has_index) begin
                 pending_next[channel] = 1'b1;
-              end else if (master_length_now_ok & bound_ok_now) begin
+              end else if (check_master_now_ok & check_bound_now) begin
                 start_next[channel] = 1'b1;
                 state_next[channel] = LOCKED;
               end
@@ -301,17 +367,17 @@ module record_decode (
             fail_next[channel] = 1'b1;
             state_next[channel] = IDLE;
             pending_next[channel] = 1'b0;
-          end else if (closes_interval
-                       & (~master_has_index | (local_length_ok & length_steady & master_length_now_ok))) begin
+          end else if (check_closes
+                       & (~master_has_index | (check_local_ok & check_steady & check_master_now_ok))) begin
             // ahead of its master marker the whole interval is judged there
             update_channel = 1'b1;
-            update_length = local_length[23:0];
+            update_length = check_local_length;
             concat_next = 1'b1;
             if (master_has_index) begin
               start_next[channel] = 1'b1;
             end else begin
               pending_next[channel] = 1'b1;
-              steady_next[channel] = local_length_ok & length_steady;
+              steady_next[channel] = check_local_ok & check_steady;
             end
           end else begin
             loss[channel] = 1'b1;
@@ -337,7 +403,6 @@ module record_decode (
           drop_pool_next = 1'b1;
         end else begin
           append_next = 1'b1;
-          append_closed_next = ~trigger_open;
         end
       end else begin
         direct_next = 1'b1;
@@ -404,14 +469,16 @@ module record_decode (
     end else if (is_master_marker && take) begin
       master_seen <= 1'b1;
       master_index <= master_index_next;
-      master_previous_valid <= master_seen & ~master_error;
+      master_previous_valid <= master_seen & ~check_master_error;
     end
   end
 
+  // the latest master interval is the new length of the marker that ends it
   always_ff @(posedge clk) begin
     if (is_master_marker && take) begin
       master_time <= stamp;
       master_time_previous <= master_time;
+      master_length <= marker_master;
     end
   end
 
@@ -425,7 +492,7 @@ module record_decode (
       divider_start <= '0;
       fail_request <= '0;
       master_write <= 1'b0;
-      lock_event <= 1'b0;
+      bound_update <= '0;
     end else begin
       append_valid <= append_next;
       concat_valid <= concat_next;
@@ -434,15 +501,17 @@ module record_decode (
       divider_start <= start_next;
       fail_request <= fail_next;
       master_write <= is_master_marker & take;
-      lock_event <= lock_next;
+      for (int c = 0; c < 16; c++) begin
+        bound_update[c] <= update_channel & (channel == c[3:0]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    append_closed <= append_closed_next;
+    append_closed <= ~trigger_open;
     append_channel <= channel;
     append_time <= stamp;
-    append_index <= append_closed_next ? index[channel][7:0] - 8'd1 : index[channel][7:0];
+    append_index <= trigger_open ? index[channel][7:0] : index[channel][7:0] - 8'd1;
     concat_channel <= channel;
     direct_channel <= channel;
     direct_time <= stamp;
@@ -452,11 +521,25 @@ module record_decode (
     master_write_time <= stamp;
   end
 
-  always_comb begin
-    lock_next = 1'b0;
-    for (int c = 0; c < 16; c++) begin
-      lock_next = lock_next | ((state_next[c] == LOCKED) & (state[c] != LOCKED));
+  // a new lock is seen from the registered state, and the watermark takes
+  // no result while a marker that may lock a channel is at decode, so that
+  // it cannot pass the M[k0] that the lock is judged against
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      locked_previous <= '0;
+    end else begin
+      locked_previous <= lock_status;
     end
+  end
+
+  assign lock_event = (lock_status & ~locked_previous) != '0;
+  always_comb begin
+    logic [15:0] waiting_lock;
+    for (int c = 0; c < 16; c++) begin
+      waiting_lock[c] = (state[c] == ACQUIRE) & pending[c];
+    end
+    marker_wait = (is_channel_marker & (state[channel] == ACQUIRE))
+                | (is_master_marker & (waiting_lock != '0));
   end
 
   // counters; losses are added up from the registered flush requests
@@ -479,7 +562,7 @@ module record_decode (
       count_drop_unlocked <= drop_unlocked_next;
       count_drop_pool <= drop_pool_next;
       count_lock_losses <= loss_total;
-      count_master_errors <= is_master_marker & take & master_error;
+      count_master_errors <= is_master_marker & take & check_master_error;
     end
   end
 
@@ -493,5 +576,7 @@ module record_decode (
       lock_status[c] = state[c] == LOCKED;
     end
   end
+
+  assign master_previous = master_time_previous;
 
 endmodule

@@ -44,6 +44,8 @@ module trigger_path (
 
   // decode outputs
   logic         marker_present;
+  logic [3:0]   marker_channel;
+  logic [15:0]  drain_busy;
   logic         append_valid;
   logic         append_closed;
   logic [3:0]   append_channel;
@@ -66,7 +68,11 @@ module trigger_path (
   logic [15:0]  master_write_index;
   logic [39:0]  master_write_time;
   logic [639:0] marker_bound;
+  logic [15:0]  bound_update;
+  logic [39:0]  master_previous;
+  logic         master_previous_valid;
   logic         lock_event;
+  logic         marker_wait;
 
   // pool status
   logic         pool_hold;
@@ -155,9 +161,11 @@ module trigger_path (
     .watermark_valid     (watermark_valid),
     .pool_hold           (pool_hold),
     .pool_busy           (pool_busy),
+    .drain_busy          (drain_busy),
     .pool_full           (pool_full),
     .closed_busy         (closed_busy),
     .marker_present      (marker_present),
+    .marker_channel      (marker_channel),
     .append_valid        (append_valid),
     .append_closed       (append_closed),
     .append_channel      (append_channel),
@@ -183,8 +191,12 @@ module trigger_path (
     .master_write_index  (master_write_index),
     .master_write_time   (master_write_time),
     .marker_bound        (marker_bound),
+    .bound_update        (bound_update),
+    .master_previous     (master_previous),
+    .master_previous_valid (master_previous_valid),
     .lock_status         (lock_status),
     .lock_event          (lock_event),
+    .marker_wait         (marker_wait),
     .count_triggers_in   (count_triggers_in),
     .count_drop_unlocked (count_drop_unlocked),
     .count_drop_pool     (count_drop_pool),
@@ -206,6 +218,7 @@ module trigger_path (
     .bist_check     (bist_check),
     .bist_error     (bist_error[4:3]),
     .marker_present (marker_present),
+    .marker_channel (marker_channel),
     .append_valid   (append_valid),
     .append_closed  (append_closed),
     .append_channel (append_channel),
@@ -216,6 +229,7 @@ module trigger_path (
     .flush_request  (flush_request),
     .pool_hold      (pool_hold),
     .pool_busy      (pool_busy),
+    .drain_busy     (drain_busy),
     .pool_full      (pool_full),
     .closed_busy    (closed_busy),
     .closed_pending (closed_pending),
@@ -362,10 +376,14 @@ module trigger_path (
     .clk             (clk),
     .rst_n           (rst_n),
     .marker_bound    (marker_bound),
+    .bound_update    (bound_update),
+    .master_previous (master_previous),
+    .master_previous_valid (master_previous_valid),
     .lock_status     (lock_status),
     .channel_enable  (channel_enable),
     .closed_pending  (closed_pending),
     .lock_event      (lock_event),
+    .marker_wait     (marker_wait),
     .direct_enter    (direct_valid),
     .direct_channel  (direct_channel),
     .drain_enter     (drain_enter),

@@ -12,6 +12,7 @@ module trigger_wait (
   input  logic          bist_check,
   output logic [1:0]    bist_error,
   input  logic          marker_present,
+  input  logic [3:0]    marker_channel,
   input  logic          append_valid,
   input  logic          append_closed,
   input  logic [3:0]    append_channel,
@@ -22,6 +23,7 @@ module trigger_wait (
   input  logic [15:0]   flush_request,
   output logic          pool_hold,
   output logic          pool_busy,
+  output logic [15:0]   drain_busy,
   output logic          pool_full,
   output logic [15:0]   closed_busy,
   output logic [15:0]   closed_pending,
@@ -85,10 +87,30 @@ module trigger_wait (
   logic [9:0]  link_entry;
   logic [9:0]  link_next;
   logic [63:0] link_word;
+  logic        link_write_now;
+  logic        link_busy;
 
   logic [15:0] flush_pending;
   logic [15:0] blocked;
   logic [3:0]  rotate;
+
+  // a close onto a closed list that is not empty leaves the old part as a
+  // segment, and the drain jumps to the open list's head after its last entry
+  logic        segment_valid [16];
+  logic [9:0]  segment_head [16];
+  logic [10:0] segment_count [16];
+  logic        segment_jump;
+
+  // channels whose closed list still holds a segment from before the
+  // latest close
+  logic [15:0] behind;
+  logic [15:0] drain_ready_list;
+  logic [15:0] drain_candidates;
+  logic [15:0] drain_others;
+  logic [3:0]  drain_pick;
+  logic        drain_pick_valid;
+  logic [3:0]  drain_next;
+  logic        drain_next_valid;
 
   // append
   logic [4:0]  append_list;
@@ -106,6 +128,7 @@ module trigger_wait (
   logic [4:0]  concat_open;
   logic [4:0]  concat_closed;
   logic        concat_move;
+  logic        concat_split;
   logic        concat_link;
   logic [10:0] concat_total;
 
@@ -123,6 +146,9 @@ module trigger_wait (
 
   // flush splice
   logic        splice_found;
+  logic [3:0]  splice_pick;
+  logic [15:0] splice_others;
+  logic [3:0]  splice_next;
   logic [3:0]  splice_channel;
   logic        splice_empty;
   logic [10:0] splice_count;
@@ -248,7 +274,8 @@ module trigger_wait (
   assign concat_open = {1'b0, concat_channel};
   assign concat_closed = {1'b1, concat_channel};
   assign concat_move = concat_valid & (count[concat_open] != '0);
-  assign concat_link = concat_move & (count[concat_closed] != '0);
+  assign concat_split = concat_move & (count[concat_closed] != '0) & ~segment_valid[concat_channel];
+  assign concat_link = concat_move & (count[concat_closed] != '0) & segment_valid[concat_channel];
   assign concat_total = count[concat_closed] + count[concat_open];
   assign link_start = append_link | concat_link;
 
@@ -266,19 +293,46 @@ module trigger_wait (
   assign refill_return = read_valid_2 & (read_kind_2 == READ_REFILL);
   assign link_drained = drain_commit & (link_state != LINK_IDLE) & (link_entry == read_entry_2);
 
-  // flush splice, one list at a time
+  // the tail word is written back as it returns unless an append takes the
+  // port, and the decode may take a record in that cycle
+  assign link_write_now = (link_state == LINK_WAIT) & read_valid_2 & (read_kind_2 == READ_LINK) & ~append_valid;
+  assign link_busy = (link_state != LINK_IDLE) & ~link_write_now;
+  assign segment_jump = segment_valid[read_channel_2] & (segment_count[read_channel_2] == 11'd1);
+
+  // flush splice, one list a cycle, picked a cycle ahead
+  // The pick passes over the list served now and is taken only while its
+  // request is still pending.
   always_comb begin
-    splice_found = 1'b0;
-    splice_channel = '0;
+    splice_others = flush_pending;
+    if (splice_found) begin
+      splice_others[splice_pick] = 1'b0;
+    end
+  end
+
+  always_comb begin
+    splice_next = splice_pick;
     for (int c = 15; c >= 0; c--) begin
-      if (flush_pending[c]) begin
-        splice_found = 1'b1;
-        splice_channel = c[3:0];
+      if (splice_others[c]) begin
+        splice_next = c[3:0];
       end
     end
   end
 
-  assign splice_count = count[{1'b0, splice_channel}];
+  // the open list's count is read with the pick, since the decode holds
+  // every record while a flush is pending
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      splice_pick <= '0;
+      splice_count <= '0;
+    end else begin
+      splice_pick <= splice_next;
+      splice_count <= count[{1'b0, splice_next}];
+    end
+  end
+
+  assign splice_channel = splice_pick;
+  assign splice_found = flush_pending[splice_pick];
+
   assign splice_empty = splice_count == '0;
 
   // write port: initialization, append, link, splice, spill
@@ -294,6 +348,10 @@ module trigger_wait (
       write_valid = 1'b1;
       write_entry = link_entry;
       write_word = {link_word[63:58], link_next, link_word[47:0]};
+    end else if (link_write_now) begin
+      write_valid = 1'b1;
+      write_entry = link_entry;
+      write_word = {read_word[63:58], link_next, read_word[47:0]};
     end else if (splice_found && !splice_empty && !refill_busy && (link_state == LINK_IDLE)) begin
       write_valid = 1'b1;
       splice_write = 1'b1;
@@ -307,21 +365,53 @@ module trigger_wait (
     end
   end
 
-  // drain choice, round robin from the last channel served
+  // drain choice, round robin with channels that hold a segment first
+  // The pick is made a cycle ahead and read only while it is still ready,
+  // and it stays until it is read. A read returning now does not bar it.
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      behind[c] = segment_valid[c];
+      drain_busy[c] = (drain_first && (read_channel_1 == c[3:0]))
+                    || (drain_second && (read_channel_2 == c[3:0]));
+      drain_ready_list[c] = (count[16 + c] != '0) && !blocked[c] && !drain_busy[c]
+                          && !(marker_present && (marker_channel == c[3:0]));
+      drain_others[c] = (count[16 + c] != '0) && !blocked[c]
+                      && !(drain_first && (read_channel_1 == c[3:0]))
+                      && !(marker_present && (marker_channel == c[3:0]));
+    end
+    if (issue_drain_found) begin
+      drain_others[drain_pick] = 1'b0;
+    end
+    drain_candidates = ((drain_others & behind) != '0) ? (drain_others & behind) : drain_others;
+  end
+
   always_comb begin
     logic [3:0] candidate;
-    issue_drain_found = 1'b0;
-    issue_drain_channel = '0;
+    drain_next_valid = 1'b0;
+    drain_next = '0;
     for (int step = 16; step >= 1; step--) begin
       candidate = rotate + step[3:0];
-      if ((count[{1'b1, candidate}] != '0) && !blocked[candidate]
-          && !(drain_first && (read_channel_1 == candidate))
-          && !(drain_second && (read_channel_2 == candidate))) begin
-        issue_drain_found = 1'b1;
-        issue_drain_channel = candidate;
+      if (drain_candidates[candidate]) begin
+        drain_next_valid = 1'b1;
+        drain_next = candidate;
       end
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_pick_valid <= 1'b0;
+      drain_pick <= '0;
+    end else begin
+      if (!issue_drain_found || drain_issue) begin
+        drain_pick_valid <= drain_next_valid;
+        drain_pick <= drain_next;
+      end
+    end
+  end
+
+  assign issue_drain_found = drain_pick_valid & drain_ready_list[drain_pick];
+  assign issue_drain_channel = drain_pick;
 
   // read issue: link, refill, drain; a refill and a drain may overlap, but
   // never two of one kind
@@ -337,12 +427,12 @@ module trigger_wait (
         link_issue = !read_busy && !(write_valid && (write_entry[9] == link_entry[9]));
         issue_kind = READ_LINK;
         issue_entry = link_entry;
-      end else if ((cache_count < 4'd3) && (stack_count != '0) && !refill_busy && !marker_present
+      end else if ((cache_count < 4'd6) && (stack_count != '0) && !refill_busy
                    && !splice_write && !spill_write) begin
         refill_issue = !(write_valid && (write_entry[9] == stack_head[9]));
         issue_kind = READ_REFILL;
         issue_entry = stack_head;
-      end else if (issue_drain_found && drain_room && !marker_present && !concat_valid
+      end else if (issue_drain_found && drain_room && !concat_valid
                    && !link_start && (link_state == LINK_IDLE) && (cache_count <= 4'd6)) begin
         drain_issue = !(write_valid && (write_entry[9] == head[{1'b1, issue_drain_channel}][9]));
       end
@@ -454,6 +544,11 @@ module trigger_wait (
       flush_pending <= '0;
       blocked <= '0;
       rotate <= '0;
+      for (int c = 0; c < 16; c++) begin
+        segment_valid[c] <= 1'b0;
+        segment_head[c] <= '0;
+        segment_count[c] <= '0;
+      end
       buffer_valid[0] <= 1'b0;
       buffer_valid[1] <= 1'b0;
       count_flush <= '0;
@@ -471,6 +566,9 @@ module trigger_wait (
       link_state <= LINK_IDLE;
       flush_pending <= '0;
       blocked <= '0;
+      for (int c = 0; c < 16; c++) begin
+        segment_valid[c] <= 1'b0;
+      end
       buffer_valid[0] <= 1'b0;
       buffer_valid[1] <= 1'b0;
       count_flush <= '0;
@@ -484,7 +582,7 @@ module trigger_wait (
 
       // a drained head moves on; an append to the emptied list overrides it
       if (drain_commit) begin
-        head[drain_list] <= link_drained ? link_next : read_word[57:48];
+        head[drain_list] <= link_drained ? link_next : segment_jump ? segment_head[read_channel_2] : read_word[57:48];
       end
 
       // append
@@ -516,14 +614,17 @@ module trigger_wait (
       // and the list's new head is the entry the job would have linked
       case (link_state)
         LINK_IDLE: begin
-          if (append_link) begin
-            link_state <= LINK_READ;
+          // the job's entries are loaded on every append or close, and the
+          // job starts only when a relink is needed
+          if (append_valid) begin
             link_entry <= tail[append_list];
             link_next <= append_entry;
-          end else if (concat_link) begin
-            link_state <= LINK_READ;
+          end else if (concat_valid) begin
             link_entry <= tail[concat_closed];
             link_next <= head[concat_open];
+          end
+          if (append_link || concat_link) begin
+            link_state <= LINK_READ;
           end
         end
         LINK_READ: begin
@@ -535,6 +636,8 @@ module trigger_wait (
         end
         LINK_WAIT: begin
           if (link_drained) begin
+            link_state <= LINK_IDLE;
+          end else if (link_write_now) begin
             link_state <= LINK_IDLE;
           end else if (read_valid_2 && (read_kind_2 == READ_LINK)) begin
             link_state <= LINK_WRITE;
@@ -591,6 +694,16 @@ module trigger_wait (
           count[l] <= count[l]
                     + {10'b0, append_valid && (append_list == l[4:0])}
                     - {10'b0, drain_commit && (drain_list == l[4:0])};
+        end
+      end
+      for (int c = 0; c < 16; c++) begin
+        if (concat_split && (concat_channel == c[3:0])) begin
+          segment_valid[c] <= 1'b1;
+          segment_head[c] <= head[{1'b0, c[3:0]}];
+          segment_count[c] <= count[16 + c];
+        end else if (drain_commit && (read_channel_2 == c[3:0]) && segment_valid[c]) begin
+          segment_valid[c] <= !segment_jump;
+          segment_count[c] <= segment_count[c] - 11'd1;
         end
       end
       waiting <= waiting
@@ -660,10 +773,10 @@ module trigger_wait (
   // any append to a list without a spare holds the next record, so the
   // hold does not wait for the drain's return
   assign link_possible = (append_valid & ~append_reserved) | concat_link;
-  assign pool_hold = init_busy | (link_state != LINK_IDLE) | link_possible | flush_busy
+  assign pool_hold = init_busy | link_busy | link_possible | flush_busy
                    | (((stack_count != '0) | refill_busy)
                       & (cache_count < (append_valid ? 4'd4 : 4'd2)));
-  assign pool_busy = init_busy | (link_state != LINK_IDLE) | link_possible | flush_busy | read_busy;
+  assign pool_busy = init_busy | link_busy | link_possible | flush_busy;
 
   always_comb begin
     for (int c = 0; c < 16; c++) begin

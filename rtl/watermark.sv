@@ -2,10 +2,14 @@ module watermark (
   input  logic          clk,
   input  logic          rst_n,
   input  logic [639:0]  marker_bound,
+  input  logic [15:0]   bound_update,
+  input  logic [39:0]   master_previous,
+  input  logic          master_previous_valid,
   input  logic [15:0]   lock_status,
   input  logic [15:0]   channel_enable,
   input  logic [15:0]   closed_pending,
   input  logic          lock_event,
+  input  logic          marker_wait,
   input  logic          direct_enter,
   input  logic [3:0]    direct_channel,
   input  logic          drain_enter,
@@ -23,19 +27,26 @@ module watermark (
 
   logic [3:0]  flight [16];
   logic [15:0] busy;
+  logic [15:0] counting;
+  logic [15:0] older;
+  logic [15:0] older_next;
   logic [39:0] bound [16];
   logic [39:0] marker [16];
 
-  // bound after a take
-  logic [39:0] take_marker_bound;
-  logic [39:0] take_margin;
-  logic [39:0] take_bound;
+  // last record taken, applied a cycle later
+  logic [15:0] taken;
+  logic [39:0] taken_time;
+  logic [39:0] raise_margin;
+  logic        raise;
 
   // scan over the channels
   logic [3:0]  scan_channel;
   logic        scan_clean;
   logic        scan_counted;
   logic [39:0] pick_bound;
+  logic [39:0] pick_marker;
+  logic [3:0]  pick_channel;
+  logic        pick_stale;
   logic        pick_counted;
   logic        pick_first;
   logic        pick_last;
@@ -47,6 +58,7 @@ module watermark (
   logic        least_next_valid;
   logic [39:0] result;
   logic        result_valid;
+  logic        result_idle;
   logic [39:0] advance;
 
   // records in flight per channel, from leaving the pool or the decode to
@@ -71,28 +83,46 @@ module watermark (
   always_comb begin
     for (int c = 0; c < 16; c++) begin
       busy[c] = closed_pending[c] | (flight[c] != '0);
-    end
-  end
-
-  // an idle channel's bound follows M[K-1]; a busy one's drops to M[K-1]
-  // when it became busy and then follows the master times the heap takes,
-  // never above M[K-1]
-  always_comb begin
-    for (int c = 0; c < 16; c++) begin
+      counting[c] = (lock_status[c] & channel_enable[c]) | busy[c];
       marker[c] = marker_bound[40*c +: 40];
     end
   end
 
-  assign take_marker_bound = marker[take_channel];
-  assign take_margin = take_time - take_marker_bound;
-  assign take_bound = take_margin[39] ? take_time : take_marker_bound;
+  // a channel holds a trigger older than K-1 from a close that finds it
+  // busy until it has nothing left in its closed list or in flight
+  assign older_next = busy & (older | bound_update);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      older <= '0;
+      taken <= '0;
+    end else begin
+      older <= older_next;
+      for (int c = 0; c < 16; c++) begin
+        taken[c] <= take & (take_channel == c[3:0]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_time <= take_time;
+  end
+
+  // bound per channel, the later of the last record taken and M[K-1]
+  // A record taken is written as it is, because it is never before the
+  // bound. The scan raises the bound to M[K-1] once no older trigger waits,
+  // unless the bound it read has been written since.
+  assign raise_margin = pick_bound - pick_marker;
+  assign raise = pick_counted & ~pick_stale & ~older_next[pick_channel] & raise_margin[39];
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 16; c++) begin
-      if (!busy[c]) begin
+      if (!counting[c] || (bound_update[c] && !busy[c])) begin
         bound[c] <= marker[c];
-      end else if (take && (take_channel == c[3:0])) begin
-        bound[c] <= take_bound;
+      end else if (taken[c]) begin
+        bound[c] <= taken_time;
+      end else if (raise && (pick_channel == c[3:0])) begin
+        bound[c] <= pick_marker;
       end
     end
   end
@@ -100,18 +130,22 @@ module watermark (
   // least over the counted channels: one channel is picked a cycle, the
   // least is formed a cycle later, and the result is compared with the
   // watermark in the cycle after the scan
-  assign scan_counted = (lock_status[scan_channel] & channel_enable[scan_channel]) | busy[scan_channel];
+  assign scan_counted = counting[scan_channel];
   assign scan_margin = pick_bound - least;
   assign scan_lower = ~least_valid | scan_margin[39];
   assign least_next = (pick_counted & (pick_first | scan_lower)) ? pick_bound : least;
   assign least_next_valid = pick_counted | (least_valid & ~pick_first);
   assign advance = result - watermark;
 
+  // with no channel counted, the result is M[Km-1]
   always_ff @(posedge clk) begin
     pick_bound <= bound[scan_channel];
+    pick_marker <= marker[scan_channel];
+    pick_channel <= scan_channel;
+    pick_stale <= taken[scan_channel] | !counting[scan_channel] | bound_update[scan_channel];
     least <= least_next;
     if (pick_last) begin
-      result <= least_next;
+      result <= least_next_valid ? least_next : master_previous;
     end
   end
 
@@ -126,6 +160,7 @@ module watermark (
       pick_last <= 1'b0;
       least_valid <= 1'b0;
       result_valid <= 1'b0;
+      result_idle <= 1'b0;
       watermark <= '0;
       watermark_valid <= 1'b0;
     end else begin
@@ -140,7 +175,10 @@ module watermark (
       end
       least_valid <= least_next_valid;
       result_valid <= pick_last & least_next_valid & scan_clean & ~lock_event;
-      if (result_valid && !lock_event && (!watermark_valid || !advance[39])) begin
+      result_idle <= pick_last & ~least_next_valid & scan_clean & ~lock_event
+                   & master_previous_valid & watermark_valid;
+      if ((result_valid || result_idle) && !lock_event && !marker_wait
+          && (!watermark_valid || !advance[39])) begin
         watermark <= result;
         watermark_valid <= 1'b1;
       end

@@ -73,6 +73,19 @@ buffer. The direct trigger has priority at cycle 2. A drain entry also
 gives way to the master-time write that follows every master marker, because
 both use the master table's port.
 
+A marker spends three cycles at decode. The first registers its interval
+lengths and the bounds of a steady length (the latest length plus and minus
+1/16 of it). A channel marker's ``t - L[K]`` is the subtraction that judges
+a trigger, and the new master length is registered as a lower half of 20
+bits with its borrow and the upper half for either borrow. The second cycle
+registers the interval checks, and the third updates the lock state and is
+the cycle in which the record is taken. The latest master length is kept
+from the master marker that ended it.
+
+At cycle 4 the offset is formed for both tables, in a lower half of 24 bits
+and an upper half of 16 bits for either borrow, and the table and the
+borrow are selected last.
+
 Entry at cycle 2 needs a credit. Four credits cover the records from cycle 2
 to the heap, including the holding queue, so the queue never overflows and
 the pipeline after cycle 2 never stalls. The decode sends a trigger on the
@@ -95,16 +108,18 @@ register only for these reasons:
        was appended to a list without a spare, or the free cache is short
        while a refill is possible
    * - channel marker
-     - the channel's divider or slope write is busy, a pool read is in
-       flight, or the pool is relinking or flushing
+     - its first two cycles, the channel's divider or slope write is busy,
+       a drain read of the channel is in flight, or the pool is relinking
+       or flushing
    * - master marker
-     - a divider or slope write of a channel that is not idle is busy, a
-       pool read is in flight, or the pool is relinking or flushing
+     - its first two cycles, a divider or slope write of a channel that is
+       not idle is busy, or the pool is relinking or flushing
 
 With conforming input a divider is never busy when a marker of its channel
-arrives, and the other holds last a few cycles. A trigger never waits for
-the pool to drain. When 1,024 triggers wait, it is dropped and counted in
-``DROP_POOL``.
+arrives, and the other holds last a few cycles. The drain goes on while
+markers wait, so a marker cluster does not stop the heap's supply. A
+trigger never waits for the pool to drain. When 1,024 triggers wait, it is
+dropped and counted in ``DROP_POOL``.
 
 Decode and lock
 ---------------
@@ -135,8 +150,9 @@ there, and otherwise at that master marker, for every pending channel in the
 same cycle. A locked channel whose marker comes ahead of the master keeps its
 lock until then: the open list is moved onto the closed list at once, the
 local checks are kept in a flag, and the master marker decides on the whole
-interval. A successful close starts the channel's divider with the master
-length and the local length. When the divider is done, the word
+interval. A master marker out of sequence returns every channel to idle,
+and each locked one counts a loss of lock. A successful close starts the
+channel's divider with the master length and the local length. When the divider is done, the word
 ``{slope, L[K-1]}`` is written into the marker table, ``L[K-1]`` being
 rebuilt as ``L[K]`` less the stored length. The channel's resolved index then
 moves to ``K - 1``.
@@ -229,7 +245,7 @@ Free entries are kept in a cache of up to eight entry numbers in flops and a
 stack threaded through the pool's next pointers, with its head and count in
 flops. Drained entries go to the cache, so under steady load the cache
 serves the appends and the stack is not touched. The cache is refilled from
-the stack, one read at a time, while it holds fewer than three entries, and
+the stack, one read at a time, while it holds fewer than six entries, and
 spills one entry to the stack when it holds seven or more.
 Initialization writes the stack as the chain 0, 1, ... 1,023 in 512 cycles,
 both macros at once.
@@ -247,23 +263,39 @@ both macros at once.
    * - close
      - at a successful close, or a close waiting for the master, the open
        list is moved onto the closed list and the two lists swap spares.
-       When the closed list is not empty, its tail is relinked to the open
-       list's head.
+       When the closed list is not empty, its entries are kept as a
+       segment (its count and the open list's head in flops), and the
+       drain takes the open list's head after the segment's last entry.
+       Only a close that finds a segment still pending relinks the closed
+       list's tail to the open list's head.
    * - relink
-     - read the tail word and write it back with the new next pointer. The
-       decode holds records meanwhile, and no drain read starts.
+     - read the tail word and write it back with the new next pointer in
+       the cycle it returns, or later when an append takes the write port.
+       The decode holds records until the write, and no drain read starts.
+       A relink after an append therefore costs the decode four cycles,
+       which is about the input link's pace of one record in 3.7 cycles
+       when the pool runs out of free entries and every append takes the
+       spare of another list.
    * - drain
      - read the head of a closed list, chosen round robin among the
-       channels whose closed list is not empty, not blocked and not already
-       being read. If the word's interval is resolved (``k`` not after the
-       channel's resolved index), the trigger goes to the two-entry drain
-       buffer, the head moves on and the entry goes to the cache. Otherwise
+       channels whose closed list is not empty, not blocked, not already
+       being read and without a channel marker at decode. Channels whose
+       closed list still holds a segment go first. The channel is picked a
+       cycle before its read, passing over the channel read in that cycle,
+       and read only if it is still ready. If the word's interval is
+       resolved (``k`` not after the channel's resolved index), the trigger
+       goes to the two-entry drain buffer, the head moves on and the entry
+       goes to the cache. Otherwise
        the channel is blocked until its resolved index changes. Up to two
        drain reads are in flight when the buffer has room for both.
    * - flush
      - at a loss of lock, one write splices the open list onto the free
        stack (the tail's next pointer becomes the stack head) and its count
-       is added to ``DROP_FLUSH``. The list keeps its spare.
+       is added to ``DROP_FLUSH``. The list keeps its spare. The list to
+       splice and its count are picked a cycle ahead, passing over the one
+       spliced in that cycle, so the lists are spliced one a cycle. The
+       count cannot change meanwhile, because the decode holds every record
+       while a flush is pending.
 
 Entries are counted, not terminated, so a tail's next pointer is never read
 and may name an entry that another list has since taken. One pool read
@@ -293,35 +325,64 @@ than ``last + DT`` changes no result. A record that is not below the
 watermark has ``m - last`` of at least ``DT`` once the watermark has passed
 ``last + DT``, and a record below the watermark is dropped by the heap.
 
+The sweep picks ``last`` two cycles before the test and forms the
+difference to the watermark in between, as a lower half of 24 bits and an
+upper half of 16 bits for either borrow. The test is skipped when a record
+of that channel was accepted since the pick.
+
 The ``DEAD_TIME`` value in force when the record reaches the check is used.
 
 Watermark
 ---------
 
 A channel counts when it is locked and enabled, or while it is busy (a
-channel that has lost lock still has records to hand over). For each channel
-the unit
-keeps the number of records in flight, from the direct entry or the drain
-buffer to the heap or a drop, and a bound. A channel is busy while its
-closed list, its drain reads or drain buffer entries, or its in-flight count
-is not empty.
+channel that has lost lock still has records to hand over). A channel is
+busy while its closed list, its drain reads or drain buffer entries, or its
+count of records in flight (from the direct entry or the drain buffer to
+the heap or a drop) is not empty.
 
-* While the channel is not busy, its bound follows ``M[K-1]``.
-* While it is busy, the bound holds, and at each of its records that the
-  heap takes it becomes the lesser of that record's master time and
-  ``M[K-1]``.
+Each channel has a bound, the later of the master time of its last record
+taken by the heap and ``M[k]``, with ``k`` as in the specification. The
+unit holds ``M[K-1]`` of the decode and one flag a channel for the older
+case:
 
-For a conforming sender a channel's records reach the heap in local-time
-order, so the bound is never above a record that is still to come.
+* A close (the decode's update of the channel's marker history) that finds
+  the channel busy sets the flag, because its waiting triggers belong to an
+  interval before the new ``K - 1``. The flag is cleared when the channel is
+  no longer busy.
+* A record taken by the heap becomes the bound one cycle after the take. It
+  is never before the bound for a conforming sender.
+* Without the flag the bound is raised to ``M[K-1]`` when that is later.
+  The scan below does this for the channel it reads, and skips it when the
+  bound has been written since the read.
+* A close that finds the channel idle, and every cycle in which the channel
+  does not count, set the bound to ``M[K-1]``. This also starts the bound
+  afresh when the channel locks.
 
-The least is formed by a scan of one channel a cycle (the bound is picked
-in one cycle and compared in the next), and the watermark takes the scan's
-result every 16 cycles, in the cycle after the scan, when it is not before
-the current value. ``watermark_valid`` rises with the first result. Each channel's bound
-only grows, and a record that appears after its channel was scanned is not
-below the bound read, so the result of a scan is still a lower bound when it
-is taken. A channel that locks during a scan, or before its result is taken,
-may be missing from it, so that result is discarded.
+While the flag is set the bound is the last record's master time or the
+``M[k]`` that was in force at the close, whichever is later, which is the
+specification's value as long as the older triggers wait. After they have
+gone and before the channel's first record of interval ``K - 1`` is taken,
+and for up to 16 cycles until the scan raises it, the bound is lower than
+the specification's, which never lets a record through early.
+
+The least over the counting channels is formed by a scan of one channel a
+cycle (the bound is picked in one cycle and compared in the next), and the
+watermark takes the scan's result every 16 cycles, in the cycle after the
+scan, when it is not before the current value. ``watermark_valid`` rises
+with the first result. Each channel's bound only grows while it counts, and
+a record that appears after its channel was scanned is not below the bound
+read, so the result of a scan is still a lower bound when it is taken. A
+channel that locks during a scan, or before its result is taken, may be
+missing from it, so that result is discarded. A scan in which no channel
+counts gives ``M[Km-1]``, which the watermark takes under the same rule
+once it is valid.
+
+The decode signals a new lock from its registered lock state. No result is
+taken while a marker that may lock a channel (a channel marker of an
+acquiring channel, or a master marker while a close waits for it) is at
+decode, so the watermark cannot pass the ``M[k0]`` that the lock is judged
+against.
 
 Latency assertion
 -----------------
@@ -354,9 +415,6 @@ Behaviour the specification leaves open
    * - channel marker while a locked channel's close waits for the master
      - loss of lock and the waiting interval fails as above; the marker then
        starts a new acquisition
-   * - master marker out of sequence
-     - locked channels lose lock and return to idle; an acquiring channel
-       drops its waiting close
    * - a channel marker of a channel whose divider is still busy
      - the marker waits at decode until the slope is written
    * - ``DEAD_TIME`` written while a trigger waits in the pool
