@@ -87,15 +87,24 @@ and the lock state of each channel. It follows the specification's rules
 for master marker indices, pairing by pulse number, acquisition and lock,
 the trigger table, the open and closed lists and dead time. Master times
 are kept unwrapped, so that the dead-time test uses the exact difference.
+A ``DEAD_TIME`` value applies to every trigger that the model checks after
+the write.
 
-The model has no clock. It cannot tell when the heap releases a record,
-and it bounds the watermark from above by the least ``M[K-1]`` of the
-locked, enabled channels. Where a result would depend on timing (a channel
-that relocks below that bound, a pending pool within 400 entries of full,
-a trigger that may be lost at a reset and could also be dropped for
-another reason), it reports the stimulus as outside what it predicts, and
-the run fails. ``DROP_HEAP_FULL`` and ``DROP_BELOW_WATERMARK`` are expected
-to be 0 with conforming input.
+The model has no clock. It cannot tell when the heap releases a record or
+when the pool drains, so it bounds the watermark from above. A channel's
+bound can be no higher than the greater of ``M[K-1]`` and the master time
+of the channel's last accepted trigger, because the heap can only have
+taken records that the model has accepted, and the least of these over
+the locked, enabled channels bounds ``W``. A channel that relocks with
+``M[k0]`` at or above that bound is sure to lock. Where a result would
+depend on timing (a channel that relocks below that bound, a pending pool
+within 400 entries of full, a trigger that may be lost at a reset and could
+also be dropped for another reason), the model reports the stimulus as
+outside what it predicts, and the run fails. It does the same for a trigger
+that would enter the pool or the heap earlier in local time than the
+previous such trigger of its channel, which a conforming sender never
+sends. ``DROP_BELOW_WATERMARK`` is expected to be 0, and ``DROP_HEAP_FULL``
+to be 0 outside the heap-full case of ``rates``.
 
 Checks
 ------
@@ -140,10 +149,12 @@ optional), and then reads 15 registers.
 
 Records whose fate the specification leaves open are optional: triggers in
 the input FIFO when ``link_rst_n`` falls, every trigger of the saturated
-run, and records already released when a reset falls. A scoreboard entry
-for an optional trigger may be skipped, and ``TRIGGERS_IN`` and
-``SEGMENTS_OUT`` are then checked against the range that the optional
-records allow. A link reset lets up to 17 released records (16 in the
+run, records already released when a reset falls, and the records of the
+second interval of the heap-full case, of which the drain order decides
+which find the heap full. A scoreboard entry for an optional trigger may be
+skipped, and ``TRIGGERS_IN`` and ``SEGMENTS_OUT`` are then checked against
+the range that the optional records allow, less the expected
+``DROP_HEAP_FULL``. A link reset lets up to 17 released records (16 in the
 output FIFO and one in the serializer) go missing without error.
 
 Runs
@@ -152,8 +163,8 @@ Runs
 Every run starts with all three resets low for 500 ns from time 0,
 releases them in a random order and starts the master and local counters
 about 20,000 to 300,000 ticks below 2\ :sup:`40`, so that every run
-crosses the wrap. Each run sets its own watchdog; the whole suite simulates
-in about 7 s in Verilator.
+crosses the wrap. Each run sets its own watchdog, and the whole suite
+simulates in about 14 s in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +209,7 @@ in about 7 s in Verilator.
        beats arriving throughout, then a frame in the first ring cycles
        after release and records from the first accepted cycle.
      - Resets; Register ring
-     - R8
+     - R8, R16
    * - ``reset_minimum``
      - Resets of exactly 500 ns: the core reset swept over 15 ring cycles of
        a write frame, the ring reset over 10 positions of a read frame, all
@@ -208,51 +219,65 @@ in about 7 s in Verilator.
        After each, the transfer is either whole or absent and the next
        access is served.
      - Resets
-     - R7, R8
+     - R7, R8, R16
    * - ``link_framing``
      - A gap on the first, second and third edge after a link reset; a link
        reset released on each beat position in a trigger stream; a gap
        after one and after two beats of a record; a type ``00`` record; a
-       ninth record without a gap.
+       ninth record without a gap. ``scan_en`` is held high throughout,
+       which ``test_mode`` low makes the chip ignore.
      - Input framing
      - R7
    * - ``late``
-     - Triggers at the lateness bound (``t = L[K-1]``) and one tick before
-       it; a trigger with the local time of the marker that follows it; a
-       late trigger sent straight after its channel's marker while 40
-       triggers drain from the closed list, with a dead time that makes the
-       order visible; late triggers by the direct path.
+     - Triggers of eight channels at the lateness bound (``t = L[K-1]``,
+       all with master time ``M[K-1]``) sent back to back, after triggers
+       one tick before it and older; a trigger with the local time of the
+       marker that follows it; a late trigger sent straight after its
+       channel's marker while 40 triggers drain from the closed list, with
+       a dead time that makes the order visible; late triggers by the
+       direct path. Each channel's triggers keep their local-time order.
      - Triggers; Order within a channel; Interface, Where requests meet
-     - R2
+     - R2, R18
    * - ``lock``
      - Channel markers before the first master marker and on either side of
        their master marker as the link opens; a lost channel marker in a
        storm; a channel disabled and enabled again in a storm; a whole
        marker cluster lost, so that the next master marker is out of
-       sequence; channel markers ahead of a master marker whose interval
-       is out of range, so that every channel loses lock when the master
-       marker arrives.
+       sequence and every channel relocks; a channel marker that pairs with
+       neither ``Km`` nor ``Km + 1`` for a locked channel in mid-interval,
+       for the same channel while it acquires, and for a channel just
+       enabled again; channel markers ahead of a master marker whose
+       interval is out of range, with triggers of the open interval before
+       them and late and open triggers between, so that every channel
+       loses lock when the master marker arrives and all those triggers are
+       flushed.
      - Markers and lock
-     - R4
+     - R4, R15
    * - ``rates``
      - One channel with 100 triggers in an interval; the sustained rate on
        four channels only; 300 triggers of one channel in each of three
        intervals, so that consecutive replaces run down the same spine;
        three times about 1,100 triggers waiting for one closing marker, at
        different link phases (those beyond 1,024 counted in
-       ``DROP_POOL``); two heavy intervals that fill the heap past one
+       ``DROP_POOL``); 1,018 triggers waiting for one closing marker and
+       300 of the next interval arriving while they drain, which never
+       fills the pool; two heavy intervals that fill the heap past one
        interval (``HEAP_OCCUPANCY`` above 400), a trigger at the lateness
        bound that holds the watermark below the root, and a long run of
-       replaces.
-     - Triggers; Merge heap and release
-     - R1, R3, R5
+       replaces; the heap filled up by 1,100 records while a channel
+       without triggers holds the watermark, so that ``HEAP_OCCUPANCY``
+       reads 1,023 and 77 records are counted in ``DROP_HEAP_FULL``.
+     - Triggers; Merge heap and release; Counting
+     - R1, R3, R5, R14
    * - ``dead_time``
      - Dead times from 0 to 2\ :sup:`24` - 1 on dense traffic; a
-       ``DEAD_TIME`` write while triggers of its channel wait; a channel
-       quiet for 2\ :sup:`40` + 500 master ticks, reached by four jumps of
-       the master time that every channel relocks after.
+       ``DEAD_TIME`` write while ten triggers of its channel wait for their
+       closing marker, which are judged with the new value, after twenty
+       judged with the old one; a channel quiet for 2\ :sup:`40` + 500
+       master ticks, reached by four jumps of the master time that every
+       channel relocks after.
      - Dead time; Interface, Where requests meet
-     - R9
+     - R9, R17
    * - ``ring``
      - Reset values, read-write bit masks, writes to read-only registers,
        seven unmapped addresses, frames with hop 3 and 255, frames already
@@ -266,7 +291,8 @@ in about 7 s in Verilator.
      - R9
 
 Design review rows R10, R11 and R13 concern the floorplan, the power grid
-and the cell count, and are covered by the flow's checks.
+and the cell count, and are covered by the flow's checks. Row R19, the
+latency bound, is not visible at the pins (see `Not checked`_).
 
 Readings of the specification
 -----------------------------
@@ -281,8 +307,23 @@ Readings of the specification
 * A receiver leaves the out-of-step state on a gap sampled at or after the
   third rising ``link_clk`` edge after the later of the link reset release
   and the ready point, and not on an earlier gap.
-* A ``DEAD_TIME`` value is bound to a trigger when it is decoded, so a
-  trigger that waits in the pool across a write keeps the old value.
+* A trigger that waits in the pool across a ``DEAD_TIME`` write may see
+  either value if the model has already checked it, so the bench writes
+  ``DEAD_TIME`` only while no such trigger can be waiting. It allows six
+  core cycles a trigger for the pool's drain, after 200 cycles for the
+  slope and the pipeline, from the record that made the model check them,
+  and fails the run if a write comes before that horizon or a trigger of
+  the channel is checked while the write is in flight. Triggers that wait
+  for their closing marker across the write are checked exactly, with the
+  new value.
+* A channel marker that pairs with neither ``Km`` nor ``Km + 1`` gives no
+  marker index, so the acquisition that follows it starts from the next
+  marker of the channel that does pair.
+* After a master marker out of sequence, every channel starts its
+  acquisition from its next channel marker.
+* A channel that relocks in a storm sends its marker first in the cluster
+  that locks it, because the watermark may otherwise already lie above
+  ``M[k0]`` from the other channels' records of interval ``k0``.
 * The first channel to lock after a core reset is not held back by the
   watermark.
 * When a master marker ends a lock whose channel marker came first, the
@@ -306,11 +347,12 @@ every sampled input beat with the receiver state, and every output beat.
 Not checked
 -----------
 
-The bench does not exercise scan shift or capture (``test_mode`` and
-``scan_en`` stay low), a BIST that finds a fault, the heap filling up, and
-counters wrapping at 2\ :sup:`32`. It sends no channel marker whose pulse
-number pairs with neither ``Km`` nor ``Km + 1``, and no trigger between a
-channel marker and a late master marker of an interval that then proves
-invalid, because the specification gives no outcome for either. The 60-cycle
-ring latency of frames passed on for other chips is checked, but not a
-ring of several chips.
+The bench does not exercise scan shift or capture (``test_mode`` stays
+low). Every chain is shifted on the netlists instead (Gate-level checks,
+Scan shift). Capture mode is not run as a functional mode either, because
+its clock gates are held open. A BIST that finds a fault cannot be made through the pins, and
+counters wrapping at 2\ :sup:`32` take too long to reach. The bound of 13
+core cycles from the input FIFO to the heap is not visible at the pins,
+because no record can be released in the slot that inserts it. The
+60-cycle ring latency of frames passed on for other chips is checked, but
+not a ring of several chips.

@@ -16,7 +16,6 @@ package minorca_model_pkg;
 
   typedef struct {
     longint local_time;
-    int dead_time;
     bit optional;
   } trigger_t;
 
@@ -47,11 +46,17 @@ package minorca_model_pkg;
     longint closed_index;
     bit last_valid;
     longint last_master;
+    bit order_valid;
+    longint last_local;
+    longint checks;
 
     function new();
       clear();
       last_valid = 0;
       last_master = 0;
+      order_valid = 0;
+      last_local = 0;
+      checks = 0;
     endfunction
 
     function void clear();
@@ -77,6 +82,7 @@ package minorca_model_pkg;
     longint master_index;
     longint master_time[longint];
 
+    // upper bound on the watermark
     bit watermark_valid;
     longint watermark;
     int pool_margin;
@@ -112,6 +118,8 @@ package minorca_model_pkg;
         dead_time[c] = 0;
         channel[c].clear();
         channel[c].last_valid = 0;
+        channel[c].order_valid = 0;
+        channel[c].checks = 0;
       end
       master_seen = 0;
       master_index = 0;
@@ -169,6 +177,7 @@ package minorca_model_pkg;
       update_watermark();
     endfunction
 
+    // applies to every trigger checked after the write
     function void write_dead_time(int c, int value);
       dead_time[c] = value & 24'hFFFFFF;
     endfunction
@@ -205,9 +214,18 @@ package minorca_model_pkg;
       end
 
       entry.local_time = local_time;
-      entry.dead_time = dead_time[c];
       entry.optional = optional;
       latest = state.latest_index;
+
+      // each channel's triggers in local-time order
+      if (state.order_valid && time_before(local_time, state.last_local)
+          && !time_before(local_time, state.local_marker[latest - 1])) begin
+        doubt($sformatf("channel %0d trigger at %010h comes after one at %010h", c, local_time, state.last_local));
+      end
+      if (!time_before(local_time, state.local_marker[latest - 1])) begin
+        state.order_valid = 1;
+        state.last_local = local_time;
+      end
 
       // open interval
       if (!time_before(local_time, state.local_marker[latest])) begin
@@ -249,9 +267,10 @@ package minorca_model_pkg;
       state = channel[c];
       distance = (entry.local_time - state.local_marker[index]) & TIME_MASK;
       master = master_time[index] + ((distance * state.slope[index]) >>> 22);
+      state.checks++;
 
       // dead time, on the exact difference
-      if (state.last_valid && master - state.last_master >= 0 && master - state.last_master < entry.dead_time) begin
+      if (state.last_valid && master - state.last_master >= 0 && master - state.last_master < dead_time[c]) begin
         if (entry.optional) begin
           doubt($sformatf("optional trigger on channel %0d falls in the dead time", c));
         end
@@ -344,7 +363,9 @@ package minorca_model_pkg;
       end else if (((master_index + 1) & 3) == pulse) begin
         index = master_index + 1;
       end else begin
-        doubt($sformatf("channel %0d marker with pulse %0d pairs with no master index near %0d", c, pulse, master_index));
+        // unpairable
+        lose_lock(c);
+        state.acquiring = 0;
         return;
       end
 
@@ -398,7 +419,7 @@ package minorca_model_pkg;
         return;
       end
       if (watermark_valid && master_time[first] < watermark) begin
-        doubt($sformatf("channel %0d relocks on marker %0d below the watermark, which timing decides", c, first));
+        doubt($sformatf("channel %0d relocks on marker %0d, which may lie below the watermark", c, first));
         start_acquisition(c, first + 1, state.local_marker[first + 1]);
         return;
       end
@@ -418,9 +439,6 @@ package minorca_model_pkg;
       state = channel[c];
       index = state.closed_index;
       if (!interval_valid(c, index, 1)) begin
-        if (state.closed_list.size() != 0) begin
-          doubt($sformatf("channel %0d closes an invalid interval with triggers waiting", c));
-        end
         lose_lock(c);
         start_acquisition(c, index + 1, state.local_marker[index + 1]);
         return;
@@ -453,6 +471,7 @@ package minorca_model_pkg;
           master_errors++;
           for (int c = 0; c < 16; c++) begin
             lose_lock(c);
+            channel[c].acquiring = 0;
           end
         end
       end
@@ -472,19 +491,36 @@ package minorca_model_pkg;
       end
     endfunction
 
-    // deterministic bound on the watermark
+    // a channel's bound is at most the greater of its last accepted master time and M[K-1],
+    // because the heap can only have taken records that the model has accepted
     function void update_watermark();
       bit any;
       longint least;
+      longint bound;
       any = 0;
       least = 0;
       for (int c = 0; c < 16; c++) begin
         if (enable[c] && channel[c].locked) begin
-          if (!any || master_time[channel[c].latest_index - 1] < least) begin
-            least = master_time[channel[c].latest_index - 1];
+          bound = master_time[channel[c].latest_index - 1];
+          if (channel[c].last_valid && channel[c].last_master > bound) begin
+            bound = channel[c].last_master;
+          end
+          if (!any || bound < least) begin
+            least = bound;
           end
           any = 1;
         end
+      end
+
+      // with no channel locked, W follows M[Km-1] or a channel that still drains
+      if (!any && watermark_valid && master_time.exists(master_index - 1)) begin
+        least = master_time[master_index - 1];
+        for (int c = 0; c < 16; c++) begin
+          if (channel[c].last_valid && channel[c].last_master > least) begin
+            least = channel[c].last_master;
+          end
+        end
+        any = 1;
       end
       if (any && (!watermark_valid || least > watermark)) begin
         watermark = least;

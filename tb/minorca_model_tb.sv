@@ -160,6 +160,74 @@ module minorca_model_tb;
     expect_value("master errors", model.master_errors, 1);
     expect_value("every locked channel loses lock", model.lock_losses, 2);
     expect_value("index two steps on", model.master_index, 3);
+    expect_value("acquisitions restart", model.channel[4].acquiring | model.channel[6].acquiring, 0);
+    model.record(master(0, 5040000));
+    expect_value("bound follows M[Km-1] with no channel locked", model.watermark, 5030000);
+
+    // channel markers that pair with neither Km nor Km + 1
+    model.reset();
+    model.doubts.delete();
+    lock_channel(0, 6000000, 0);
+    model.record(marker(5, 1, 50000));
+    model.record(trigger(0, 12000));
+    model.record(marker(0, 3, 20000));
+    expect_value("unpairable marker ends the lock", model.lock_mask(), 16'h0000);
+    expect_value("its open list is flushed", model.drop_flush, 1);
+    model.record(marker(5, 3, 60000));
+    expect_value("unpairable marker ends the acquisition", model.channel[5].acquiring, 0);
+    model.record(master(2, 6020000));
+    model.record(marker(0, 2, 20000));
+    model.record(marker(5, 2, 60000));
+    model.record(master(3, 6030000));
+    model.record(marker(0, 3, 30000));
+    model.record(marker(5, 3, 70000));
+    expect_value("both lock on the next two markers", model.lock_mask(), 16'h0021);
+    expect_value("no doubt on unpairable markers", model.doubts.size(), 0);
+
+    // channel marker ahead of a master marker that makes the interval invalid
+    model.reset();
+    lock_channel(1, 7000000, 0);
+    model.record(trigger(1, 12000));
+    model.record(marker(1, 2, 20000));
+    model.record(trigger(1, 19000));
+    model.record(trigger(1, 21000));
+    expect_no_segment();
+    model.record(master(2, 7000000 + (64'd1 << 30)));
+    expect_value("invalid interval ends the lock", model.lock_mask(), 16'h0000);
+    expect_value("waiting triggers of both lists flushed", model.drop_flush, 3);
+    expect_no_segment();
+
+    // dead time is read at the check, so a write reaches triggers already waiting
+    model.reset();
+    lock_channel(2, 8000000, 0);
+    model.record(trigger(2, 12000));
+    model.record(trigger(2, 12100));
+    model.write_dead_time(2, 500);
+    model.record(master(2, 8020000));
+    model.record(marker(2, 2, 20000));
+    expect_segment(2, 8012000);
+    expect_no_segment();
+    expect_value("dead time written while waiting", model.drop_dead_time, 1);
+
+    // triggers of a channel out of local-time order are outside a conforming stimulus
+    model.record(trigger(2, 25000));
+    model.record(trigger(2, 24000));
+    expect_value("order doubt", model.doubts.size(), 1);
+    model.doubts.delete();
+
+    // the bound on the watermark follows accepted records as well as M[K-1]
+    model.reset();
+    lock_channel(3, 9000000, 0);
+    model.record(marker(4, 1, 0));
+    model.record(trigger(3, 15000));
+    model.record(master(2, 9020000));
+    model.record(marker(3, 2, 20000));
+    expect_segment(3, 9015000);
+    expect_value("bound from the accepted record", model.watermark, 9015000);
+    model.record(marker(4, 2, 10000));
+    expect_value("late channel relocks below the bound", model.lock_mask(), 16'h0008);
+    expect_value("relock doubt", model.doubts.size(), 1);
+    model.doubts.delete();
 
     // dead time after a quiet time of 2^40 + 50 ticks, reached in four jumps
     model.reset();

@@ -346,12 +346,36 @@ module minorca_tb;
     end
   endfunction
 
+  // the core has checked every trigger the model has checked once the horizon has passed, which
+  // allows six cycles a trigger for a drain of four, after the slope and the pipeline
+  localparam int DRAIN_CYCLES = 6;
+  localparam int DRAIN_START = 200;
+  realtime drain_horizon = 0;
+
+  function automatic longint model_checks(bit [15:0] channels = 16'hFFFF);
+    longint total;
+    total = 0;
+    for (int c = 0; c < 16; c++) begin
+      if (channels[c]) total += model.channel[c].checks;
+    end
+    return total;
+  endfunction
+
   // records reach the model in link order, once the core must have read them
   function automatic void commit(realtime age);
     link_record_t entry;
+    longint checks;
     while (rx_pending.size() > 0 && rx_pending[0].done <= $realtime - age) begin
       entry = rx_pending.pop_front();
+      checks = model_checks();
       model.record(entry.value, entry.optional);
+      checks = model_checks() - checks;
+      if (checks > 0) begin
+        if (drain_horizon < $realtime + DRAIN_START * core_period) begin
+          drain_horizon = $realtime + DRAIN_START * core_period;
+        end
+        drain_horizon += checks * DRAIN_CYCLES * core_period;
+      end
       while (model.segments.size() > 0) begin
         board.add(model.segments.pop_front());
       end
@@ -658,6 +682,9 @@ module minorca_tb;
     ring_next_start = ring_cycle + 4;
   endtask
 
+  // scan_en of the run, held from time zero
+  bit scan_enable_high = 0;
+
   // all three resets from time zero, released in a random order
   task automatic bring_up(bit with_bist);
     int order;
@@ -665,7 +692,7 @@ module minorca_tb;
     link_rst_n = 0;
     ring_rst_n = 0;
     test_mode = 0;
-    scan_en = 0;
+    scan_en = scan_enable_high;
     bist_en = with_bist;
     #(RESET_MINIMUM);
     order = int'(random.range(0, 5));
@@ -747,10 +774,12 @@ module minorca_tb;
     link_queue.push_back(item);
   endtask
 
-  // markers of one index: master first, channel markers in random order
+  // markers of one index, master first; a relocking channel leads, because the others' records
+  // of the interval could otherwise raise the watermark above its first marker
   task automatic send_cluster(longint index, bit [15:0] channels, realtime not_before = 0,
-                              bit master_first = 1);
+                              bit master_first = 1, bit [15:0] lead = 0);
     int order[16];
+    int sorted[$];
     int swap_with;
     int temp;
     for (int c = 0; c < 16; c++) order[c] = c;
@@ -760,16 +789,18 @@ module minorca_tb;
       order[c] = order[swap_with];
       order[swap_with] = temp;
     end
+    for (int i = 0; i < 16; i++) if (lead[order[i]]) sorted.push_back(order[i]);
+    for (int i = 0; i < 16; i++) if (!lead[order[i]]) sorted.push_back(order[i]);
     if (master_first) send(master_record(index, frame.master_at(index)), not_before);
-    for (int i = 0; i < 16; i++) begin
-      if (channels[order[i]]) send(marker_record(order[i], index, frame.local_at(order[i], index)), not_before);
+    foreach (sorted[i]) begin
+      if (channels[sorted[i]]) send(marker_record(sorted[i], index, frame.local_at(sorted[i], index)), not_before);
     end
     if (!master_first) send(master_record(index, frame.master_at(index)), not_before);
   endtask
 
   // triggers of one interval, in master-time order across channels, spread over a time
   task automatic send_triggers(longint index, int counts[16], realtime start, realtime span,
-                               bit optional = 0);
+                               bit optional = 0, longint from_ppm = 0, longint to_ppm = 1000000);
     longint times[$];
     timed_record_t pool[$];
     timed_record_t entry;
@@ -779,12 +810,14 @@ module minorca_tb;
     int position;
     for (int c = 0; c < 16; c++) begin
       if (counts[c] == 0) continue;
-      frame.triggers(c, index, counts[c], times);
+      frame.triggers_between(c, index, counts[c], from_ppm, to_ppm, times);
       local_length = frame.length(c, index);
       master_length = frame.master_at(index + 1) - frame.master_at(index);
       foreach (times[i]) begin
         entry.value = trigger_record(c, times[i]);
-        entry.order = ((times[i] - frame.local_at(c, index)) * master_length) / local_length;
+        // the local offset breaks ties, so that each channel keeps its local-time order
+        entry.order = ((((times[i] - frame.local_at(c, index)) * master_length) / local_length) << 24)
+                    + (times[i] - frame.local_at(c, index));
         pool.push_back(entry);
       end
     end
@@ -815,9 +848,9 @@ module minorca_tb;
 
   // one marker interval of a storm: cluster, then triggers until the next cluster
   task automatic storm_interval(longint index, int total, bit [15:0] channels, realtime start,
-                                realtime span = INTERVAL, bit optional = 0);
+                                realtime span = INTERVAL, bit optional = 0, bit [15:0] lead = 0);
     int counts[16];
-    send_cluster(index, 16'hFFFF, start);
+    send_cluster(index, 16'hFFFF, start, 1, lead);
     spread_counts(total, channels, counts);
     send_triggers(index, counts, start + 200.0, span - 400.0, optional);
   endtask
@@ -844,6 +877,7 @@ module minorca_tb;
   // counters against the model
   bit drops_free = 0;
   longint expected_overflow = 0;
+  longint expected_heap_full = 0;
 
   bit [31:0] counter_value[int];
 
@@ -891,7 +925,7 @@ module minorca_tb;
     compare_counter(label, "HEAP_OCCUPANCY", value[ADDRESS_HEAP_OCCUPANCY], board.waiting());
     if (!drops_free) begin
       compare_counter(label, "DROP_POOL", value[ADDRESS_DROP_POOL], model.drop_pool);
-      compare_counter(label, "DROP_HEAP_FULL", value[ADDRESS_DROP_HEAP_FULL], 0);
+      compare_counter(label, "DROP_HEAP_FULL", value[ADDRESS_DROP_HEAP_FULL], expected_heap_full);
     end
 
     // triggers the link may have lost are optional
@@ -901,9 +935,9 @@ module minorca_tb;
       fail($sformatf("%s: TRIGGERS_IN %0d outside %0d to %0d", label, value[ADDRESS_TRIGGERS_IN],
                      model.triggers_in, model.triggers_in + model.optional_in));
     end
-    if (!drops_free && optional_segments != optional_decoded) begin
+    if (!drops_free && optional_segments != optional_decoded - expected_heap_full) begin
       fail($sformatf("%s: SEGMENTS_OUT %0d, expected %0d", label, value[ADDRESS_SEGMENTS_OUT],
-                     model.accepted + optional_decoded));
+                     model.accepted + optional_decoded - expected_heap_full));
     end
     if (value[ADDRESS_SEGMENTS_OUT] < board.observed + board.lost
         || value[ADDRESS_SEGMENTS_OUT] > board.observed + board.lost + board.skipped_optional) begin
@@ -1013,8 +1047,7 @@ module minorca_tb;
 
     // a few channels keep a short dead time
     for (int c = 0; c < 16; c += 5) begin
-      write_register(ADDRESS_DEAD_TIME + c, 24);
-      model.write_dead_time(c, 24);
+      set_dead_time(c, 24);
     end
 
     start = $realtime;
@@ -1063,10 +1096,18 @@ module minorca_tb;
   // a register write that must land between two records of the given channels: their triggers are
   // held back from the frame's start until the write has certainly landed, 59 ring cycles later
   task automatic write_between_records(int address, bit [31:0] value, bit [15:0] channels);
+    longint checks;
     while (ring_busy || ring_cycle + 2 < ring_next_start) @(posedge ring_clk);
     quiet_channels = channels;
     quiet_from = $realtime;
     quiet_to = $realtime + COMMIT_AGE + 50.0 + 62 * RING_PERIOD;
+    checks = model_checks(channels);
+
+    // DEAD_TIME is read at the check, which the core may reach later than the model
+    if (address != ADDRESS_CHANNEL_ENABLE && drain_horizon > $realtime) begin
+      fail($sformatf("bench: DEAD_TIME %0d written %0.0f ns before checked triggers have surely drained",
+                     address - ADDRESS_DEAD_TIME, drain_horizon - $realtime));
+    end
     fork
       begin
         #(COMMIT_AGE + 50.0);
@@ -1078,11 +1119,18 @@ module minorca_tb;
         if (address == ADDRESS_CHANNEL_ENABLE) begin
           model.write_enable(value[15:0]);
         end else begin
+          if (model_checks(channels) != checks) begin
+            fail("bench: a trigger reached the dead-time check inside a DEAD_TIME write");
+          end
           model.write_dead_time(address - ADDRESS_DEAD_TIME, value);
         end
         quiet_channels = 0;
       end
     join
+  endtask
+
+  task automatic set_dead_time(int c, bit [31:0] value);
+    write_between_records(ADDRESS_DEAD_TIME + c, value, 16'(1) << c);
   endtask
 
   // master time of a trigger, from the marker times the bench sent
@@ -1440,6 +1488,9 @@ module minorca_tb;
     realtime start;
     int counts[16];
     time_limit = 900000.0;
+
+    // scan_en is read only while test_mode is high
+    scan_enable_high = 1;
     start_locked();
     next = 2;
 
@@ -1535,22 +1586,23 @@ module minorca_tb;
     time_limit = 900000.0;
     start_locked();
     for (int c = 0; c < 16; c++) begin
-      write_register(ADDRESS_DEAD_TIME + c, c < 8 ? 50 : 0);
-      model.write_dead_time(c, c < 8 ? 50 : 0);
+      set_dead_time(c, c < 8 ? 50 : 0);
     end
     next = 2;
 
-    // some traffic, then late triggers at the bound and one tick beyond
+    // traffic on channels 0 to 7, then the others' late triggers beyond the bound and at it
     start = $realtime;
     send_cluster(next, 16'hFFFF, start);
-    storm_interval(next + 1, 200, 16'hFFFF, start + INTERVAL);
+    storm_interval(next + 1, 200, 16'h00FF, start + INTERVAL);
     send_cluster(next + 2, 16'hFFFF, start + 2 * INTERVAL);
     wait_link_idle();
     #2000.0;
     for (int c = 8; c < 16; c++) begin
-      send(trigger_record(c, frame.local_at(c, next + 1)));
-      send(trigger_record(c, frame.local_at(c, next + 1) - 1));
       send(trigger_record(c, frame.local_at(c, next) + 5));
+      send(trigger_record(c, frame.local_at(c, next + 1) - 1));
+    end
+    for (int c = 8; c < 16; c++) begin
+      send(trigger_record(c, frame.local_at(c, next + 1)));
     end
 
     // a trigger with the same local time as the marker that follows it
@@ -1563,12 +1615,9 @@ module minorca_tb;
     send_cluster(next, 16'hFFFF);
     draining = '{2, 3, 11};
     foreach (draining[i]) begin
-      frame.triggers(draining[i], next, 40, times);
+      frame.triggers_between(draining[i], next, 40, 0, 900000, times);
       foreach (times[j]) send(trigger_record(draining[i], times[j]));
       last_local[draining[i]] = times[times.size() - 1] + 10;
-      if (last_local[draining[i]] >= frame.local_at(draining[i], next + 1)) begin
-        last_local[draining[i]] = frame.local_at(draining[i], next + 1) - 1;
-      end
     end
     wait_link_idle();
     send(master_record(next + 1, frame.master_at(next + 1)));
@@ -1595,7 +1644,7 @@ module minorca_tb;
     longint next;
     realtime start;
     int counts[16];
-    time_limit = 1200000.0;
+    time_limit = 1500000.0;
     bring_up(0);
     wait_core_ready();
     wait_link_open();
@@ -1635,14 +1684,16 @@ module minorca_tb;
         spread_counts(250, 16'hFFFF, counts);
         send_triggers(k, counts, start + (k - next) * INTERVAL + 200.0, INTERVAL - 400.0);
       end else begin
-        storm_interval(k, 250, 16'hFFFF, start + (k - next) * INTERVAL);
+        storm_interval(k, 250, 16'hFFFF, start + (k - next) * INTERVAL, INTERVAL, 0, 16'h0040);
       end
     end
     next += 4;
 
     // channel 11 disabled in mid-storm, then enabled again
     start = $realtime > start + 4 * INTERVAL ? $realtime : start + 4 * INTERVAL;
-    for (int k = next; k < next + 5; k++) storm_interval(k, 250, 16'hFFFF, start + (k - next) * INTERVAL);
+    for (int k = next; k < next + 5; k++) begin
+      storm_interval(k, 250, 16'hFFFF, start + (k - next) * INTERVAL, INTERVAL, 0, 16'h0800);
+    end
     wait_until(start + 1500.0);
     write_between_records(ADDRESS_CHANNEL_ENABLE, 32'h0000F7FF, 16'h0800);
     wait_until(start + 2 * INTERVAL + 1500.0);
@@ -1665,11 +1716,55 @@ module minorca_tb;
     next += 2;
     check_counters("master marker out of sequence");
 
-    // channel markers ahead of a master marker that jumps out of range: every locked channel loses
-    // lock when the master marker arrives, and no trigger is sent until either reading of the
-    // restart has relocked
+    // unpairable channel markers, for channel 5 locked and then acquiring, for channel 9 while its
+    // early marker waits for the master marker, and for channel 13 just enabled again
+    start = $realtime;
+    send_cluster(next, 16'hFFFF, start);
+    spread_counts(120, 16'hFFFF, counts);
+    send_triggers(next, counts, start + 200.0, 4000.0, 0, 0, 500000);
+    send(marker_record(5, next + 2, frame.local_inside(5, next, 500000)), start + 4400.0);
+    spread_counts(120, 16'hFFFF, counts);
+    send_triggers(next, counts, start + 4600.0, 4000.0, 0, 500000, 1000000);
+    for (int k = next + 1; k < next + 5; k++) begin
+      send_cluster(k, 16'hFFFF, start + (k - next) * INTERVAL, 1, 16'h2220);
+      spread_counts(120, 16'hFFFF, counts);
+      send_triggers(k, counts, start + (k - next) * INTERVAL + 200.0, 4000.0, 0, 0, 500000);
+      if (k == next + 1) begin
+        send(marker_record(5, k + 2, frame.local_inside(5, k, 500000)), start + (k - next) * INTERVAL + 4400.0);
+      end
+      if (k == next + 2) begin
+        send(marker_record(9, k + 1, frame.local_at(9, k + 1)), start + (k - next) * INTERVAL + 4400.0);
+        spread_counts(10, 16'h0200, counts);
+        send_triggers(k, counts, start + (k - next) * INTERVAL + 4450.0, 50.0, 0, 500000, 600000);
+        send(marker_record(9, k + 3, frame.local_inside(9, k, 600000)), start + (k - next) * INTERVAL + 4520.0);
+      end
+      spread_counts(120, k == next + 2 ? 16'hFDFF : 16'hFFFF, counts);
+      send_triggers(k, counts, start + (k - next) * INTERVAL + 4600.0, 4000.0, 0, 500000, 1000000);
+    end
+    wait_until(start + 3 * INTERVAL + 1500.0);
+    write_between_records(ADDRESS_CHANNEL_ENABLE, 32'h0000DFFF, 16'h2000);
+    wait_until(start + 4 * INTERVAL + 1500.0);
+    write_between_records(ADDRESS_CHANNEL_ENABLE, 32'h0000FFFF, 16'h2000);
+    send(marker_record(13, next + 6, frame.local_inside(13, next + 4, 100000)), start + 5 * INTERVAL - 300.0);
+    next += 5;
+    for (int k = next; k < next + 3; k++) begin
+      storm_interval(k, 200, 16'hFFFF, start + (k - next + 5) * INTERVAL, INTERVAL, 0, 16'h2000);
+    end
+    next += 3;
+    drain(next);
+    next += 2;
+    check_counters("unpairable channel markers");
+
+    // channel markers ahead of a master marker out of range, with triggers before and between
+    // them, which are all flushed; no trigger follows until either reading of the restart relocks
+    spread_counts(100, 16'hFFFF, counts);
+    send_triggers(next - 1, counts, 0.0, 0.0, 0, 0, 500000);
     frame.jump(next, 64'd1 << 36);
     for (int c = 0; c < 16; c++) send(marker_record(c, next, frame.local_at(c, next)));
+    spread_counts(60, 16'hFFFF, counts);
+    send_triggers(next - 1, counts, 0.0, 0.0, 0, 500000, 1000000);
+    spread_counts(60, 16'hFFFF, counts);
+    send_triggers(next, counts, 0.0, 0.0, 0, 0, 300000);
     send(master_record(next, frame.master_at(next)));
     send_cluster(next + 1, 16'hFFFF);
     send_cluster(next + 2, 16'hFFFF);
@@ -1687,7 +1782,8 @@ module minorca_tb;
     int counts[16];
     bit [31:0] occupancy;
     int late_channel;
-    time_limit = 1200000.0;
+    int holder;
+    time_limit = 2500000.0;
     start_locked();
     next = 2;
 
@@ -1742,10 +1838,26 @@ module minorca_tb;
     end
     check_counters("pending pool full");
 
-    // a heavy interval fills the heap well past one interval
+    // appends to a nearly full pool while it drains, one every six cycles against four
+    model.pool_margin = 0;
+    spread_counts(1018, 16'hFFFF, counts);
+    send_triggers(next - 1, counts, 0.0, 0.0);
+    send_cluster(next, 16'hFFFF);
+    wait_link_idle();
+    commit(0.0);
+    model.pool_margin = POOL_MARGIN;
+    spread_counts(300, 16'hFFFF, counts);
+    send_triggers(next, counts, $realtime, 300 * 6 * core_period);
+    next += 1;
+    drain(next);
+    next += 2;
+    check_counters("appends to a nearly full pool while it drains");
+
+    // a heavy interval fills the heap well past one interval, without the late channel
+    late_channel = int'(random.range(0, 15));
     start = $realtime;
     send_cluster(next, 16'hFFFF, start);
-    spread_counts(560, 16'hFFFF, counts);
+    spread_counts(560, ~(16'(1) << late_channel), counts);
     send_triggers(next, counts, start + 200.0, 1000.0);
     send_cluster(next + 1, 16'hFFFF);
     wait_link_idle();
@@ -1755,7 +1867,6 @@ module minorca_tb;
     if (occupancy < 400) fail($sformatf("heap holds %0d records, the test needs more than one interval", occupancy));
 
     // a trigger at the lateness bound holds the watermark below the root while the heap is that full
-    late_channel = int'(random.range(0, 15));
     send(trigger_record(late_channel, frame.local_at(late_channel, next)));
 
     // then back-to-back replaces of a second heavy interval
@@ -1768,6 +1879,36 @@ module minorca_tb;
     drain(next, 100000.0);
     next += 2;
     check_counters("heavy intervals");
+
+    // heap full: a channel without triggers holds the watermark while 1,100 records enter, and
+    // the drain order picks the 77 that find it full, so the second interval is optional
+    holder = int'(random.range(0, 15));
+    model.pool_margin = 0;
+    spread_counts(900, ~(16'(1) << holder), counts);
+    send_triggers(next - 1, counts, 0.0, 0.0);
+    send_cluster(next, 16'hFFFF);
+    wait_link_idle();
+    commit(0.0);
+    wait_until(drain_horizon);
+    spread_counts(200, ~(16'(1) << holder), counts);
+    send_triggers(next, counts, 0.0, 0.0, 1);
+    send(master_record(next + 1, frame.master_at(next + 1)));
+    for (int c = 0; c < 16; c++) begin
+      if (c != holder) send(marker_record(c, next + 1, frame.local_at(c, next + 1)));
+    end
+    wait_link_idle();
+    commit(0.0);
+    model.pool_margin = POOL_MARGIN;
+    wait_until(drain_horizon);
+    expected_heap_full = 900 + 200 - 1023;
+    read_register(ADDRESS_HEAP_OCCUPANCY, occupancy);
+    $display("heap occupancy with the watermark held: %0d", occupancy);
+    if (occupancy != 1023) fail($sformatf("heap holds %0d records with 1,100 waiting for the watermark", occupancy));
+    send(marker_record(holder, next + 1, frame.local_at(holder, next + 1)));
+    next += 2;
+    drain(next, 100000.0);
+    next += 2;
+    check_counters("heap full");
   endtask
 
   task automatic run_dead_time();
@@ -1784,8 +1925,7 @@ module minorca_tb;
     next = 2;
     dead = '{0, 1, 7, 40, 100, 300, 1000, 5000, 16777215, 2, 64, 255, 256, 4095, 65536, 3};
     for (int c = 0; c < 16; c++) begin
-      write_register(ADDRESS_DEAD_TIME + c, dead[c] | 32'hFF000000);
-      model.write_dead_time(c, dead[c]);
+      set_dead_time(c, dead[c] | 32'hFF000000);
     end
     for (int c = 0; c < 16; c++) begin
       expect_register(ADDRESS_DEAD_TIME + c, dead[c], "DEAD_TIME");
@@ -1800,19 +1940,39 @@ module minorca_tb;
       send_cluster(k + 1, 16'hFFFF, start + (k - next + 1) * INTERVAL);
     end
 
-    // a dead time changed while triggers of the channel wait
-    wait_until(start + INTERVAL + 3000.0);
-    write_between_records(ADDRESS_DEAD_TIME + 4, 2000, 16'h0010);
     next += 4;
     wait_link_idle();
     drain(next);
     next += 2;
     check_counters("dead time");
 
+    // DEAD_TIME written while ten triggers wait for their closing marker, after twenty checked;
+    // triggers 5% of an interval apart pass 100 ticks and mostly fall within 2000
+    for (int step = 0; step < 20; step++) begin
+      send(trigger_record(4, frame.local_inside(4, next - 1, step * 50000)));
+    end
+    send_cluster(next, 16'hFFFF);
+    wait_link_idle();
+    commit(0.0);
+    wait_until(drain_horizon);
+    for (int step = 0; step < 10; step++) begin
+      send(trigger_record(4, frame.local_inside(4, next, step * 50000)));
+    end
+    wait_link_idle();
+    #1000.0;
+    set_dead_time(4, 2000);
+    for (int step = 10; step < 20; step++) begin
+      send(trigger_record(4, frame.local_inside(4, next, step * 50000)));
+    end
+    wait_link_idle();
+    next += 1;
+    drain(next);
+    next += 2;
+    check_counters("dead time written while triggers wait");
+
     // a channel quiet for 2^40 + 500 master ticks, reached in four jumps
     quiet_channel = 9;
-    write_register(ADDRESS_DEAD_TIME + quiet_channel, 1000);
-    model.write_dead_time(quiet_channel, 1000);
+    set_dead_time(quiet_channel, 1000);
     local_time = frame.local_inside(quiet_channel, next - 1, 500000);
     quiet_master = master_of(quiet_channel, next - 1, local_time);
     send(trigger_record(quiet_channel, local_time));

@@ -131,11 +131,19 @@ package minorca_tb_pkg;
 
     // sorted local times of count triggers inside the interval
     function void triggers(int c, longint index, int count, ref longint times[$]);
-      longint span;
+      triggers_between(c, index, count, 0, 1000000, times);
+    endfunction
+
+    // the same, between two fractions of the interval in parts per million
+    function void triggers_between(int c, longint index, int count, longint from_ppm, longint to_ppm,
+                                   ref longint times[$]);
+      longint first;
+      longint last;
       times.delete();
-      span = length(c, index);
+      first = (length(c, index) * from_ppm) / 1000000;
+      last = (length(c, index) * to_ppm) / 1000000 - 1;
       for (int i = 0; i < count; i++) begin
-        times.push_back(local_at(c, index) + random.range(0, span - 1));
+        times.push_back(local_at(c, index) + random.range(first, last));
       end
       times.sort();
     endfunction
