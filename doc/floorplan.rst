@@ -4,8 +4,9 @@ Floorplan, power and clocking
 The chip is a square die with a 68-pad ring around a square core. Data
 enters on the west edge, flows east through the trigger path and north into
 the heap along the top of the core, and leaves on the east and south edges.
-The figures below come from the placed run recorded in runs/, and the core
-is sized again from the measured netlist until the RTL is frozen.
+The figures below come from the placed run at commit 7192144 (runs/runs.csv,
+run placed-7192144), and the core is sized again from the measured netlist
+until the RTL is frozen.
 
 Core and die
 ------------
@@ -20,16 +21,16 @@ SRAM area) / (core area - reserve), with a target of 53%.
      - value
      - source
    * - standard cells after synthesis
-     - 1.364 mm\ :sup:`2`
-     - synthesized netlist, 14,946 flops
+     - 1.456 mm\ :sup:`2`
+     - synthesized netlist, 16,007 flops
    * - scan flops (scan twin less plain flop)
-     - + 0.217 mm\ :sup:`2`
+     - + 0.232 mm\ :sup:`2`
      - the kit's cell areas
    * - clock tree and repair
      - + 18%
      - middle of the 15 to 20% seen on this kit at this size
    * - standard cells planned
-     - 1.865 mm\ :sup:`2`
+     - 1.993 mm\ :sup:`2`
      -
    * - SRAMs (11)
      - 1.182 mm\ :sup:`2`
@@ -38,16 +39,16 @@ SRAM area) / (core area - reserve), with a target of 53%.
      - 0.090 mm\ :sup:`2`
      - 300 um square, south-east corner
    * - core at 53%
-     - 5.84 mm\ :sup:`2`, 2,419.20 um a side
+     - 6.08 mm\ :sup:`2`, 2,479.68 um a side
      - rounded up to whole sites and rows
    * - die
-     - 3,099.84 um a side
+     - 3,160.32 um a side
      - core + 340 um a side
 
 The 340 um margin holds the seal ring (70 um), the bond pad (70 um), the IO
 cell (180 um) and the core ring (20 um). The plan's first cut assumed 1.0
 mm\ :sup:`2` of standard cells and a 2.05 mm core. The RTL came out at about
-2.6 times the planned cell count, so the core and die are larger by the
+2.8 times the planned cell count, so the core and die are larger by the
 same measure. The side is frozen with the RTL.
 
 Pads
