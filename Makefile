@@ -334,3 +334,13 @@ $(MODEL_DIR)/%.pass: model/%.m
 	$(MODEL_DIR)/$* > $(MODEL_DIR)/$*.log 2>&1 || { tail -n 30 $(MODEL_DIR)/$*.log; exit 1; }
 	@tail -n 5 $(MODEL_DIR)/$*.log
 	@touch $@
+
+# the whole chip to GDS, the sign-off command and the project's own checks
+.PHONY: signoff
+signoff: finish gds routed-timing check-floorplan model
+	$(MAKE) check-scan check-reset-x check-bist-gate CHECK_NETLIST=$(FLOW_DIR)/final.v BIST_NETLIST=$(FLOW_DIR)/final.v
+	signoff run signoff/minorca.toml --out build/signoff/minorca
+
+# small picture for the README
+runs/minorca-small.png: runs/minorca-routed.png
+	convert $< -resize 320x320 $@

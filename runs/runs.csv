@@ -5,3 +5,6 @@ placed-repair,2026-12-22,b434239+,placement,0.236,0.000,0.100,,,1674954,95443
 placed-unrepaired,2026-12-23,4698a4e+,placement,-2.809,-1363.536,-0.684,,,1779888,103540
 placed,2026-12-23,4698a4e+,placement,0.293,0.000,0.101,,,1753180,102962
 placed-7192144,2026-12-23,7192144,placement,0.683,0.000,0.100,,,1763150,100806
+routed-first,2026-12-23,88b833c+,routed and filled,-0.040,-0.079,-0.049,0,0,,
+routed,2026-12-23,c90d1b2+,GDS with seal ring and fill,-0.057,-0.097,-0.079,87,12,1852172,108116
+routed-7192144,2026-12-23,7192144,detailed route,0.035,0.000,-0.150,59,12,,
