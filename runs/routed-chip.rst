@@ -4,10 +4,13 @@ Routed chip
 .. image:: minorca-routed.png
    :width: 600
 
-The placed chip of the second full netlist (112,238 standard cells, 11 SRAMs,
+The placed chip of the second full netlist (108,116 standard cells of 1.85 mm2, 11 SRAMs,
 utilization 50.2%) was taken through the clock tree, global route with repair,
 detailed route, fill cells and GDS in one pass. The stages ran on three or four
-threads.
+threads. The placement of 7192144 has since gone through the same stages to the
+extracted timing, which the routed timing table in this folder now holds (func
+slow setup 0.035 ns, shift fast hold -0.150 ns, 12 router violations of the same
+kind); its GDS has not been rebuilt.
 
 ==========================  ==========  ==============================================
 Stage                       Time        Result
@@ -74,6 +77,18 @@ Sign-off, with ``--only slack,electrical,clocks``::
               link_in_data[4] to u_core.u_trigger_path.u_marker_lock.u_marker_b.read_data[0]$_DFF_P_/SCD
     PASS  clocks       35 of 35 items passed, 912 s
 
+Sign-off of the routed 7192144 placement, with the same options::
+
+    FAIL  electrical   21 of 37 items passed, 280 s
+            fail slew/func/slow_1p08V_125C: 3 pins over; worst remap19223/A 2.574 ns (at most 2.507)
+            fail capacitance/func/slow_1p08V_125C: 4 pins over; worst
+              u_core.u_heap.g_levels[8]...u_level8_ram.u_macro/A_DOUT[36] 102.1 fF (at most 64)
+    FAIL  slack        75 of 78 items passed, 280 s
+            fail hold/shift/slow_1p08V_125C: -0.14437 ns (at least 0), link_in_data[3] to
+              u_core.u_trigger_path.u_record_decode.master_write_time[7]$_DFF_P_/SCD
+    PASS  clocks       35 of 35 items passed, 518 s
+    figures: period_ns=8.474 setup_slack_ns=0.015756 hold_slack_ns=-0.14437
+
 Causes
 ------
 
@@ -104,13 +119,40 @@ after its earliest read-data register at the slow corner (2.518 against 2.504 ns
 The ten others lead their registers by 41 to 137 ps. At the tree stage level 9
 led by 0.1 ns; repair and routing took that lead away.
 
+Design rules of the GDS
+-----------------------
+
+The kit's KLayout deck ran on the final GDS (fill and seal ring included) without
+the extra rules, split four ways (``--mp 4``), in 67 minutes, of which the angle
+table took 32 and the offgrid table 17. Markers by rule:
+
+======================================  =======  ==========================================
+Rule                                    Markers  Place and cause
+======================================  =======  ==========================================
+TV2.a, TV2.b (TopVia2 size, space)      18       the VDD strap array of the west supply pad,
+                                                 as the router found
+M1Fil.h to M5Fil.h (25% in each         79       800 um windows that the kit's metal fill
+800 um window)                                   leaves short
+M2.j (35% Metal2 over the chip)         1        the same fill
+Pad.fR (bond pad against pad cell)      911      the kit's bond pad and I/O cell, which
+                                                 sign-off notes and does not count
+metal1_pin_Offgrid                      11,480   Metal1 pin shapes of the kit's SRAM and
+                                                 I/O layouts as placed, most in rows at
+                                                 y 2785.44 and 2786.04 um; some of the
+                                                 cells' own pin shapes lie off the 5 nm
+                                                 grid, cause not settled
+every other rule run                    0
+======================================  =======  ==========================================
+
 Not checked here
 ----------------
 
-Sign-off's routing, antenna, grid, drc and lvs checks were not run. The KLayout
-DRC of the final GDS is recorded apart. The bond pads join their port nets only
+Sign-off's routing, antenna, grid, drc and lvs checks were not run, nor the
+deck's extra rules. The angle table wrote no marker file, and the deck's summary
+names none of its rules. The bond pads join their port nets only
 by overlapping the pads' pins, with no wire, which the flow's own extraction
 reads as an open and as 1.6 pF of bond pad metal, so the flow's parasitics come
 from OpenROAD's extraction instead. The SRAM inputs have no antenna diodes of
-their own. The kit's metal fill also fills the analog reserve, which the
-floorplan keeps free of cells and signal wires only.
+their own. The kit's fill also fills the analog reserve, which the
+floorplan keeps free of cells and signal wires only: the GDS holds 3,570 Activ,
+3,720 Metal1 and 854 TopMetal2 fill shapes inside it.
