@@ -170,7 +170,7 @@ ci-early: $(FLOW_DIR)/8_place.def
 	$(SIGNOFF_RUN) --early $(FLOW_DIR)/8_place.def --out $(BUILD)/signoff/ci-early
 
 # clock tree, routing and finishing
-ROUTE_SETTINGS := $(SETTINGS) flow/settings/place.tcl
+ROUTE_SETTINGS := $(SETTINGS) flow/settings/place.tcl flow/modes.tcl
 $(eval $(call layout_stage,9_cts,flow/cts.tcl,$(ROUTE_SETTINGS) flow/settings/cts.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/8_place.odb))
 $(eval $(call layout_stage,10_groute,flow/global_route.tcl,$(ROUTE_SETTINGS) flow/settings/route.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/9_cts.odb))
 $(eval $(call layout_stage,11_route,flow/route.tcl,$(ROUTE_SETTINGS) flow/settings/route.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/10_groute.odb))
