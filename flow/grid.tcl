@@ -131,10 +131,30 @@ proc free_place {low high across_low across_high layer net vertical} {
   error "grid: no room for a pad strap between $low and $high"
 }
 
-proc via_array {swire x1 y1 x2 y2} {
+# A pad strap can lie on a mesh strap of its own net, whose crossing with the ring
+# already has the generator's vias, so cuts that would meet those are left out.
+proc via_array {swire net x1 y1 x2 y2} {
+  set taken {}
+  foreach other [$net getSWires] {
+    foreach box [$other getWires] {
+      if {[$box isVia]} {
+        lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
   for {set x [expr {$x1 + $::via_half}]} {$x + $::via_half <= $x2} {incr x $::via_pitch} {
     for {set y [expr {$y1 + $::via_half}]} {$y + $::via_half <= $y2} {incr y $::via_pitch} {
-      odb::dbSBox_create $swire $::top_via [expr {$x / 5 * 5}] [expr {$y / 5 * 5}] STRIPE
+      set clear 1
+      foreach box $taken {
+        lassign $box bx1 by1 bx2 by2
+        if {$x + $::via_pitch > $bx1 && $x - $::via_pitch < $bx2 && $y + $::via_pitch > $by1 && $y - $::via_pitch < $by2} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        odb::dbSBox_create $swire $::top_via [expr {$x / 5 * 5}] [expr {$y / 5 * 5}] STRIPE
+      }
     }
   }
 }
@@ -169,7 +189,7 @@ foreach inst [$block getInsts] {
   lassign $box sx1 sy1 sx2 sy2
   foreach {other_layer ox1 oy1 ox2 oy2} [list $ring_layer $rx1 $ry1 $rx2 $ry2 $pin_layer $px1 $py1 $px2 $py2] {
     if {$other_layer ne $layer} {
-      via_array $swire [expr {max($sx1, $ox1)}] [expr {max($sy1, $oy1)}] [expr {min($sx2, $ox2)}] [expr {min($sy2, $oy2)}]
+      via_array $swire $net [expr {max($sx1, $ox1)}] [expr {max($sy1, $oy1)}] [expr {min($sx2, $ox2)}] [expr {min($sy2, $oy2)}]
     }
   }
   puts [format "grid: %s joined to its ring on %s" [$inst getName] $layer]
