@@ -13,6 +13,8 @@ SYNTH_SUMMARY = tools/hooks/synth_summary.sh
 
 # one layout stage: $(LAYOUT_RUN) SCRIPT
 LAYOUT_RUN = $(LAYOUT_TOOL) -exit
+# procedures that hold the layout tool's own options, for stages that need them
+LAYOUT_HOOKS := tools/hooks
 
 # a netlist against the RTL: $(EQUIV_RUN) NETLIST FOLDER [STAGES]
 EQUIV_RUN = TOP=$(TOP) RTL_FILES="$(RTL_FILES)" THREADS=$(THREADS) tools/equiv.sh
