@@ -41,7 +41,7 @@ $(NETLIST): $(STAMPS)/synth.sha
 # layout stages
 # Each stage reads the database of the one before and writes its own under build/flow.
 # $(call layout_stage,NAME,SCRIPT,INPUTS)
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) THREADS=$(THREADS)
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 define layout_stage
 $(eval $(call stamp,$(1),$(2) $(3)))
 $(FLOW_DIR)/$(1).odb: $(STAMPS)/$(1).sha
@@ -174,13 +174,15 @@ ROUTE_SETTINGS := $(SETTINGS) flow/settings/place.tcl flow/modes.tcl
 $(eval $(call layout_stage,9_cts,flow/cts.tcl,$(ROUTE_SETTINGS) flow/settings/cts.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/8_place.odb))
 $(eval $(call layout_stage,10_groute,flow/global_route.tcl,$(ROUTE_SETTINGS) flow/settings/route.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/9_cts.odb))
 $(eval $(call layout_stage,11_route,flow/route.tcl,$(ROUTE_SETTINGS) flow/settings/route.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/10_groute.odb))
-$(eval $(call layout_stage,12_finish,flow/finish.tcl,$(ROUTE_SETTINGS) flow/settings/finish.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/11_route.odb))
-$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/12_finish.odb ;
+$(eval $(call layout_stage,12_eco,flow/eco.tcl,$(ROUTE_SETTINGS) tools/hooks/extract_routed.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/finish.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/11_route.odb))
+$(eval $(call layout_stage,13_finish,flow/finish.tcl,$(ROUTE_SETTINGS) flow/settings/finish.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/12_eco.odb))
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/13_finish.odb ;
 
-.PHONY: cts groute route finish gds
+.PHONY: cts groute route eco finish gds
 cts: $(FLOW_DIR)/9_cts.odb
 groute: $(FLOW_DIR)/10_groute.odb
 route: $(FLOW_DIR)/11_route.odb
+eco: $(FLOW_DIR)/12_eco.odb
 finish: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
@@ -193,6 +195,7 @@ $(FLOW_DIR)/final.odb: $(STAMPS)/final_db.sha
 $(eval $(call stamp,extract,flow/extract.tcl $(SETTINGS) flow/settings/finish.tcl $(FLOW_DIR)/final.odb))
 $(FLOW_DIR)/final.spef: $(STAMPS)/extract.sha
 	$(FLOW_ENV) openroad -no_init -threads $(THREADS) -exit flow/extract.tcl > $(FLOW_DIR)/extract.log 2>&1 || { tail -n 30 $(FLOW_DIR)/extract.log; exit 1; }
+$(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_fast.spef: $(FLOW_DIR)/final.spef ;
 
 # GDS: the kit's cell layouts, seal ring and fill
 # The kit's Activ and GatPoly fill runs apart from the metal fill, since on this die
@@ -213,6 +216,9 @@ $(FLOW_DIR)/final.gds: $(STAMPS)/gds.sha
 	$(KIT_LAYOUT_RUN)/filler.py -rd output_file=$(GDS_DIR)/filled.gds -rd no_metal -rd no_topmetal \
 	  $(GDS_DIR)/metal_filled.gds > $(GDS_DIR)/activ_fill.log 2>&1 || { tail -n 30 $(GDS_DIR)/activ_fill.log; exit 1; }
 	cp $(GDS_DIR)/filled.gds $@
+
+include flow/handoff.mk
+include checks/power_grid.mk
 
 # routed timing, every mode at the slow and fast corners, extracted wires
 CORNERS := slow fast

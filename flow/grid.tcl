@@ -93,16 +93,20 @@ proc joined {inst net} {
   return 0
 }
 
-# first free place for the strap along the pad, clear of other nets on its layer
+# first free place for the strap along the pad, clear of other nets on its layer and
+# of its own net's straps that run beside it, since a narrow gap to those breaks spacing
 proc free_place {low high across_low across_high layer net vertical} {
   set taken {}
   foreach other [$::block getNets] {
-    if {$other eq $net || ![$other isSpecial]} {
+    if {![$other isSpecial]} {
       continue
     }
     foreach swire [$other getSWires] {
       foreach box [$swire getWires] {
         if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
+          continue
+        }
+        if {$other eq $net && ($vertical ? [$box getDY] < [$box getDX] : [$box getDX] < [$box getDY])} {
           continue
         }
         if {$vertical} {

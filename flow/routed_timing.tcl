@@ -8,7 +8,7 @@ foreach lib [expr {$corner eq "fast" ? $fast_libs : $slow_libs}] {
   read_liberty $lib
 }
 read_db $build_dir/final.odb
-read_spef $build_dir/final.spef
+read_spef $build_dir/final_$corner.spef
 
 # as at sign-off: the tree is built, and scan_en is held high in shift
 set ::clock_tree_built 1

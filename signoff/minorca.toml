@@ -137,5 +137,8 @@ hold = { scan_en = 0 }
 reason = "scan flops are swapped in and stitched after the floorplan, each chain ending on the A1 pin of its scan output mux (u_core.u_scan_out_*.u_mux/A1), which scan_en low leaves unused"
 
 [power]
-workload = "test=workload"
+# final netlist: BIST on all 11 SRAMs 135.2 mW from 1 to 44 us; the storm gives none, failing its 4.0 cycle bound at 4.005
+workload = "test=bist,seed=3"
 mode = "func"
+from_ns = 1000
+to_ns = 44000

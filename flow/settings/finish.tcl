@@ -3,3 +3,22 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # extraction
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+# The kit's extraction rules are nominal. The slow and fast corners scale every
+# capacitance by the spread of the kit's other rule sets, as sign-off reads them.
+set corner_capacitance {slow 1.12 fast 0.88}
+
+# rescale a SPEF's capacitance unit for a corner
+proc write_corner_spef {nominal corner path} {
+  set fd [open $nominal r]
+  set text [read $fd]
+  close $fd
+  set scale [dict get $::corner_capacitance $corner]
+  set at [string first "*C_UNIT 1 PF" $text]
+  if {$at < 0} {
+    error "extract: no capacitance unit of 1 PF in $nominal"
+  }
+  set fd [open $path w]
+  puts -nonewline $fd [string replace $text $at [expr {$at + 11}] "*C_UNIT $scale PF"]
+  close $fd
+}

@@ -17,3 +17,7 @@ set antenna_margin 30
 # detailed route
 set route_time_limit 5400
 set route_end_iteration 64
+
+# repair on extracted wires after detailed route
+set eco_setup_margin 0.05
+set eco_hold_margin 0.03

@@ -1,0 +1,317 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import csv
+import math
+import re
+import sys
+
+NETS = ("VDD", "VSS")
+# a cell's or macro's own pins, listed but not judged
+OWN_METAL = ("cell", "macro")
+BIN = 20000
+
+
+class CannotRead(Exception):
+    pass
+
+
+def read_limits(path):
+    # routing and cut layers in order, and their limits
+    layers, name, kind = [], None, None
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise CannotRead(f"{path}: {error.strerror}")
+    limits = {}
+    for line in lines:
+        words = line.split("#")[0].split()
+        if words[:1] == ["LAYER"] and len(words) == 2:
+            name, kind = words[1], None
+        elif name and words[:1] == ["TYPE"]:
+            kind = words[1].rstrip(";")
+            if kind in ("ROUTING", "CUT"):
+                layers.append((name, kind))
+        elif name and words[:2] == ["DCCURRENTDENSITY", "AVERAGE"]:
+            try:
+                limits[name] = float(words[2].rstrip(";"))
+            except (IndexError, ValueError):
+                raise CannotRead(f"{path}: cannot read the limit of {name}: {line.strip()}")
+        elif words[:1] == ["END"] and len(words) == 2 and words[1] == name:
+            name = None
+    if not layers:
+        raise CannotRead(f"{path}: no routing or cut layer")
+    return layers, limits
+
+
+# rectangles of one layer, binned
+class Grid:
+    def __init__(self):
+        self.rects = []
+        self.bins = collections.defaultdict(list)
+
+    def add(self, rect, group, owner):
+        index = len(self.rects)
+        self.rects.append((rect, group, owner))
+        x0, y0, x1, y1 = rect
+        for bx in range(x0 // BIN, x1 // BIN + 1):
+            for by in range(y0 // BIN, y1 // BIN + 1):
+                self.bins[bx, by].append(index)
+
+    def near(self, points, reach):
+        best = None
+        for x, y in points:
+            for bx in range((x - reach) // BIN, (x + reach) // BIN + 1):
+                for by in range((y - reach) // BIN, (y + reach) // BIN + 1):
+                    for index in self.bins.get((bx, by), ()):
+                        x0, y0, x1, y1 = self.rects[index][0]
+                        gap = math.hypot(max(x0 - x, 0, x - x1), max(y0 - y, 0, y - y1))
+                        if gap <= reach and (best is None or gap < best[0]):
+                            best = (gap, index)
+        return best and best[1]
+
+    def at(self, x, y):
+        for index in self.bins.get((x // BIN, y // BIN), ()):
+            x0, y0, x1, y1 = self.rects[index][0]
+            if x0 <= x <= x1 and y0 <= y <= y1:
+                yield index
+
+
+def arrays(grid, gap):
+    # first via of each via's array
+    parent = list(range(len(grid.rects)))
+
+    def root(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+
+    for index, ((x0, y0, x1, y1), _, _) in enumerate(grid.rects):
+        for bx in range((x0 - gap) // BIN, (x1 + gap) // BIN + 1):
+            for by in range((y0 - gap) // BIN, (y1 + gap) // BIN + 1):
+                for other in grid.bins.get((bx, by), ()):
+                    a0, b0, a1, b1 = grid.rects[other][0]
+                    if other != index and a0 <= x1 + gap and x0 <= a1 + gap and b0 <= y1 + gap and y0 <= b1 + gap:
+                        parent[root(other)] = root(index)
+    return [root(index) for index in range(len(parent))]
+
+
+def read_shapes(path, known):
+    wires = collections.defaultdict(Grid)
+    vias = collections.defaultdict(Grid)
+    pads = Grid()
+    units = None
+    try:
+        stream = open(path)
+    except OSError as error:
+        raise CannotRead(f"{path}: {error.strerror}")
+    with stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split()
+            try:
+                if words[0] == "units":
+                    units = int(words[1])
+                    continue
+                kind, net, layer = words[:3]
+                if kind == "cell":
+                    if layer == "pad" and re.search(r"IOPad(Vdd|Vss)$|bondpad", words[4]):
+                        pads.add(tuple(int(value) for value in words[5:9]), net, words[3])
+                    continue
+                rect = tuple(int(value) for value in words[3:7])
+                if layer not in known:
+                    raise CannotRead(f"{path}:{number}: layer {layer} is not in the technology LEF")
+                if kind == "wire":
+                    group = {"FOLLOWPIN": "rail", "ENCLOSURE": "stack", "DRCFILL": "stack"}.get(words[7], "strap")
+                    wires[net, layer].add(rect, group, words[7].lower())
+                elif kind == "via":
+                    vias[net, layer].add(rect, int(words[7]), words[8])
+                elif kind == "pin":
+                    group = {"pad": "pad", "port": "pad", "macro": "macro", "cell": "cell"}[words[7]]
+                    wires[net, layer].add(rect, group, words[8])
+                else:
+                    raise ValueError
+            except (IndexError, ValueError, KeyError):
+                raise CannotRead(f"{path}:{number}: cannot read: {line.strip()}")
+    if not units:
+        raise CannotRead(f"{path}: no units line")
+    return units, wires, vias, pads
+
+
+def read_csv(path, columns):
+    try:
+        stream = open(path, newline="")
+    except OSError as error:
+        raise CannotRead(f"{path}: {error.strerror}")
+    with stream:
+        table = csv.reader(stream)
+        header = next(table, None)
+        if header != columns:
+            raise CannotRead(f"{path}: header {header} is not {columns}")
+        for number, row in enumerate(table, 2):
+            if len(row) != len(columns):
+                raise CannotRead(f"{path}:{number}: {len(row)} fields, not {len(columns)}")
+            yield number, row
+
+
+CURRENT = ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer", "Node1 X location",
+           "Node1 Y location", "Current"]
+VOLTAGE = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
+
+
+def worst_drop(path, net, supply):
+    worst = None
+    for number, row in read_csv(path, VOLTAGE):
+        try:
+            volts = float(row[5])
+            x, y = float(row[3]), float(row[4])
+        except ValueError:
+            raise CannotRead(f"{path}:{number}: cannot read: {','.join(row)}")
+        drop = supply - volts if net == "VDD" else volts
+        if worst is None or drop > worst[0]:
+            worst = (drop, row[0], x, y)
+    if worst is None:
+        raise CannotRead(f"{path}: no voltages")
+    return worst
+
+
+def density(path, net, units, layers, limits, wires, vias, pads, scale):
+    routing = [name for name, kind in layers if kind == "ROUTING"]
+    order = [name for name, _ in layers]
+    cut_between = {}
+    for lower, upper in zip(routing, routing[1:]):
+        between = order[order.index(lower) + 1:order.index(upper)]
+        if len(between) == 1:
+            cut_between[lower, upper] = cut_between[upper, lower] = between[0]
+    segments = []
+    through = collections.defaultdict(float)
+    # The grid's own arrays are rows of single-cut vias, which the solver lumps together.
+    members = {cut: arrays(vias[net, cut], units * 3 // 2) for cut in set(cut_between.values())}
+    groups = collections.defaultdict(list)
+    for cut, roots in members.items():
+        for index, first in enumerate(roots):
+            groups[cut, first].append(index)
+    for number, row in read_csv(path, CURRENT):
+        try:
+            x0, y0, x1, y1 = (round(float(row[i]) * units) for i in (1, 2, 4, 5))
+            amps = abs(float(row[6])) * scale
+        except ValueError:
+            raise CannotRead(f"{path}:{number}: cannot read: {','.join(row)}")
+        if row[0] != row[3]:
+            cut = cut_between.get((row[0], row[3]))
+            if cut is None:
+                raise CannotRead(f"{path}:{number}: no cut layer joins {row[0]} and {row[3]}")
+            # The solver merges nodes closer than its node pitch (10 um at most), which can leave
+            # both ends of a via's connection outside its cuts. The nearest via takes the current.
+            found = vias[net, cut].near([(x1, y1), (x0, y0)], 10 * units)
+            if found is None:
+                raise CannotRead(f"{path}:{number}: no {cut} via of {net} near ({x1 / units:g}, {y1 / units:g})")
+            through[cut, members[cut][found]] += amps
+            continue
+        if row[0] not in routing:
+            raise CannotRead(f"{path}:{number}: unknown layer {row[0]}")
+        mx, my = (x0 + x1) // 2, (y0 + y1) // 2
+        grid = wires[net, row[0]]
+        best = None
+        for index in grid.at(mx, my):
+            (a0, b0, a1, b1), group, owner = grid.rects[index]
+            if y0 == y1:
+                width = b1 - b0
+            elif x0 == x1:
+                width = a1 - a0
+            else:
+                width = min(a1 - a0, b1 - b0)
+            if best is None or width > best[0]:
+                best = (width, group, owner)
+        if best is None:
+            raise CannotRead(f"{path}:{number}: no shape of {net} on {row[0]} at ({mx / units:g}, {my / units:g})")
+        width, group, owner = best
+        if any(True for _ in pads.at(mx, my)) and group in ("strap", "pad"):
+            group = "pad"
+        limit = limits.get(row[0])
+        if limit is None:
+            raise CannotRead(f"{row[0]} has no DCCURRENTDENSITY in the technology LEF")
+        per_um = 1e3 * amps / (width / units)
+        segments.append((per_um / limit, row[0], group, per_um, limit, width / units, mx / units, my / units, owner))
+    for (cut, first), amps in through.items():
+        grid = vias[net, cut]
+        array = groups[cut, first]
+        cuts = sum(grid.rects[index][1] for index in array)
+        a0, b0 = (min(grid.rects[index][0][i] for index in array) for i in (0, 1))
+        a1, b1 = (max(grid.rects[index][0][i] for index in array) for i in (2, 3))
+        name = grid.rects[first][2] + (f" x{len(array)}" if len(array) > 1 else "")
+        limit = limits.get(cut)
+        if limit is None:
+            raise CannotRead(f"{cut} has no DCCURRENTDENSITY in the technology LEF")
+        mx, my = (a0 + a1) / 2 / units, (b0 + b1) / 2 / units
+        group = "pad" if any(True for _ in pads.at((a0 + a1) // 2, (b0 + b1) // 2)) else "via"
+        per_cut = 1e3 * amps / cuts
+        segments.append((per_cut / limit, cut, group, per_cut, limit, cuts, mx, my, name))
+    return segments
+
+
+def main():
+    parser = argparse.ArgumentParser(description="static drop and supply current density at a margin over sign-off's power")
+    parser.add_argument("signoff", help="sign-off output folder with ir/NET.current.csv and ir/NET.voltage.csv")
+    parser.add_argument("shapes", help="supply shapes written by shapes.tcl")
+    parser.add_argument("lef", help="technology LEF")
+    parser.add_argument("--scale", type=float, default=1.25)
+    parser.add_argument("--supply", type=float, default=1.2)
+    parser.add_argument("--drop-pct", type=float, default=2.0)
+    parser.add_argument("--density-pct", type=float, default=70.0)
+    parser.add_argument("--worst", type=int, default=3)
+    options = parser.parse_args()
+
+    try:
+        layers, limits = read_limits(options.lef)
+        units, wires, vias, pads = read_shapes(options.shapes, {name for name, _ in layers})
+        drops = {net: worst_drop(f"{options.signoff}/ir/{net}.voltage.csv", net, options.supply) for net in NETS}
+        items = {net: density(f"{options.signoff}/ir/{net}.current.csv", net, units, layers, limits,
+                              wires, vias, pads, options.scale) for net in NETS}
+    except CannotRead as error:
+        print(f"power grid: cannot judge: {error}")
+        return 2
+
+    missed = []
+    allowed = options.drop_pct / 100 * options.supply
+    print(f"static drop at {options.scale:g} times sign-off's power, limit {1e3 * allowed:.1f} mV "
+          f"({options.drop_pct:g}% of {options.supply:g} V)")
+    for net, (drop, instance, x, y) in drops.items():
+        scaled = drop * options.scale
+        verdict = "pass" if scaled <= allowed else "FAIL"
+        if verdict == "FAIL":
+            missed.append(f"drop on {net}")
+        print(f"  {verdict} {net}: {1e3 * scaled:.2f} mV ({100 * scaled / options.supply:.3f}%) at {instance} ({x:g}, {y:g})")
+
+    share = options.density_pct / 100
+    print(f"\ncurrent density at {options.scale:g} times, limit {options.density_pct:g}% of DCCURRENTDENSITY"
+          " (wires mA/um of width, vias mA per cut, averaged over each array)")
+    for net in NETS:
+        by_layer = collections.defaultdict(list)
+        for item in items[net]:
+            by_layer[item[1], item[2]].append(item)
+        print(f"  {net}: {len(items[net])} items")
+        for (layer, group) in sorted(by_layer, key=lambda key: ([name for name, _ in layers].index(key[0]), key[1])):
+            entries = sorted(by_layer[layer, group], reverse=True)
+            over = [entry for entry in entries if entry[0] > share]
+            verdict = "FAIL" if over else "pass"
+            if group in OWN_METAL:
+                verdict = "info"
+            elif over:
+                missed.append(f"{net} {layer} {group}: {len(over)} over")
+            unit = "mA/cut" if isinstance(entries[0][5], int) else "mA/um"
+            print(f"    {verdict} {layer:9} {group:6} {len(entries):7} items, {len(over)} over, "
+                  f"worst {100 * entries[0][0]:.1f}% of {entries[0][4]:g} {unit}")
+            for ratio, _, _, value, _, size, x, y, owner in entries[:options.worst]:
+                size_text = f"{size} cuts" if isinstance(size, int) else f"{size:g} um wide"
+                print(f"        {100 * ratio:6.1f}%  {value:8.4f} {unit}  {size_text:14} at ({x:.2f}, {y:.2f})  {owner}")
+
+    if missed:
+        print("\npower grid: FAIL: " + "; ".join(missed))
+        return 1
+    print("\npower grid: pass")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
