@@ -1174,6 +1174,49 @@ module minorca_tb;
     compare_counter("saturate", "FRAMING_ERRORS", counter_value[ADDRESS_FRAMING_ERRORS], 0);
     compare_counter("saturate", "LOCK_STATUS", counter_value[ADDRESS_LOCK_STATUS], 16'hFFFF);
     $display("saturate: %0d of %0d triggers dropped", sent - counter_value[ADDRESS_SEGMENTS_OUT], sent);
+    overflow_burst(12);
+  endtask
+
+  // input FIFO overflow: each master marker waits for the divider that the channel marker before
+  // it started, so the core stops reading while the triggers behind five such pairs arrive; the
+  // markers enter a FIFO that is nearly empty, and only triggers can find 14 entries
+  task automatic overflow_burst(longint next);
+    longint sent;
+    longint times[$];
+    write_between_records(ADDRESS_CHANNEL_ENABLE, 32'h00000001, 16'hFFFF);
+    for (int burst = 0; burst < 4; burst++) begin
+      for (int k = next; k < next + 5; k++) begin
+        send(master_record(k, frame.master_at(k)));
+        send(marker_record(0, k, frame.local_at(0, k)));
+      end
+      next += 5;
+      frame.triggers_between(0, next - 1, 40, 0, 1000000, times);
+      foreach (times[i]) send(trigger_record(0, times[i]), 0, 1);
+      send_idle(300);
+    end
+    drain(next);
+    check_counters("overflow", 0);
+    sent = delivered_triggers + delivered_optional;
+    if (sent != longint'(counter_value[ADDRESS_TRIGGERS_IN]) + counter_value[ADDRESS_DROP_OVERFLOW]) begin
+      fail($sformatf("overflow: %0d triggers sent, TRIGGERS_IN %0d plus DROP_OVERFLOW %0d", sent,
+                     counter_value[ADDRESS_TRIGGERS_IN], counter_value[ADDRESS_DROP_OVERFLOW]));
+    end
+    if (counter_value[ADDRESS_DROP_OVERFLOW] == 0) fail("overflow: no trigger found the input FIFO full");
+    compare_counter("overflow", "LOCK_STATUS", counter_value[ADDRESS_LOCK_STATUS], 16'h0001);
+    $display("overflow: %0d triggers dropped at the input FIFO", counter_value[ADDRESS_DROP_OVERFLOW]);
+
+    // the link counters follow the link reset, not the core reset
+    core_reset_assert();
+    #(RESET_MINIMUM);
+    core_reset_release();
+    reopen_after_core_reset();
+    expect_register(ADDRESS_DROP_OVERFLOW, counter_value[ADDRESS_DROP_OVERFLOW], "DROP_OVERFLOW after a core reset");
+    expect_register(ADDRESS_TRIGGERS_IN, 0, "TRIGGERS_IN after a core reset");
+    link_reset_assert();
+    #(RESET_MINIMUM);
+    link_reset_release();
+    reopen_after_link_reset();
+    expect_register(ADDRESS_DROP_OVERFLOW, 0, "DROP_OVERFLOW after a link reset");
   endtask
 
   task automatic run_bist();
@@ -1185,6 +1228,10 @@ module minorca_tb;
     // records sent during the test must be discarded
     link_junk = 1;
     bring_up(1);
+
+    // neither ready nor done while the test runs
+    #(10000.0);
+    expect_register(ADDRESS_STATUS, 0, "STATUS during BIST");
     deadline = $realtime + 150000.0;
     while (!bist_seen_done && $realtime < deadline) @(posedge ring_clk);
     if (!bist_seen_done) begin
@@ -1580,6 +1627,7 @@ module minorca_tb;
   task automatic run_late();
     longint next;
     realtime start;
+    int counts[16];
     longint times[$];
     longint last_local[16];
     int draining[$];
@@ -1638,6 +1686,18 @@ module minorca_tb;
     drain(next);
     next += 2;
     check_counters("late triggers");
+
+    // a close while every closed list still drains, so each holds two intervals
+    send_cluster(next, 16'hFFFF);
+    for (int c = 0; c < 16; c++) counts[c] = 36;
+    send_triggers(next, counts, 0.0, 0.0);
+    send_cluster(next + 1, 16'hFFFF);
+    for (int c = 0; c < 16; c++) counts[c] = 10;
+    send_triggers(next + 1, counts, 0.0, 0.0);
+    send_cluster(next + 2, 16'hFFFF);
+    next += 3;
+    drain(next);
+    check_counters("two intervals in each closed list");
   endtask
 
   task automatic run_lock();
@@ -1774,6 +1834,53 @@ module minorca_tb;
     next += 2;
     drain(next);
     check_counters("master marker after its channel markers, out of range");
+    next += 2;
+    acquire_faults(next);
+  endtask
+
+  // failed acquisitions after a master marker out of sequence: the next master interval is out
+  // of range for channels 0 to 7, channels 8 to 11 miss a marker, and channels 12 to 15 close an
+  // interval of 100 local ticks
+  task automatic acquire_faults(longint next);
+    longint first;
+    realtime start;
+    int counts[16];
+    first = next + 1;
+    send(master_record(first, frame.master_at(first)));
+    for (int c = 0; c < 16; c++) send(marker_record(c, first, frame.local_at(c, first)));
+    frame.jump(first + 1, 64'd1 << 30);
+    for (int c = 0; c < 4; c++) send(marker_record(c, first + 1, frame.local_at(c, first + 1)));
+    send(master_record(first + 1, frame.master_at(first + 1)));
+    for (int c = 4; c < 8; c++) send(marker_record(c, first + 1, frame.local_at(c, first + 1)));
+    for (int c = 12; c < 16; c++) send(marker_record(c, first + 1, frame.local_at(c, first + 2) - 100));
+    spread_counts(40, 16'hFFFF, counts);
+    send_triggers(first + 1, counts, 0.0, 0.0, 0, 0, 900000);
+    wait_link_idle();
+    #1000.0;
+    commit(0.0);
+    expect_register(ADDRESS_LOCK_STATUS, 0, "LOCK_STATUS after failed acquisitions");
+
+    // channels 0 to 7 lock on the next interval, the others start again on its closing marker
+    send_cluster(first + 2, 16'hFFFF);
+    spread_counts(60, 16'hFFFF, counts);
+    send_triggers(first + 2, counts, 0.0, 0.0, 0, 0, 900000);
+    wait_link_idle();
+    #1000.0;
+    commit(0.0);
+    expect_register(ADDRESS_LOCK_STATUS, model.lock_mask(), "LOCK_STATUS with channels 8 to 15 acquiring again");
+    if (model.lock_mask() != 16'h00FF) begin
+      fail($sformatf("bench: lock mask %04h after failed acquisitions", model.lock_mask()));
+    end
+
+    next = first + 3;
+    start = $realtime;
+    for (int k = next; k < next + 3; k++) begin
+      storm_interval(k, 200, 16'hFFFF, start + (k - next) * INTERVAL, INTERVAL, 0,
+                     k == next ? 16'hFF00 : 16'h0000);
+    end
+    next += 3;
+    drain(next);
+    check_counters("failed acquisitions");
   endtask
 
   task automatic run_rates();
