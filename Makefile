@@ -343,9 +343,10 @@ $(MODEL_DIR)/%.pass: model/%.m
 
 # the whole chip to GDS, the sign-off command and the project's own checks
 .PHONY: signoff
-signoff: finish gds routed-timing check-floorplan model
+signoff: finish gds routed-timing handoff check-floorplan model
 	$(MAKE) check-scan check-reset-x check-bist-gate CHECK_NETLIST=$(FLOW_DIR)/final.v BIST_NETLIST=$(FLOW_DIR)/final.v
-	signoff run signoff/minorca.toml --out build/signoff/minorca
+	$(SIGNOFF_RUN) --out $(BUILD)/signoff/minorca
+	$(MAKE) check-power-grid POWER_GRID_SIGNOFF=$(BUILD)/signoff/minorca
 
 # small picture for the README
 runs/minorca-small.png: runs/minorca-routed.png

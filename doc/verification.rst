@@ -189,13 +189,20 @@ simulates in about 14 s in Verilator.
        load. Every trigger is optional; checks that every trigger sent in
        step is counted once in ``TRIGGERS_IN`` or ``DROP_OVERFLOW``, that no
        marker is lost (no lock loss, all channels locked) and the stream
-       order. Prints the same figure.
-     - Input framing; Rate and latency
+       order. Prints the same figure. Then, with channel 0 alone enabled,
+       bursts of marker pairs that each wait for the divider stop the core's
+       reads, so the input FIFO drops triggers (``DROP_OVERFLOW`` above 0,
+       ``TRIGGERS_IN`` plus ``DROP_OVERFLOW`` equal to the triggers sent)
+       and never a marker; a core reset clears ``TRIGGERS_IN`` and leaves
+       ``DROP_OVERFLOW``, and a link reset clears ``DROP_OVERFLOW``.
+     - Input framing; Rate and latency; Resets; Registers
      - R3, R6
    * - ``bist``
      - ``bist_en`` high at core reset release with records on the link;
        ``bist_done`` within 4,700 to 6,300 core cycles, ``bist_fail`` low,
-       ``STATUS`` and ``BIST_FAIL_FLAGS``; a ring reset alone clears and
+       ``STATUS`` and ``BIST_FAIL_FLAGS``; ``STATUS`` reads 0 while BIST
+       runs, since ready follows the initialization after it; a ring reset
+       alone clears and
        resamples the pins; traffic holding more than 15 heap records
        afterwards; ``bist_en`` raised without a core reset; a core reset
        clears the result.
@@ -235,7 +242,9 @@ simulates in about 14 s in Verilator.
        marker that follows it; a late trigger sent straight after its
        channel's marker while 40 triggers drain from the closed list, with
        a dead time that makes the order visible; late triggers by the
-       direct path. Each channel's triggers keep their local-time order.
+       direct path; every channel's next interval closed while its closed
+       list still drains (36 triggers, then 10). Each channel's triggers
+       keep their local-time order.
      - Triggers; Order within a channel; Interface, Where requests meet
      - R2, R18
    * - ``lock``
@@ -250,7 +259,10 @@ simulates in about 14 s in Verilator.
        interval is out of range, with triggers of the open interval before
        them and late and open triggers between, so that every channel
        loses lock when the master marker arrives and all those triggers are
-       flushed.
+       flushed. At the end, while every channel acquires again: an interval
+       out of range with channel markers ahead of and behind it, missed
+       markers, and an interval of 100 local ticks, with ``LOCK_STATUS``
+       after each, then relock and a storm with the counters checked.
      - Markers and lock
      - R4, R15
    * - ``rates``
