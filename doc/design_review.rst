@@ -212,3 +212,19 @@ flow check that covers the case.
        correction is needed and the bound is 11 cycles.
      - assertion ``direct_latency`` and the trigger path unit testbench
        (11 cycles)
+   * - R20
+     - Found by the testbench after design. The pool drained the closed
+       lists round robin, so with unequal counts per channel the densest
+       channel fell behind in master time and held the watermark. Releases
+       stopped for 20 to 72 cycles at a time while inserts went on alone,
+       and the storm read 4.005 to 4.080 cycles a segment.
+     - major
+     - The pool serves the channel with the earliest watermark bound, and
+       a locked channel whose only waiting triggers are in its open list is
+       bounded by ``M[K]``. The specification carries both (Order within a
+       channel, Merge heap and release). Full link load reads 4.000. The
+       storm still reads up to 4.051 at seeds 1 to 3, because an interval
+       with fewer triggers than the heap can take leaves too few records in
+       the heap to cover the start of the next interval, where the
+       watermark waits for a record of every channel.
+     - testbench ``+test=workload`` (seeds 1 to 3) and ``+test=saturate``

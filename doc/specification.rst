@@ -195,12 +195,15 @@ the closed list of intervals whose slope is known or being computed. When a
 marker closes interval ``K``, the open list is appended to the closed list.
 A late trigger is appended to the closed list while that list is not empty
 or the slope of its interval is not yet stored, and takes the direct path
-only otherwise. The closed list drains in order, and the pool serves the channels whose
-closed lists hold triggers with a stored slope in turn (round robin), one
-trigger a slot, so all channels move through an interval together. The
-triggers of one channel
-therefore reach dead-time accounting in the order in which they arrived,
-which is local-time order for a conforming sender.
+only otherwise. The closed list drains in order. Of the channels whose
+closed lists hold triggers with a stored slope, the pool serves the one with
+the earliest bound ``W[c]`` (Merge heap and release), one trigger a slot, so
+records reach the heap in nearly master-time order. A channel with two
+records already on the way to the heap goes after the others, and of two
+equal bounds the one with no record on the way goes first. The choice is
+made a few cycles ahead and changes only which channel is served. The
+triggers of one channel therefore reach dead-time accounting in the order in
+which they arrived, which is local-time order for a conforming sender.
 
 Dead time
 ~~~~~~~~~
@@ -230,16 +233,19 @@ master-time order, so each channel ``c`` has the bound
 
 where ``last[c]`` is the master time of the channel's last record taken by the
 heap, and ``k`` is the interval of the channel's oldest trigger still waiting
-in its closed list or in flight, or ``K - 1`` for its latest marker ``K`` when
-none is. ``W`` is the least of ``W[c]`` over the channels that are enabled and
-locked, or that still have triggers waiting in a closed list or in flight.
+in its closed list or in flight. When none is, ``k`` is ``K`` for the
+channel's latest marker ``K`` if the channel is locked, its open list holds a
+trigger and master marker ``K`` has arrived, because every later trigger of
+the channel follows that one in local time, and ``K - 1`` otherwise. ``W`` is
+the least of ``W[c]`` over the channels that are enabled and locked, or that
+still have triggers waiting in a closed list or in flight.
 It never moves back. While no channel counts, nothing waits anywhere, and
 ``W`` follows ``M[Km-1]`` so that it stays within the comparison window of
 the channels that lock again. After core reset nothing is released until
 the first channel locks. Because
-``last[c]`` rises with every record that the heap takes, ``W`` rises record by
-record while the pool drains, and a replace finds a releasable root in
-nearly every slot.
+``last[c]`` rises with every record that the heap takes, and the pool serves
+the channel with the earliest bound, ``W`` rises record by record while the
+pool drains, and a replace finds a releasable root in nearly every slot.
 
 The root is releasable when its master time is before ``W`` and the output
 FIFO has room. In each slot:

@@ -87,6 +87,11 @@ module trigger_path (
   logic         drain_enter;
   logic [3:0]   drain_enter_channel;
   logic [10:0]  count_flush;
+  logic [639:0] channel_bound;
+  logic [15:0]  flight_one;
+  logic [15:0]  flight_two;
+  logic [15:0]  open_pending;
+  logic [31:0]  marker_pulse;
 
   // marker history status
   logic [15:0]  channel_busy;
@@ -233,6 +238,7 @@ module trigger_path (
     .pool_full      (pool_full),
     .closed_busy    (closed_busy),
     .closed_pending (closed_pending),
+    .open_pending   (open_pending),
     .resolved_index (resolved_index),
     .resolved_valid (resolved_valid),
     .resolved_event (resolved_event),
@@ -243,7 +249,10 @@ module trigger_path (
     .drain_taken    (drain_admit),
     .drain_enter    (drain_enter),
     .drain_enter_channel (drain_enter_channel),
-    .count_flush    (count_flush)
+    .count_flush    (count_flush),
+    .channel_bound  (channel_bound),
+    .flight_one     (flight_one),
+    .flight_two     (flight_two)
   );
 
   // a direct trigger had its credit checked at decode; a waiting one enters
@@ -372,6 +381,12 @@ module trigger_path (
     end
   end
 
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      marker_pulse[2*c +: 2] = marker_index[16*c +: 2];
+    end
+  end
+
   watermark u_watermark (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -382,6 +397,11 @@ module trigger_path (
     .lock_status     (lock_status),
     .channel_enable  (channel_enable),
     .closed_pending  (closed_pending),
+    .open_pending    (open_pending),
+    .marker_pulse    (marker_pulse),
+    .master_write    (master_write),
+    .master_write_pulse (master_write_index[1:0]),
+    .master_write_time (master_write_time),
     .lock_event      (lock_event),
     .marker_wait     (marker_wait),
     .direct_enter    (direct_valid),
@@ -396,7 +416,10 @@ module trigger_path (
     .take_channel    (insert_channel),
     .take_time       (insert_time),
     .watermark       (watermark),
-    .watermark_valid (watermark_valid)
+    .watermark_valid (watermark_valid),
+    .channel_bound   (channel_bound),
+    .flight_one      (flight_one),
+    .flight_two      (flight_two)
   );
 
   // counters

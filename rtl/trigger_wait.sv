@@ -27,6 +27,7 @@ module trigger_wait (
   output logic          pool_full,
   output logic [15:0]   closed_busy,
   output logic [15:0]   closed_pending,
+  output logic [15:0]   open_pending,
   input  logic [127:0]  resolved_index,
   input  logic [15:0]   resolved_valid,
   input  logic [15:0]   resolved_event,
@@ -37,7 +38,10 @@ module trigger_wait (
   input  logic          drain_taken,
   output logic          drain_enter,
   output logic [3:0]    drain_enter_channel,
-  output logic [10:0]   count_flush
+  output logic [10:0]   count_flush,
+  input  logic [639:0]  channel_bound,
+  input  logic [15:0]   flight_one,
+  input  logic [15:0]   flight_two
 );
 
   localparam logic [1:0] LINK_IDLE = 2'd0;
@@ -92,7 +96,6 @@ module trigger_wait (
 
   logic [15:0] flush_pending;
   logic [15:0] blocked;
-  logic [3:0]  rotate;
 
   // a close onto a closed list that is not empty leaves the old part as a
   // segment, and the drain jumps to the open list's head after its last entry
@@ -101,12 +104,26 @@ module trigger_wait (
   logic [10:0] segment_count [16];
   logic        segment_jump;
 
-  // channels whose closed list still holds a segment from before the
-  // latest close
-  logic [15:0] behind;
+  // drain choice
   logic [15:0] drain_ready_list;
-  logic [15:0] drain_candidates;
-  logic [15:0] drain_others;
+  logic [15:0] drain_waiting;
+  logic [15:0] drain_leaving;
+  logic [1:0]  rank [16];
+  logic [39:0] bound_of [16];
+  logic        pair_valid [4][2];
+  logic [3:0]  pair_channel [4][2];
+  logic [1:0]  pair_rank [4][2];
+  logic [39:0] pair_time [4][2];
+  logic        pair_first [4];
+  logic        group_valid [4];
+  logic [3:0]  group_channel [4];
+  logic [1:0]  group_rank [4];
+  logic [39:0] group_time [4];
+  logic        group_ready [2][4];
+  logic        choice_valid [2];
+  logic [3:0]  choice [2];
+  logic        group_later [4][4];
+  logic        group_best;
   logic [3:0]  drain_pick;
   logic        drain_pick_valid;
   logic [3:0]  drain_next;
@@ -203,6 +220,14 @@ module trigger_wait (
   logic [1:0]  drain_held;
   logic [1:0]  drain_held_next;
   logic        drain_room;
+
+  // a goes strictly after b in the drain order
+  function automatic logic later(input logic [1:0] rank_a, input logic [39:0] time_a,
+                                 input logic [1:0] rank_b, input logic [39:0] time_b);
+    return (rank_a[1] && !rank_b[1])
+        || ((rank_a[1] == rank_b[1])
+            && (($signed(time_b - time_a) < 40'sd0) || ((time_a == time_b) && rank_a[0] && !rank_b[0])));
+  endfunction
 
   assign read_busy = read_valid_1 | read_valid_2;
 
@@ -365,37 +390,99 @@ module trigger_wait (
     end
   end
 
-  // drain choice, round robin with channels that hold a segment first
-  // The pick is made a cycle ahead and read only while it is still ready,
-  // and it stays until it is read. A read returning now does not bar it.
+  // drain choice, earliest watermark bound first
+  // A bound moves only when the heap takes the channel's record, so a channel
+  // with two records on the way to the heap goes after all others, and of two
+  // equal bounds the one with none on the way goes first. The pick is formed
+  // over two cycles and read only while it is still ready.
   always_comb begin
     for (int c = 0; c < 16; c++) begin
-      behind[c] = segment_valid[c];
       drain_busy[c] = (drain_first && (read_channel_1 == c[3:0]))
                     || (drain_second && (read_channel_2 == c[3:0]));
       drain_ready_list[c] = (count[16 + c] != '0) && !blocked[c] && !drain_busy[c]
                           && !(marker_present && (marker_channel == c[3:0]));
-      drain_others[c] = (count[16 + c] != '0) && !blocked[c]
-                      && !(drain_first && (read_channel_1 == c[3:0]))
-                      && !(marker_present && (marker_channel == c[3:0]));
+      drain_waiting[c] = (count[16 + c] != '0) && !blocked[c]
+                       && !(drain_first && (read_channel_1 == c[3:0]))
+                       && !(marker_present && (marker_channel == c[3:0]));
+      drain_leaving[c] = drain_busy[c] || (drain_enter && (drain_enter_channel == c[3:0]));
+      rank[c] = {flight_two[c] || (flight_one[c] && drain_leaving[c]), flight_one[c] || drain_leaving[c]};
+      bound_of[c] = channel_bound[40*c +: 40];
     end
-    if (issue_drain_found) begin
-      drain_others[drain_pick] = 1'b0;
-    end
-    drain_candidates = ((drain_others & behind) != '0) ? (drain_others & behind) : drain_others;
   end
 
+  // first round, best of four in each group
   always_comb begin
-    logic [3:0] candidate;
-    drain_next_valid = 1'b0;
-    drain_next = '0;
-    for (int step = 16; step >= 1; step--) begin
-      candidate = rotate + step[3:0];
-      if (drain_candidates[candidate]) begin
-        drain_next_valid = 1'b1;
-        drain_next = candidate;
+    for (int g = 0; g < 4; g++) begin
+      for (int p = 0; p < 2; p++) begin
+        pair_valid[g][p] = drain_waiting[4*g + 2*p] || drain_waiting[4*g + 2*p + 1];
+        if (drain_waiting[4*g + 2*p]
+            && (!drain_waiting[4*g + 2*p + 1]
+                || !later(rank[4*g + 2*p], bound_of[4*g + 2*p],
+                          rank[4*g + 2*p + 1], bound_of[4*g + 2*p + 1]))) begin
+          pair_channel[g][p] = 4'(4*g + 2*p);
+        end else begin
+          pair_channel[g][p] = 4'(4*g + 2*p + 1);
+        end
+        pair_rank[g][p] = rank[pair_channel[g][p]];
+        pair_time[g][p] = bound_of[pair_channel[g][p]];
+      end
+      pair_first[g] = pair_valid[g][0]
+                    && (!pair_valid[g][1]
+                        || !later(pair_rank[g][0], pair_time[g][0], pair_rank[g][1], pair_time[g][1]));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int g = 0; g < 4; g++) begin
+        group_valid[g] <= 1'b0;
+      end
+    end else begin
+      for (int g = 0; g < 4; g++) begin
+        group_valid[g] <= pair_valid[g][0] || pair_valid[g][1];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 4; g++) begin
+      group_channel[g] <= pair_first[g] ? pair_channel[g][0] : pair_channel[g][1];
+      group_rank[g] <= pair_first[g] ? pair_rank[g][0] : pair_rank[g][1];
+      group_time[g] <= pair_first[g] ? pair_time[g][0] : pair_time[g][1];
+    end
+  end
+
+  // second round, every pair of groups compared at once, once with all
+  // ready groups and once without the channel read now, so that the read
+  // selects between them at the end of the cycle
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      group_ready[0][g] = group_valid[g] && drain_waiting[group_channel[g]];
+      group_ready[1][g] = group_ready[0][g] && (group_channel[g] != drain_pick);
+      for (int h = 0; h < 4; h++) begin
+        group_later[g][h] = (h > g) && later(group_rank[g], group_time[g], group_rank[h], group_time[h]);
+      end
+    end
+    for (int r = 0; r < 2; r++) begin
+      choice_valid[r] = 1'b0;
+      choice[r] = group_channel[0];
+      for (int g = 3; g >= 0; g--) begin
+        group_best = group_ready[r][g];
+        for (int h = 0; h < 4; h++) begin
+          if (h < g) begin
+            group_best = group_best && !(group_ready[r][h] && !group_later[h][g]);
+          end else if (h > g) begin
+            group_best = group_best && !(group_ready[r][h] && group_later[g][h]);
+          end
+        end
+        if (group_best) begin
+          choice_valid[r] = 1'b1;
+          choice[r] = group_channel[g];
+        end
+      end
+    end
+    drain_next_valid = drain_issue ? choice_valid[1] : choice_valid[0];
+    drain_next = drain_issue ? choice[1] : choice[0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -403,10 +490,8 @@ module trigger_wait (
       drain_pick_valid <= 1'b0;
       drain_pick <= '0;
     end else begin
-      if (!issue_drain_found || drain_issue) begin
-        drain_pick_valid <= drain_next_valid;
-        drain_pick <= drain_next;
-      end
+      drain_pick_valid <= drain_next_valid;
+      drain_pick <= drain_next;
     end
   end
 
@@ -543,7 +628,6 @@ module trigger_wait (
       link_next <= '0;
       flush_pending <= '0;
       blocked <= '0;
-      rotate <= '0;
       for (int c = 0; c < 16; c++) begin
         segment_valid[c] <= 1'b0;
         segment_head[c] <= '0;
@@ -651,9 +735,6 @@ module trigger_wait (
       endcase
 
       // drain issue and return
-      if (drain_issue) begin
-        rotate <= issue_drain_channel;
-      end
       for (int c = 0; c < 16; c++) begin
         if (resolved_event[c]) begin
           blocked[c] <= 1'b0;
@@ -780,6 +861,7 @@ module trigger_wait (
 
   always_comb begin
     for (int c = 0; c < 16; c++) begin
+      open_pending[c] = count[c] != '0;
       closed_pending[c] = (count[16 + c] != '0)
                         | (read_valid_1 & (read_kind_1 == READ_DRAIN) & (read_channel_1 == c[3:0]))
                         | (read_valid_2 & (read_kind_2 == READ_DRAIN) & (read_channel_2 == c[3:0]))

@@ -8,6 +8,11 @@ module watermark (
   input  logic [15:0]   lock_status,
   input  logic [15:0]   channel_enable,
   input  logic [15:0]   closed_pending,
+  input  logic [15:0]   open_pending,
+  input  logic [31:0]   marker_pulse,
+  input  logic          master_write,
+  input  logic [1:0]    master_write_pulse,
+  input  logic [39:0]   master_write_time,
   input  logic          lock_event,
   input  logic          marker_wait,
   input  logic          direct_enter,
@@ -22,7 +27,10 @@ module watermark (
   input  logic [3:0]    take_channel,
   input  logic [39:0]   take_time,
   output logic [39:0]   watermark,
-  output logic          watermark_valid
+  output logic          watermark_valid,
+  output logic [639:0]  channel_bound,
+  output logic [15:0]   flight_one,
+  output logic [15:0]   flight_two
 );
 
   logic [3:0]  flight [16];
@@ -32,6 +40,14 @@ module watermark (
   logic [15:0] older_next;
   logic [39:0] bound [16];
   logic [39:0] marker [16];
+
+  // M[K] of a channel whose open list already holds a trigger
+  logic [39:0] master_latest;
+  logic [39:0] master_earlier;
+  logic [1:0]  master_pulse;
+  logic [15:0] ahead;
+  logic [15:0] ahead_earlier;
+  logic [1:0]  pulse_after [16];
 
   // last record taken, applied a cycle later
   logic [15:0] taken;
@@ -45,6 +61,7 @@ module watermark (
   logic        scan_counted;
   logic [39:0] pick_bound;
   logic [39:0] pick_marker;
+  logic        pick_ahead;
   logic [3:0]  pick_channel;
   logic        pick_stale;
   logic        pick_counted;
@@ -82,9 +99,25 @@ module watermark (
 
   always_comb begin
     for (int c = 0; c < 16; c++) begin
+      flight_one[c] = flight[c] != '0;
+      flight_two[c] = flight[c] > 4'd1;
+      channel_bound[40*c +: 40] = bound[c];
       busy[c] = closed_pending[c] | (flight[c] != '0);
       counting[c] = (lock_status[c] & channel_enable[c]) | busy[c];
       marker[c] = marker_bound[40*c +: 40];
+      pulse_after[c] = marker_pulse[2*c +: 2] + 2'd1;
+      ahead_earlier[c] = pulse_after[c] == master_pulse;
+      ahead[c] = lock_status[c] & channel_enable[c] & open_pending[c] & ~busy[c]
+               & ((marker_pulse[2*c +: 2] == master_pulse) | ahead_earlier[c]);
+    end
+  end
+
+  // the last two master times, to name M[K] of a channel at K or K+1
+  always_ff @(posedge clk) begin
+    if (master_write) begin
+      master_latest <= master_write_time;
+      master_earlier <= master_latest;
+      master_pulse <= master_write_pulse;
     end
   end
 
@@ -111,9 +144,12 @@ module watermark (
   // bound per channel, the later of the last record taken and M[K-1]
   // A record taken is written as it is, because it is never before the
   // bound. The scan raises the bound to M[K-1] once no older trigger waits,
-  // unless the bound it read has been written since.
+  // unless the bound it read has been written since. A channel with nothing
+  // left before interval K but a trigger in its open list is raised to M[K]
+  // instead, because its later triggers arrive in local-time order.
   assign raise_margin = pick_bound - pick_marker;
-  assign raise = pick_counted & ~pick_stale & ~older_next[pick_channel] & raise_margin[39];
+  assign raise = pick_counted & ~pick_stale & ~older_next[pick_channel] & raise_margin[39]
+               & (~pick_ahead | ~busy[pick_channel]);
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 16; c++) begin
@@ -140,7 +176,9 @@ module watermark (
   // with no channel counted, the result is M[Km-1]
   always_ff @(posedge clk) begin
     pick_bound <= bound[scan_channel];
-    pick_marker <= marker[scan_channel];
+    pick_marker <= !ahead[scan_channel] ? marker[scan_channel]
+                 : ahead_earlier[scan_channel] ? master_earlier : master_latest;
+    pick_ahead <= ahead[scan_channel];
     pick_channel <= scan_channel;
     pick_stale <= taken[scan_channel] | !counting[scan_channel] | bound_update[scan_channel];
     least <= least_next;
