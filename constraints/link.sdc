@@ -14,6 +14,7 @@ set_output_delay -clock link_out_clk -min 0.0 $link_outputs
 
 # scan inputs
 # These modes hold scan_en low, so every scan flop's mux selects D and the paths from
-# the scan inputs to the chain heads' scan data pins carry nothing. They are cut here
-# because, timed as link crossings, they bounded the delay that shift needs for hold.
-set_false_path -from [get_ports {link_in_data[0] link_in_data[1] link_in_data[2] link_in_data[3] link_in_data[4] link_in_data[5] link_in_data[6] link_in_data[7]}] -to [get_pins */SCD]
+# the scan inputs to the chain heads' scan data pins carry nothing. They are bounded to
+# the 40 ns tester cycle of shift instead of the link crossing's period, because timed
+# as link crossings they bounded the delay that shift needs for hold on the same wires.
+set_max_delay -ignore_clock_latency -from [get_ports {link_in_data[0] link_in_data[1] link_in_data[2] link_in_data[3] link_in_data[4] link_in_data[5] link_in_data[6] link_in_data[7]}] -to [get_pins */SCD] 40.0

@@ -81,7 +81,8 @@ foreach inst [$block getInsts] {
   }
 }
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} $pad_cells
-place_io_terminals */pad
+# each port's one pin is its bond pad, where the package is bonded
+place_io_terminals IO_BOND_*/pad
 remove_io_rows
 global_connect
 

@@ -16,6 +16,11 @@ lef = [
 [routing]
 top_layer = "TopMetal2"
 
+# The kit's deck as at a release, which leaves out its extra rules over 10,000 cells.
+# They run on one core and take over an hour on this die.
+[decks]
+extra_rules = false
+
 # modes, the main one first
 [[mode]]
 name = "func"
@@ -104,6 +109,18 @@ scheme = "synchroniser"
 from = ["core_rst_n", "link_rst_n", "ring_rst_n"]
 modes = ["capture"]
 reason = "test mode takes each reset straight from its pin, so the other domains synchronize the pin itself"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "link_rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "in test mode each reset pin clears its domain's registers directly, bypassing the synchronizers, and the tester moves a reset pin only in a cycle with no clock pulse"
+
+[[crossing]]
+scheme = "other"
+from = ["link_in_data[0]", "link_in_data[1]", "link_in_data[2]", "link_in_data[3]", "link_in_data[4]", "link_in_data[5]", "link_in_data[6]", "link_in_data[7]"]
+to = ["u_core.u_link_rx.data_q"]
+reason = "the input link is synchronous to link_clk at its pads; these eight ports count as asynchronous only because their scan-data paths are cut outside shift, and their paths to the input registers are timed against link_clk"
 
 [[crossing]]
 scheme = "qualified"

@@ -277,12 +277,16 @@ both macros at once.
        when the pool runs out of free entries and every append takes the
        spare of another list.
    * - drain
-     - read the head of a closed list, chosen round robin among the
-       channels whose closed list is not empty, not blocked, not already
-       being read and without a channel marker at decode. Channels whose
-       closed list still holds a segment go first. The channel is picked a
-       cycle before its read, passing over the channel read in that cycle,
-       and read only if it is still ready. If the word's interval is
+     - read the head of a closed list of the channel with the earliest
+       watermark bound among the channels whose closed list is not empty,
+       not blocked, not already being read and without a channel marker at
+       decode. A channel with two or more records in flight goes after the
+       others, and of equal bounds the one with none in flight goes first.
+       The choice is a registered tournament in two rounds (the best of
+       four in each group, then the six pairs of group winners), formed
+       twice, with and without the channel read in the current cycle, so
+       the pick lags the bounds by about two cycles. The channel is read
+       only if it is still ready. If the word's interval is
        resolved (``k`` not after the channel's resolved index), the trigger
        goes to the two-entry drain buffer, the head moves on and the entry
        goes to the cache. Otherwise
@@ -354,7 +358,10 @@ case:
   is never before the bound for a conforming sender.
 * Without the flag the bound is raised to ``M[K-1]`` when that is later.
   The scan below does this for the channel it reads, and skips it when the
-  bound has been written since the read.
+  bound has been written since the read. A locked channel that is not busy,
+  holds a trigger in its open list and whose master marker ``K`` has
+  arrived is raised to ``M[K]`` instead, taken from the last two master
+  times by the channel's pulse number.
 * A close that finds the channel idle, and every cycle in which the channel
   does not count, set the bound to ``M[K-1]``. This also starts the bound
   afresh when the channel locks.
