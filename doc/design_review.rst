@@ -5,7 +5,8 @@ Before design work the plan was read against the requirements by reviewers
 who had no part in writing it. Each reviewer worked concrete cases through
 the plan step by step and reported only faults that could be shown with a
 failing case. The plan was then changed. Rows R1 to R13 come from that
-review, and rows R14 to R19 from a second reading of the changed plan.
+review, rows R14 to R19 from a second reading of the changed plan, and R20
+from the testbench after design.
 Where a fix belongs in the specification, the specification was checked
 for it. The last column names the testbench run (by its plusargs), model or
 flow check that covers the case.
@@ -30,8 +31,8 @@ flow check that covers the case.
        takes the entry that the one ahead writes from a register. Each heap
        SRAM sees read, read, write and one idle cycle.
      - heap pipeline model (``make model``); heap unit testbench
-       ``+test=spine``. Level loop timing at the slow corner after routing
-       is not covered yet.
+       ``+test=spine``; sign-off slack of the routed chip at the slow
+       corner with extracted wires (run record "Routed closure")
    * - R2
      - A watermark that counts only triggers already on chip lets a trigger
        arrive after records later than it were released. A trigger 25 us
@@ -63,8 +64,8 @@ flow check that covers the case.
        again at or above it. The message model showed that the triggers
        that go on to the heap after the loss must still hold the watermark,
        and that a trigger whose master marker never comes must be dropped
-       (Protocol models, C4 and C6). The specification does not carry
-       either yet.
+       (Protocol models, C4 and C6). The specification carries both
+       (Merge heap and release, Lock).
      - message model; testbench ``+test=lock`` (lost channel marker,
        disabled channel and master marker out of sequence, in a storm)
    * - R5
@@ -114,7 +115,8 @@ flow check that covers the case.
        cross it), heap unit testbench (times cross the wrap); message model
        (window check on every comparison). The model found that the
        watermark leaves the window while no channel is locked (Protocol
-       models, C7), which the specification does not cover yet.
+       models, C7), and the watermark now follows ``M[Km-1]`` then (Merge
+       heap and release).
    * - R10
      - Metal1 rails fed from Metal5 straps: both run horizontally, so most
        rows stay unconnected, and the heap's vertical loop wires cannot use
@@ -124,7 +126,8 @@ flow check that covers the case.
        Metal5 straps run only over the SRAMs. Only the level 7 stage crosses
        an SRAM, on tracks that the straps leave free.
      - power grid stage (run record "Supply pads joined to the core
-       ring"). Sign-off power grid and drop checks are not covered yet.
+       ring"); sign-off grid and drop checks and the project's supply check
+       at 1.25 times the BIST power (run record "Peak power and supply")
    * - R11
      - A pad ring of 180 um a side leaves a 1.93 mm core in a 2.6 mm die,
        60% utilization against the planned 53%.
@@ -140,15 +143,17 @@ flow check that covers the case.
      - major
      - Both runs are measured on the final netlist, and sign-off uses the
        worse.
-     - not covered yet (needs the final netlist)
+     - BIST power on the final netlist and the supply check (run record
+       "Peak power and supply"). The storm's power is measured once its
+       run passes on the final netlist.
    * - R13
      - The locked ceiling of 64,000 cells lets a netlist of 90,000 cells
        pass the size check.
      - major
      - No change. The ceiling allows for the spread of synthesis results,
        and the planned 32,000 is reported against the target.
-     - synthesis summary (cell count). A record by unit in the runs table
-       is not covered yet.
+     - synthesis summary (cell count) and the count by unit (run record
+       "Cell counts by unit and the heap sizing parameter")
    * - R14
      - An insert held back to pair with a release deadlocks the heap when
        that insert holds the watermark below the root. Held for the plan.
@@ -164,11 +169,10 @@ flow check that covers the case.
        wrong one. Held for the plan.
      - critical
      - Markers carry a 2-bit pulse number, and a channel marker is paired
-       with ``Km`` or ``Km + 1``. The specification carries this (Pairing
-       channel markers) but does not yet say what a marker that matches
-       neither does, nor what an acquisition does after a master marker out
-       of sequence. The message model fixes both (Protocol models, C1 to
-       C3).
+       with ``Km`` or ``Km + 1``. The message model fixed what a marker
+       that matches neither does and what an acquisition does after a
+       master marker out of sequence (Protocol models, C1 to C3), and the
+       specification carries both (Pairing channel markers, Lock).
      - message model; testbench ``+test=lock``
    * - R16
      - A reset of one domain changed signals that a running domain sampled,
