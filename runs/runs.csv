@@ -8,7 +8,7 @@ placed-7192144,2026-12-23,7192144,placement,0.683,0.000,0.100,,,1763150,100806
 routed-first,2026-12-23,88b833c+,routed and filled,-0.040,-0.079,-0.049,0,0,,
 routed,2026-12-23,c90d1b2+,GDS with seal ring and fill,-0.057,-0.097,-0.079,87,12,1852172,108116
 routed-7192144,2026-12-23,7192144,detailed route,0.035,0.000,-0.150,59,12,,
-routed-1fe0c22,2026-12-23,1fe0c22,detailed route,0.076,0.000,0.050,28,0,,
-routed-fe91c3f,2026-12-23,fe91c3f,detailed route and repair on extracted wires,0.388,0.000,0.076,28,0,,
-routed-0baa32a,2026-12-23,0baa32a,detailed route and repair (core 2419.20 um),0.384,0.000,0.077,72,0,1869900,
-routed-0bdb3c5,2026-12-23,0bdb3c5,detailed route and repair (core 2419.20 um),0.304,0.000,0.083,111,0,,
+routed-1fe0c22,2026-12-23,1fe0c22,detailed route (sign-off timing),-0.334,-0.334,0.063,28,0,,
+routed-fe91c3f,2026-12-23,fe91c3f,detailed route and repair on extracted wires (sign-off timing),0.388,0.000,0.076,28,0,,
+routed-0baa32a,2026-12-23,0baa32a,detailed route and repair on a 2419.20 um core (flow timing),0.384,0.000,0.077,72,0,1869900,
+routed-0bdb3c5,2026-12-23,0bdb3c5,detailed route and repair on a 2419.20 um core (sign-off timing),0.304,0.000,0.083,111,0,,
