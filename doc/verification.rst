@@ -142,6 +142,8 @@ Checks
      - every frame
    * - ``core_cycles_per_segment``, at most 4.0
      - ``workload`` and ``saturate``
+   * - ``ideal_cycles_per_segment``, printed only
+     - ``workload``
 
 A drain sends two further marker clusters, waits until every expected
 record has been sent (or the output has been quiet for 20 us where all are
@@ -164,7 +166,7 @@ Every run starts with all three resets low for 500 ns from time 0,
 releases them in a random order and starts the master and local counters
 about 20,000 to 300,000 ticks below 2\ :sup:`40`, so that every run
 crosses the wrap. Each run sets its own watchdog, and the whole suite
-simulates in about 14 s in Verilator.
+simulates in under 20 s in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -175,13 +177,15 @@ simulates in about 14 s in Verilator.
      - specification
      - design review
    * - ``workload``
-     - Storm on all 16 channels for 12 marker intervals of 10 us, 266 to
-       330 triggers an interval (1% above one segment every four core
-       cycles on average), unequal counts per channel, short dead times on
-       four channels. Prints ``FIGURE core_cycles_per_segment``, the
-       least-squares slope of core cycles against released segments over
-       the middle 70% of the stream, rounded to the method's resolution of
-       0.001, to which the bar applies. Gives the activity for power.
+     - Storm on all 16 channels for 12 marker intervals of 10 us, with
+       unequal random counts per channel and a dead time of 24 ticks on
+       channels 0, 5, 10 and 15. Each interval accepts a random 300 to 325
+       triggers after the dead-time drops (see `Workload stimulus`_).
+       Prints ``FIGURE core_cycles_per_segment``, the least-squares slope
+       of core cycles against released segments over the middle 70% of the
+       stream, rounded to the method's resolution of 0.001, to which the
+       bar applies, and ``FIGURE ideal_cycles_per_segment``, the same slope
+       for a chip that loses no slot. Gives the activity for power.
      - Rate and latency; Merge heap and release; Counting
      - R1, R3, R9, R12
    * - ``saturate``
@@ -301,6 +305,78 @@ simulates in about 14 s in Verilator.
      - Timestamps cross the 40-bit wrap.
      - Modular time
      - R9
+
+Workload stimulus
+~~~~~~~~~~~~~~~~~
+
+The heap takes at most one record every four core cycles, 295 records in
+a marker interval of 1,180 core cycles. The triggers of an interval wait
+for their closing marker and then drain. An interval that accepts fewer
+than 295 triggers therefore empties the backlog before the next marker
+arrives, and the output waits for the sender whatever the chip does. The
+bench takes each accepted segment as ready 13 core cycles after the record
+that closes its interval was sampled, and releases the ready segments one
+every four cycles at the earliest. The slope of that schedule over the same
+window is ``ideal_cycles_per_segment``, a lower bound for any chip on the
+same stimulus.
+
+The storm first drew 266 to 330 triggers an interval, which left some
+intervals below 295 after the drops. The ideal figure then lay above 4.0 on
+three of five seeds, so the stimulus and not the chip set the measured
+figure. The bench now draws the number of accepted triggers (300 to 325)
+and draws the counts again with more triggers until the dead-time rule,
+applied to the channel's master times in local-time order, leaves at least
+that many. The ideal figure is 4.000 on seeds 1 to 5, and what remains above
+it is lost by the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - accepted an interval, before
+     - ideal, before
+     - measured, before
+     - accepted an interval, after
+     - ideal, after
+     - measured, after
+   * - 1
+     - 263 to 320
+     - 4.000
+     - 4.010
+     - 302 to 328
+     - 4.000
+     - 4.005
+   * - 2
+     - 269 to 318
+     - 4.046
+     - 4.051
+     - 300 to 329
+     - 4.000
+     - 4.004
+   * - 3
+     - 273 to 320
+     - 4.014
+     - 4.018
+     - 301 to 328
+     - 4.000
+     - 4.005
+   * - 4
+     - 283 to 324
+     - 4.000
+     - 4.001
+     - 300 to 325
+     - 4.000
+     - 4.000
+   * - 5
+     - 263 to 312
+     - 4.163
+     - 4.166
+     - 303 to 327
+     - 4.000
+     - 4.004
+
+With the corrected stimulus the run still fails its bar of 4.0 on seeds 1,
+2, 3 and 5, which is a miss of the RTL (design review R20).
 
 Design review rows R10, R11 and R13 concern the floorplan, the power grid
 and the cell count, and are covered by the flow's checks. Row R19, the

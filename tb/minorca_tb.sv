@@ -337,6 +337,7 @@ module minorca_tb;
         entry.value = rx_buffer;
         entry.optional = optional;
         entry.done = $realtime;
+        entry.cycle = core_cycle;
         rx_pending.push_back(entry);
         if (rx_buffer[47:46] == 2'b01) begin
           if (optional) delivered_optional++;
@@ -361,9 +362,15 @@ module minorca_tb;
     return total;
   endfunction
 
+  // core cycle from which each accepted segment could leave, and its master time
+  localparam int READY_CYCLES_MINIMUM = 13;
+  longint ready_cycles[$];
+  longint ready_masters[$];
+
   // records reach the model in link order, once the core must have read them
   function automatic void commit(realtime age);
     link_record_t entry;
+    segment_t segment;
     longint checks;
     while (rx_pending.size() > 0 && rx_pending[0].done <= $realtime - age) begin
       entry = rx_pending.pop_front();
@@ -377,7 +384,12 @@ module minorca_tb;
         drain_horizon += checks * DRAIN_CYCLES * core_period;
       end
       while (model.segments.size() > 0) begin
-        board.add(model.segments.pop_front());
+        segment = model.segments.pop_front();
+        if (!segment.optional) begin
+          ready_cycles.push_back(entry.cycle + READY_CYCLES_MINIMUM);
+          ready_masters.push_back(segment.master);
+        end
+        board.add(segment);
       end
     end
   endfunction
@@ -801,13 +813,25 @@ module minorca_tb;
   // triggers of one interval, in master-time order across channels, spread over a time
   task automatic send_triggers(longint index, int counts[16], realtime start, realtime span,
                                bit optional = 0, longint from_ppm = 0, longint to_ppm = 1000000);
-    longint times[$];
     timed_record_t pool[$];
+    trigger_pool(index, counts, from_ppm, to_ppm, pool);
+    send_pool(pool, start, span, optional);
+  endtask
+
+  // dead times of the storm's channels and the master time of each one's last accepted trigger
+  longint storm_dead[16] = '{default: 0};
+  longint storm_last[16] = '{default: -(64'd1 << 60)};
+  int storm_drops = 0;
+
+  function automatic void trigger_pool(longint index, int counts[16], longint from_ppm, longint to_ppm,
+                                       ref timed_record_t pool[$]);
+    longint times[$];
     timed_record_t entry;
-    longint total;
     longint local_length;
     longint master_length;
-    int position;
+    longint master;
+    pool.delete();
+    storm_drops = 0;
     for (int c = 0; c < 16; c++) begin
       if (counts[c] == 0) continue;
       frame.triggers_between(c, index, counts[c], from_ppm, to_ppm, times);
@@ -819,9 +843,22 @@ module minorca_tb;
         entry.order = ((((times[i] - frame.local_at(c, index)) * master_length) / local_length) << 24)
                     + (times[i] - frame.local_at(c, index));
         pool.push_back(entry);
+
+        // a channel's triggers reach the dead-time check in local-time order
+        master = master_of(c, index, times[i]);
+        if (storm_dead[c] > 0 && master - storm_last[c] >= 0 && master - storm_last[c] < storm_dead[c]) begin
+          storm_drops++;
+        end else begin
+          storm_last[c] = master;
+        end
       end
     end
     pool.sort() with (item.order);
+  endfunction
+
+  task automatic send_pool(timed_record_t pool[$], realtime start, realtime span, bit optional);
+    longint total;
+    int position;
     total = pool.size();
     position = 0;
     foreach (pool[i]) begin
@@ -853,6 +890,27 @@ module minorca_tb;
     send_cluster(index, 16'hFFFF, start, 1, lead);
     spread_counts(total, channels, counts);
     send_triggers(index, counts, start + 200.0, span - 400.0, optional);
+  endtask
+
+  // A storm interval of at least the given number of accepted triggers. The dead time drops some,
+  // and an interval that accepts fewer than the heap can take in one interval lets the output wait
+  // for the sender, so the total is drawn again with the drops added until enough remain.
+  task automatic workload_interval(longint index, int accepted, realtime start);
+    int counts[16];
+    timed_record_t pool[$];
+    longint last[16];
+    int total;
+    send_cluster(index, 16'hFFFF, start);
+    last = storm_last;
+    total = accepted;
+    forever begin
+      spread_counts(total, 16'hFFFF, counts);
+      trigger_pool(index, counts, 0, 1000000, pool);
+      if (total - storm_drops >= accepted) break;
+      total = accepted + storm_drops;
+      storm_last = last;
+    end
+    send_pool(pool, start + 200.0, INTERVAL - 400.0, 0);
   endtask
 
   // markers that move the watermark past everything sent, then wait for the stream
@@ -968,6 +1026,24 @@ module minorca_tb;
   // sustained rate over the middle of the stream: least-squares slope of output cycle against count,
   // so that the output link's phase at the two ends of the window does not move the figure
   function automatic real cycles_per_segment(real from_share, real to_share);
+    return slope_of(output_cycles, from_share, to_share);
+  endfunction
+
+  // the same window on the releases of a chip that loses no slot: each segment leaves once it is
+  // ready and four cycles after the one before
+  function automatic real ideal_cycles_per_segment(real from_share, real to_share);
+    longint ready[$];
+    longint ideal[$];
+    ready = ready_cycles;
+    ready.sort();
+    foreach (ready[i]) begin
+      if (i == 0 || ready[i] > ideal[i - 1] + 4) ideal.push_back(ready[i]);
+      else ideal.push_back(ideal[i - 1] + 4);
+    end
+    return slope_of(ideal, from_share, to_share);
+  endfunction
+
+  function automatic real slope_of(ref longint cycles[$], input real from_share, input real to_share);
     int first;
     int last;
     real count;
@@ -975,18 +1051,18 @@ module minorca_tb;
     real mean_cycle;
     real covariance;
     real variance;
-    first = int'(output_cycles.size() * from_share);
-    last = int'(output_cycles.size() * to_share);
+    first = int'(cycles.size() * from_share);
+    last = int'(cycles.size() * to_share);
     if (last <= first + 10) return 0.0;
     count = last - first + 1;
     mean_index = (first + last) / 2.0;
     mean_cycle = 0.0;
-    for (int i = first; i <= last; i++) mean_cycle += output_cycles[i];
+    for (int i = first; i <= last; i++) mean_cycle += cycles[i];
     mean_cycle = mean_cycle / count;
     covariance = 0.0;
     variance = 0.0;
     for (int i = first; i <= last; i++) begin
-      covariance += (i - mean_index) * (output_cycles[i] - mean_cycle);
+      covariance += (i - mean_index) * (cycles[i] - mean_cycle);
       variance += (i - mean_index) * (i - mean_index);
     end
     // three decimals is the resolution of the method over a few thousand records
@@ -1037,7 +1113,6 @@ module minorca_tb;
   end
 
   task automatic run_workload();
-    int total;
     realtime start;
     real figure;
     time_limit = 600000.0;
@@ -1048,15 +1123,17 @@ module minorca_tb;
     // a few channels keep a short dead time
     for (int c = 0; c < 16; c += 5) begin
       set_dead_time(c, 24);
+      storm_dead[c] = 24;
     end
 
     start = $realtime;
     send_cluster(0, 16'hFFFF, start);
     for (int k = 1; k <= 12; k++) begin
-      total = int'(random.range(266, 330));
-      storm_interval(k, total, 16'hFFFF, start + 1000.0 + (k - 1) * INTERVAL);
+      workload_interval(k, int'(random.range(300, 325)), start + 1000.0 + (k - 1) * INTERVAL);
     end
     drain(13);
+    report_accepted(1, 12);
+    $display("FIGURE ideal_cycles_per_segment %0.3f", ideal_cycles_per_segment(0.2, 0.9));
     figure = cycles_per_segment(0.2, 0.9);
     $display("FIGURE core_cycles_per_segment %0.3f", figure);
     if (figure > 4.0 || figure == 0.0) begin
@@ -1066,6 +1143,26 @@ module minorca_tb;
   endtask
 
   // helpers of the runs
+  function automatic void report_accepted(longint first, longint last);
+    string text;
+    int count;
+    int least;
+    int most;
+    text = "";
+    least = 0;
+    most = 0;
+    for (longint k = first; k <= last; k++) begin
+      count = 0;
+      foreach (ready_masters[i]) begin
+        if (ready_masters[i] >= frame.master_at(k) && ready_masters[i] < frame.master_at(k + 1)) count++;
+      end
+      text = {text, $sformatf(" %0d", count)};
+      if (k == first || count < least) least = count;
+      if (k == first || count > most) most = count;
+    end
+    $display("accepted per interval:%s (least %0d, most %0d)", text, least, most);
+  endfunction
+
   task automatic wait_until(realtime moment);
     if (moment > $realtime) #(moment - $realtime);
   endtask

@@ -20,6 +20,7 @@ package minorca_tb_pkg;
     bit [47:0] value;
     bit optional;
     realtime done;
+    longint cycle;
   } link_record_t;
 
   typedef struct {
