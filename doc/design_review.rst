@@ -6,7 +6,7 @@ who had no part in writing it. Each reviewer worked concrete cases through
 the plan step by step and reported only faults that could be shown with a
 failing case. The plan was then changed. Rows R1 to R13 come from that
 review, rows R14 to R19 from a second reading of the changed plan, and R20
-from the testbench after design.
+and R21 from the testbench after design.
 Where a fix belongs in the specification, the specification was checked
 for it. The last column names the testbench run (by its plusargs), model or
 flow check that covers the case.
@@ -227,8 +227,23 @@ flow check that covers the case.
        a locked channel whose only waiting triggers are in its open list is
        bounded by ``M[K]``. The specification carries both (Order within a
        channel, Merge heap and release). Full link load reads 4.000. The
-       storm still reads up to 4.051 at seeds 1 to 3, because an interval
-       with fewer triggers than the heap can take leaves too few records in
-       the heap to cover the start of the next interval, where the
-       watermark waits for a record of every channel.
+       storm read 4.010 to 4.051 at seeds 1 to 3 after this change, partly
+       because its light intervals left the heap waiting for the sender
+       (Verification, Workload stimulus) and partly for the cause in R21.
      - testbench ``+test=workload`` (seeds 1 to 3) and ``+test=saturate``
+   * - R21
+     - Found by the testbench after R20, with a storm that keeps the
+       accepted load above the heap's rate. At the start of each marker
+       interval the watermark stays at ``M[K-1]`` until every channel has
+       had a record of the new interval taken. The earliest-bound drain left
+       almost no releasable record in the heap then, so those inserts went
+       alone, and the storm read 4.004 to 4.005 cycles a segment where a
+       chip that loses no slot reads 4.000.
+     - major
+     - A ready insert goes alone while the heap holds fewer than 64
+       records, so records are kept in hand for the interval starts. A
+       release is held back only in a slot that an insert takes. The
+       specification carries this (Merge heap and release).
+     - testbench ``+test=workload`` (4.000 at seeds 1 to 6, against an
+       ideal figure of 4.000) and ``+test=saturate`` (4.000); heap unit
+       testbench

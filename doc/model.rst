@@ -21,7 +21,9 @@ taken as the release followed at once by the insert, and an insert alone
 finds the heap either with room or full (``DROP_HEAP_FULL``). The divider,
 the drain of a closed list, the heap insert and the release fire on their
 own, in any order with each other and with the arrival of records, so every
-interleaving of a marker with work in the core is explored.
+interleaving of a marker with work in the core is explored. An insert alone
+while a release is possible is among those orders, so the rule that keeps 64
+records in the heap (Merge heap and release) needs no change to the model.
 
 Time
 ~~~~

@@ -250,14 +250,20 @@ pool drains, and a replace finds a releasable root in nearly every slot.
 The root is releasable when its master time is before ``W`` and the output
 FIFO has room. In each slot:
 
-* a ready insert and a releasable root give a replace,
+* a ready insert and a releasable root give a replace, unless the heap
+  holds fewer than 64 records, in which case the insert goes alone,
 * a ready insert and a root that is not releasable give an insert alone,
   whatever the occupancy, unless the heap is full, in which case the insert
   is dropped and counted in ``DROP_HEAP_FULL``,
 * no insert and a releasable root give a release.
 
 An insert is never held back to pair with a later release, because a waiting
-insert can itself hold the watermark below the root. A record whose master
+insert can itself hold the watermark below the root. The 64 records kept in
+hand serve the start of each marker interval. There ``W`` stays at
+``M[K-1]`` until every counted channel has had a record of the new interval
+taken, and each of those inserts finds a releasable record to pair with, so
+no slot is lost. A release is held back only while an insert takes its slot,
+so once the inserts stop the heap empties. A record whose master
 time is before ``W`` when it reaches the heap is dropped and counted in
 ``DROP_BELOW_WATERMARK``. With conforming input this cannot happen. Records
 with equal master times leave in either order.

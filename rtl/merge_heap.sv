@@ -36,6 +36,7 @@ module merge_heap #(
 );
 
   localparam int LEVELS = 10;
+  localparam logic [9:0] STOCK = 10'd64;
 
   function automatic logic earlier(input logic [39:0] a, input logic [39:0] b);
     logic [39:0] difference;
@@ -59,6 +60,7 @@ module merge_heap #(
 
   logic        slot;
   logic        releasable;
+  logic        stock_low;
   logic        release_taken;
   logic        insert_taken;
   logic        late;
@@ -148,8 +150,12 @@ module merge_heap #(
   assign full = root_vacancy == '0;
   assign late = watermark_held_valid & earlier(insert_time, watermark_held);
 
+  // A ready insert goes alone while the heap holds fewer than STOCK records, which
+  // keeps releasable records in hand for the start of each marker interval, where the
+  // watermark waits for a record of every channel.
+  assign stock_low = root_vacancy > (10'd1023 - STOCK);
   assign insert_ready = slot;
-  assign release_valid = slot & releasable;
+  assign release_valid = slot & releasable & ~(insert_valid & stock_low);
   assign release_time = root_record[39:0];
   assign release_channel = root_record[43:40];
   assign release_taken = release_valid & release_ready;

@@ -218,6 +218,11 @@ module merge_heap_tb;
       least = queue[index];
       releasable = watermark_seen_valid && earlier(least[39:0], watermark_seen);
     end
+
+    // a ready insert goes alone while the heap holds fewer than 64 records
+    if (insert_valid && queue.size() < 64) begin
+      releasable = 1'b0;
+    end
     if (release_valid !== releasable) begin
       fail($sformatf("release_valid %b, expected %b", release_valid, releasable));
     end
