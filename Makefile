@@ -162,7 +162,7 @@ ci:
 	$(MAKE) --keep-going $(CI_PARTS)
 
 ci-bench:
-	$(SIGNOFF_RUN) --only lock,design,bench --out $(BUILD)/signoff/ci-bench
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-bench
 
 ci-equiv: $(EQUIV_DIR)/place.pass
 
