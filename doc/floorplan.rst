@@ -4,15 +4,16 @@ Floorplan, power and clocking
 The chip is a square die with a 68-pad ring around a square core. Data
 enters on the west edge, flows east through the trigger path and north into
 the heap along the top of the core, and leaves on the east and south edges.
-The figures below come from the placed run at commit 7192144 (runs/runs.csv,
-run placed-7192144), and the core is sized again from the measured netlist
-until the RTL is frozen.
+The core side is frozen with the RTL, from the areas of the routed chip
+(Specification, RTL freeze and outline).
 
 Core and die
 ------------
 
 Utilization is taken as (standard-cell area without fill, decap and taps +
-SRAM area) / (core area - reserve), with a target of 53%.
+SRAM area) / (core area - reserve), with a target of 53%. Until the RTL was
+frozen the core followed the synthesized netlist, with its scan twins and 18%
+for the clock tree and repair. At the freeze it follows the routed chip.
 
 .. list-table::
    :header-rows: 1
@@ -21,17 +22,11 @@ SRAM area) / (core area - reserve), with a target of 53%.
      - value
      - source
    * - standard cells after synthesis
-     - 1.456 mm\ :sup:`2`
-     - synthesized netlist, 16,007 flops
-   * - scan flops (scan twin less plain flop)
-     - + 0.232 mm\ :sup:`2`
-     - the kit's cell areas
-   * - clock tree and repair
-     - + 18%
-     - middle of the 15 to 20% seen on this kit at this size
-   * - standard cells planned
-     - 1.993 mm\ :sup:`2`
-     -
+     - 94,090 cells, 16,274 flops
+     - synthesis summary
+   * - standard cells, routed, without fill
+     - 1.917 mm\ :sup:`2`
+     - the repair stage after detailed route, with scan, trees and repair
    * - SRAMs (11)
      - 1.182 mm\ :sup:`2`
      - the kit's LEF
@@ -39,17 +34,21 @@ SRAM area) / (core area - reserve), with a target of 53%.
      - 0.090 mm\ :sup:`2`
      - 300 um square, south-east corner
    * - core at 53%
-     - 6.08 mm\ :sup:`2`, 2,479.68 um a side
-     - rounded up to whole sites and rows
+     - 5.94 mm\ :sup:`2`, 2,449.44 um a side
+     - rounded up to whole sites (0.48 um) and rows (3.78 um)
    * - die
-     - 3,160.32 um a side
-     - core + 340 um a side
+     - 3,130.08 um a side
+     - core + 340.32 um a side
 
 The 340 um margin holds the seal ring (70 um), the bond pad (70 um), the IO
 cell (180 um) and the core ring (20 um). The plan's first cut assumed 1.0
 mm\ :sup:`2` of standard cells and a 2.05 mm core. The RTL came out at about
-2.8 times the planned cell count, so the core and die are larger by the
-same measure. The side is frozen with the RTL.
+2.9 times the planned cell count, so the core and die are larger by about the
+same measure.
+
+Each SRAM's read-data registers are placed in a region 25 um deep in front of
+its pin edge, so that no read-data net goes round a macro and every SRAM
+output stays within its load limit.
 
 Pads
 ----
@@ -159,8 +158,9 @@ horizontal Metal5 straps (2 um every 20 um) cross its vertical Metal4
 
 The peak workload (BIST on all eleven SRAMs, or the trigger storm) is
 measured on the final netlist, and the static drop and current density are
-judged at 1.25 times the worse of the two. Until then these figures are
-estimates from the SRAM Liberty at the typical corner.
+judged at 1.25 times the worse of the two (run record "Peak power and
+supply"). The table above holds the estimates from the SRAM Liberty at the
+typical corner, from which the grid was sized.
 
 Clocking
 --------

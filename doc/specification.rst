@@ -482,3 +482,33 @@ give the schedules and word formats in full.
 ``HEAP_FLOP_LEVELS`` sets how many heap levels are held in flops: 4 as
 planned, 3 to 5 accepted. At 5 the SRAM count is 10, and at 3 it is 12
 (level 3 moves to a 64x64).
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at the commit that the README names for its figures. From
+then on an RTL change needs a reason from a report, a review or a failing
+test. The outline follows from the areas measured on the routed chip of the
+frozen RTL and from the utilization of 53%, taken as (standard-cell area
+without fill, decap and taps + SRAM area) / (core area - reserve).
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells, routed, without fill
+     - 1,916,627 um\ :sup:`2` (94,090 cells after synthesis)
+   * - SRAMs (11)
+     - 1,181,521 um\ :sup:`2`
+   * - analog reserve
+     - 90,000 um\ :sup:`2` (300 um square at the core's south-east corner)
+   * - core at 53%
+     - 5,935,562 um\ :sup:`2`, 2,436.3 um a side, rounded up to 2,449.44
+       um (a whole number of sites and rows)
+   * - die
+     - 3,130.08 um square (the core and 340.32 um a side for seal ring,
+       bond pads, pad cells and core ring)
+
+The level is flat, so the chip is timed, powered and checked in one
+database, and flat timing across a hierarchy does not arise.

@@ -154,7 +154,10 @@ hold = { scan_en = 0 }
 reason = "scan flops are swapped in and stitched after the floorplan, each chain ending on the A1 pin of its scan output mux (u_core.u_scan_out_*.u_mux/A1), which scan_en low leaves unused"
 
 [power]
-# final netlist: BIST on all 11 SRAMs 135.2 mW from 1 to 44 us; the storm gives none, failing its 4.0 cycle bound at 4.005
+# The worse of the two peak workloads for the core supply, on the final netlist of
+# 3918cb9: BIST on all 11 SRAMs 136.9 mW from 1 to 44 us, 15.9 mW of it in the pads,
+# static drop 0.518%; the storm 174.9 mW from 65 to 172 us, 67.4 mW of it in the
+# output pads on the IO supply, drop 0.462%.
 workload = "test=bist,seed=3"
 mode = "func"
 from_ns = 1000
