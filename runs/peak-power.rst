@@ -4,7 +4,7 @@ Peak power and supply
 Both peak workloads are to be measured on the final netlist with the sign-off
 command's power and drop checks (``--only power,ir``), at the typical corner in
 func mode, and the project's supply check (checks/power_grid) then judges drop
-and current density at 1.25 times the worse. These runs read the routed
+and current density at 1.25 times the worse. The first runs read the routed
 database of 7192144 (core 2479.68 um).
 
 BIST on all eleven SRAMs
@@ -34,11 +34,26 @@ six VSS bond pads, which are the real supply pads, so no sources are set.
 Trigger storm
 -------------
 
-The storm (``test=workload``) was refused as a workload, because the run fails
-its own rate bar on the final netlist as on the RTL (4.005 cycles a segment).
-It has no power figure yet. A trace of the bench shows the input link busy from
-50.6 to 172.5 us and the output from 64 to 187 us, so a window of about 65 to
-172 us suits it once it passes.
+Once the storm passed its rate bar (3918cb9), both workloads were measured
+again on the routed chip of 3918cb9 (core 2419.20 um), the storm over 65 to
+172 us, where the input and output links are busy.
+
+===================  ================  ================
+figure               BIST, 1 to 44 us  storm, 65 to 172
+                                       us
+===================  ================  ================
+power                136.85 mW         174.89 mW
+internal             113.54 mW         110.40 mW
+switching            23.28 mW          64.46 mW
+clock                20.25 mW          22.55 mW
+macros (SRAMs)       56.85 mW          33.64 mW
+pads                 15.95 mW          67.43 mW
+static drop, worst   6.22 mV (0.518%)  5.55 mV (0.462%)
+===================  ================  ================
+
+The storm draws more in all, but 67.4 mW of it is the output pads driving the
+board's 10 pF, which the IO supply carries. On the core supply BIST draws more
+and drops more, so the sign-off command's power and drop run stays on BIST.
 
 Supply check at 1.25 times the BIST power
 -----------------------------------------
@@ -68,5 +83,5 @@ one array, an approximation. Cell and SRAM pins are listed and not judged.
 The check failed, as it must, on currents 20 times the real ones and on drops
 10 times the real ones (``make check-power-grid-bad``).
 
-Not run: the storm's power and drop, and both workloads on the frozen core of
-0baa32a and later.
+The supply check above reads the BIST run on 7192144. On the frozen core it
+runs after the whole sign-off run (make signoff).
