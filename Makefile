@@ -198,12 +198,13 @@ $(FLOW_DIR)/final.spef: $(STAMPS)/extract.sha
 $(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_fast.spef: $(FLOW_DIR)/final.spef ;
 
 # GDS: the kit's cell layouts, seal ring and fill
-# The kit's Activ and GatPoly fill runs apart from the metal fill, since on this die
-# it takes about 35 minutes and 32 GB.
+# Fill is drawn in tiles by flow/gds_fill.py on GDS_THREADS forked workers, since the kit's
+# filler.py took about 40 minutes and 32 GB on this die.
 GDS_DIR := $(BUILD)/gds
+GDS_THREADS ?= 4
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_LAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts
-$(eval $(call stamp,gds,flow/gds_merge.py $(FLOW_DIR)/final.def))
+$(eval $(call stamp,gds,flow/gds_merge.py flow/gds_fill.py $(FLOW_DIR)/final.def))
 $(FLOW_DIR)/final.gds: $(STAMPS)/gds.sha
 	@mkdir -p $(GDS_DIR)
 	klayout -zz -r flow/gds_merge.py -rd def_file=$(FLOW_DIR)/final.def -rd top=$(TOP) \
@@ -211,11 +212,8 @@ $(FLOW_DIR)/final.gds: $(STAMPS)/gds.sha
 	side=$$(awk '/^UNITS/ {units = $$4} /^DIEAREA/ {print $$7 / units; exit}' $(FLOW_DIR)/final.def); \
 	  $(KIT_LAYOUT_RUN)/sealring.py -rd width=$$side -rd height=$$side -rd input=$(GDS_DIR)/merged.gds \
 	  -rd output=$(GDS_DIR)/sealed.gds > $(GDS_DIR)/sealring.log 2>&1 || { tail -n 30 $(GDS_DIR)/sealring.log; exit 1; }
-	$(KIT_LAYOUT_RUN)/filler.py -rd output_file=$(GDS_DIR)/metal_filled.gds -rd no_activ $(GDS_DIR)/sealed.gds \
-	  > $(GDS_DIR)/metal_fill.log 2>&1 || { tail -n 30 $(GDS_DIR)/metal_fill.log; exit 1; }
-	$(KIT_LAYOUT_RUN)/filler.py -rd output_file=$(GDS_DIR)/filled.gds -rd no_metal -rd no_topmetal \
-	  $(GDS_DIR)/metal_filled.gds > $(GDS_DIR)/activ_fill.log 2>&1 || { tail -n 30 $(GDS_DIR)/activ_fill.log; exit 1; }
-	cp $(GDS_DIR)/filled.gds $@
+	klayout -zz -r flow/gds_fill.py -rd input_file=$(GDS_DIR)/sealed.gds -rd def_file=$(FLOW_DIR)/final.def -rd top=$(TOP) \
+	  -rd threads=$(GDS_THREADS) -rd output=$@ > $(GDS_DIR)/fill.log 2>&1 || { tail -n 30 $(GDS_DIR)/fill.log; exit 1; }
 
 include flow/handoff.mk
 include checks/power_grid.mk

@@ -36,11 +36,17 @@ layout.read(def_file, options)
 top_index = layout.cell(top).cell_index()
 
 # cell views from the LEF give way to the kit's layouts
+# The three memories share leaf cells of the same names and shapes, and a plain read adds
+# each file's copy to the same cell. Cells already read are skipped, and only the emptied
+# views, as ghost cells, take in the kit's layouts.
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA"):
         cell.clear()
+        cell.ghost_cell = True
+kit_options = pya.LoadLayoutOptions()
+kit_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for path in gds_files:
-    layout.read(path)
+    layout.read(path, kit_options)
 
 merged = pya.Layout()
 merged.dbu = layout.dbu
