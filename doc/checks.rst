@@ -5,7 +5,8 @@ Three simulations of the chip's gate-level netlists stand beside sign-off.
 The first shifts every scan chain end to end, the second watches the
 control outputs for unknown values after reset, and the third runs the
 memory BIST to its result. Each bench drives ``minorca_chip`` through its
-pins alone.
+pins alone. A fourth check judges the supply grid's drop and current density
+from the sign-off command's drop results (Supply check).
 
 Simulation
 ----------
@@ -116,6 +117,17 @@ testbench only.
 Results
 -------
 
+The final netlist of the frozen RTL (commit c10d470, SHA-256
+89ccf71721edcbcf..., 16,274 scan flops) passes all three checks: chains 0 to
+5 of 2,516 or 2,517 flops, chain 6 of 1,053 and chain 7 of 123 shift with
+every bit equal in 5,034 shifts; no control output is unknown after reset;
+``bist_done`` rises after 5,171 core cycles with ``bist_fail`` low,
+``STATUS`` 0x3 and ``BIST_FAIL_FLAGS`` 0. Each ``-bad`` twin failed its
+check on that netlist, as it must: 1,959 of 3,981 bits of chain 6 wrong from
+shift 1,069, two unknown outputs after reset with ``u_core.u_mbist.done``
+held out of reset, and ``bist_fail`` high with ``STATUS`` 0x7 for a read-data
+bit stuck at 1.
+
 The runs below were made on 22 December 2026 on copies of the netlists
 under ``build``, each with the chain list of its own placement.
 
@@ -161,3 +173,20 @@ Every ``-bad`` twin failed its check, as it must, on the placed netlist.
      - ``bist_fail`` high at ``bist_done``, ``STATUS`` 0x7,
        ``BIST_FAIL_FLAGS`` 0xE0 (heap levels 4, 5 and 6, the three 64x64
        SRAMs)
+
+Supply check
+------------
+
+``checks/power_grid`` reads the drop and current files of a sign-off run
+(``ir/VDD.current.csv``, ``ir/VSS.current.csv`` and the voltage files) and
+the supply shapes of its database, and scales every current and drop by 1.25.
+It fails when a rail drops by 2% of 1.2 V or more, or when a strap segment,
+via array or pad connection carries 70% or more of the technology LEF's DC
+limit for its layer (per um of width for wires, per cut for vias, with the
+cuts of an array counted together). It exits with 2 when a file is missing,
+a line cannot be read, or a layer has no limit. The solver's files carry no
+via names, so each via current is given to the nearest via within 10 um, and
+rows of single cuts are taken as one array. Cell and SRAM pins are listed
+but not judged. ``make check-power-grid-bad`` runs the check on currents 20
+times the real ones and on drops 10 times the real ones, and passes only when
+both fail.
