@@ -121,7 +121,8 @@ $(EQUIV_DIR)/place.pass: $(STAMPS)/equiv_place.sha
 check-floorplan: $(FLOW_DIR)/8_place.odb
 	$(FLOW_ENV) openroad -no_init -threads $(THREADS) -exit checks/floorplan.tcl
 
-# the check must fail on a placed design with a pad in the keep-out and a turned SRAM
+# the check must fail on a placed design with a pad in the keep-out, a turned SRAM and a
+# scan flop enabled past test_mode
 check-floorplan-bad: $(FLOW_DIR)/8_place.odb
 	@if $(FLOW_ENV) CHECK_EDITS=tests/cases/floorplan_bad.tcl \
 	    openroad -no_init -threads $(THREADS) -exit checks/floorplan.tcl; then \

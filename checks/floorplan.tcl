@@ -430,11 +430,54 @@ if {$chained != $scan_flops} {
 } else {
   pass "all $scan_flops scan flops are on a chain"
 }
-set enable_loads [llength [[[[$block findInst $scan_enable_pad] findITerm p2c] getNet] getITerms]]
-if {$enable_loads - 1 > $max_scan_enable_loads} {
-  fail "scan_en drives [expr {$enable_loads - 1}] pins from its pad, no buffer tree"
+# scan enable: every scan flop's SCE reaches, through buffers and inverter pairs alone,
+# the gate that drives the scan output muxes' select (test_mode and scan_en), on nets of
+# few loads; an odd number of inverters on the way counts as another source
+proc enable_source {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match sg13g2_buf_* $master]} {
+      return [expr {$inverted ? "inverted:[$source getName]" : [$source getName]}]
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return ""
+}
+set enable_root [enable_source [[[$block findInst [lindex $scan_enable_pin 0]] findITerm [lindex $scan_enable_pin 1]] getNet]]
+set stray_enables 0
+set enable_nets {}
+foreach inst [$block getInsts] {
+  set enable [$inst findITerm SCE]
+  if {$enable eq "NULL" || $enable eq "" || [$inst findITerm SCD] in {NULL {}}} {
+    continue
+  }
+  set net [$enable getNet]
+  if {$net eq "NULL" || $enable_root eq "" || [enable_source $net] ne $enable_root} {
+    incr stray_enables
+  } else {
+    dict set enable_nets [$net getName] [expr {[llength [$net getITerms]] - 1}]
+  }
+}
+set widest 0
+dict for {name loads} $enable_nets {
+  set widest [expr {max($widest, $loads)}]
+}
+if {$enable_root eq ""} {
+  fail "the scan output muxes' select has no driver"
+} elseif {$stray_enables} {
+  fail "$stray_enables scan flops take their scan enable from elsewhere than $enable_root"
+} elseif {$widest > $max_scan_enable_loads} {
+  fail "a scan enable net drives $widest pins, no buffer tree"
 } else {
-  pass "scan_en is buffered ([expr {$enable_loads - 1}] pins on its pad)"
+  pass "every scan enable comes from $enable_root through buffers, at most $widest pins a net"
 }
 
 if {$failures} {

@@ -5,7 +5,6 @@ set_thread_count $threads
 load_stage 6_global
 
 set block [ord::get_db_block]
-set scan_enable [[[$block findInst $scan_enable_pad] findITerm p2c] getNet]
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {

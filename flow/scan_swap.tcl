@@ -6,7 +6,7 @@ load_stage 3_macros
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set scan_enable [[[$block findInst $scan_enable_pad] findITerm p2c] getNet]
+set scan_enable [[[$block findInst [lindex $scan_enable_pin 0]] findITerm [lindex $scan_enable_pin 1]] getNet]
 
 # Flops become their scan twins here, before the grid, and the chains are stitched
 # after global placement. The scan data pin stays open until then.

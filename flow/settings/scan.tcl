@@ -1,5 +1,7 @@
 # scan: eight chains, by clock domain of their flops
-set scan_enable_pad u_pad_scan_en
+# The scan enable of every flop is the select of the scan output muxes, test_mode and
+# scan_en together, so that scan_en alone never moves a flop off its data input.
+set scan_enable_pin {u_core.u_scan_out_0.u_mux S}
 set scan_chains {
   0 core_clk
   1 core_clk
