@@ -282,7 +282,12 @@ simulates in under 20 s in Verilator.
        bound that holds the watermark below the root, and a long run of
        replaces; the heap filled up by 1,100 records while a channel
        without triggers holds the watermark, so that ``HEAP_OCCUPANCY``
-       reads 1,023 and 77 records are counted in ``DROP_HEAP_FULL``.
+       reads 1,023 and 77 records are counted in ``DROP_HEAP_FULL``; then,
+       at markers of all four pulse numbers, 48 triggers of the interval
+       before the marker and one open trigger on every channel after it,
+       after which every record of that interval must leave with no further
+       marker (``HEAP_OCCUPANCY`` 0), because each channel is bounded by
+       ``M[K]``.
      - Triggers; Merge heap and release; Counting
      - R1, R3, R5, R14
    * - ``dead_time``

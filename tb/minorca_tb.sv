@@ -2113,6 +2113,36 @@ module minorca_tb;
     drain(next, 100000.0);
     next += 2;
     check_counters("heap full");
+
+    // With nothing closed or in flight and a trigger in its open list, a channel is bounded by
+    // M[K], so every record of interval K-1 must leave with no further marker. A channel left at
+    // the later of last[c] and M[K-1] would hold back its own last record. K takes every pulse number.
+    for (int step = 0; step < 4; step++) begin
+      realtime deadline;
+      spread_counts(48, 16'hFFFF, counts);
+      send_triggers(next - 1, counts, 0.0, 0.0, 0, 600000, 1000000);
+      send_cluster(next, 16'hFFFF);
+      for (int c = 0; c < 16; c++) begin
+        send(trigger_record(c, frame.local_inside(c, next, 100000)));
+      end
+      wait_link_idle();
+      commit(0.0);
+      deadline = $realtime + 20000.0;
+      while (board.waiting() > 0 && $realtime < deadline) begin
+        #200.0;
+        commit(0.0);
+      end
+      if (board.waiting() > 0) begin
+        fail($sformatf("%0d records of interval %0d held with every channel's open list filled after marker %0d",
+                       board.waiting(), next - 1, next));
+      end
+      read_register(ADDRESS_HEAP_OCCUPANCY, occupancy);
+      if (occupancy != 0) fail($sformatf("heap holds %0d records below every channel's bound", occupancy));
+      next++;
+    end
+    drain(next);
+    next += 2;
+    check_counters("open triggers bound the watermark");
   endtask
 
   task automatic run_dead_time();
