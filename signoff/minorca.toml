@@ -153,6 +153,24 @@ reason = "both pins are set before the core reset is released and held while the
 hold = { scan_en = 0 }
 reason = "scan flops are swapped in and stitched after the floorplan, each chain ending on the A1 pin of its scan output mux (u_core.u_scan_out_*.u_mux/A1), which scan_en low leaves unused"
 
+
+# Synthesis names each bit of an unpacked register array by element and bit
+# (head[20][9]), where the RTL check's reader numbers the array's bits in one row
+# (head[209]), so these registers find no partner by name. The equivalence job of
+# make eqcheck pairs them and proves the netlist equal to the RTL.
+[[retimed]]
+registers = [
+  "u_core.u_trigger_path.u_trigger_wait.head*",
+  "u_core.u_trigger_path.u_trigger_wait.tail*",
+  "u_core.u_trigger_path.u_trigger_wait.spare*",
+  "u_core.u_trigger_path.u_trigger_wait.segment_count*",
+  "u_core.u_trigger_path.u_trigger_wait.segment_head*",
+  "u_core.u_trigger_path.u_record_decode.state*",
+  "u_core.u_trigger_path.u_record_decode.pending*",
+  "u_core.u_trigger_path.fail_request*",
+]
+reason = "unpacked register arrays are named by element and bit in the netlist and by one bit index in the RTL check's reading; make eqcheck proves these registers equal"
+
 [power]
 # The worse of the two peak workloads for the core supply, on the final netlist of
 # 3918cb9: BIST on all 11 SRAMs 136.9 mW from 1 to 44 us, 15.9 mW of it in the pads,
