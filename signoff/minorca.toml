@@ -160,13 +160,8 @@ reason = "scan flops are swapped in and stitched after the floorplan, each chain
 # make eqcheck pairs them and proves the netlist equal to the RTL.
 [[retimed]]
 registers = [
-  "u_core.u_trigger_path.u_trigger_wait.head*",
-  "u_core.u_trigger_path.u_trigger_wait.tail*",
-  "u_core.u_trigger_path.u_trigger_wait.spare*",
-  "u_core.u_trigger_path.u_trigger_wait.segment_count*",
-  "u_core.u_trigger_path.u_trigger_wait.segment_head*",
-  "u_core.u_trigger_path.u_record_decode.state*",
-  "u_core.u_trigger_path.u_record_decode.pending*",
+  "u_core.u_trigger_path.u_trigger_wait.*",
+  "u_core.u_trigger_path.u_record_decode.*",
   "u_core.u_trigger_path.fail_request*",
 ]
 reason = "unpacked register arrays are named by element and bit in the netlist and by one bit index in the RTL check's reading; make eqcheck proves these registers equal"
