@@ -12,3 +12,6 @@ routed-1fe0c22,2026-12-23,1fe0c22,detailed route (sign-off timing),-0.334,-0.334
 routed-fe91c3f,2026-12-23,fe91c3f,detailed route and repair on extracted wires (sign-off timing),0.388,0.000,0.076,28,0,,
 routed-0baa32a,2026-12-23,0baa32a,detailed route and repair on a 2419.20 um core (flow timing),0.384,0.000,0.077,72,0,1869900,
 routed-0bdb3c5,2026-12-23,0bdb3c5,detailed route and repair on a 2419.20 um core (sign-off timing),0.304,0.000,0.083,111,0,,
+routed-91674d2,2026-12-23,91674d2,detailed route and repair on the frozen 2449.44 um core (flow timing),0.196,0.000,0.073,92,0,1909736,
+signoff-c10d470,2026-12-23,c10d470,whole sign-off (gatesim and rtl failed; lvs stopped),,,,92,0,,
+signoff-ea39e9a,2026-12-23,ea39e9a,whole sign-off (28 passed; rtl failed),0.225,0.000,0.103,85,0,1897837,111862
