@@ -509,6 +509,9 @@ without fill, decap and taps + SRAM area) / (core area - reserve).
    * - die
      - 3,130.08 um square (the core and 340.32 um a side for seal ring,
        bond pads, pad cells and core ring)
+   * - routed on the frozen core
+     - 1,897,837 um\ :sup:`2` of standard cells, 111,862 placed cells,
+       utilization 52.1%
 
 The level is flat, so the chip is timed, powered and checked in one
 database, and flat timing across a hierarchy does not arise.
