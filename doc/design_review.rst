@@ -102,8 +102,10 @@ flow check that covers the case.
        every core reset release and after BIST, and the input link waits for
        ``STATUS`` ready.
      - testbench ``+test=bist``, ``+test=reset_traffic`` and
-       ``+test=reset_minimum``; heap unit testbench ``+test=init``. Reset
-       from a random start state on the netlist is not covered yet.
+       ``+test=reset_minimum``; heap unit testbench ``+test=init``; every
+       run on the synthesized and final netlists from three random starts
+       and from all ones (sign-off gatesim, run record "Whole sign-off
+       runs")
    * - R9
      - At the 40-bit wrap an unsigned least of the channel bounds releases
        the channel past the wrap first, and the other channel's records
@@ -143,9 +145,10 @@ flow check that covers the case.
      - major
      - Both runs are measured on the final netlist, and sign-off uses the
        worse.
-     - BIST power on the final netlist and the supply check (run record
-       "Peak power and supply"). The storm's power is measured once its
-       run passes on the final netlist.
+     - power of both runs on the final netlist and the supply check (run
+       record "Peak power and supply"): BIST 136.9 mW, the storm 174.9 mW
+       of which 67.4 mW in the output pads; BIST drops more on the core
+       supply and is sign-off's workload
    * - R13
      - The locked ceiling of 64,000 cells lets a netlist of 90,000 cells
        pass the size check.
