@@ -15,3 +15,4 @@ routed-0bdb3c5,2026-12-23,0bdb3c5,detailed route and repair on a 2419.20 um core
 routed-91674d2,2026-12-23,91674d2,detailed route and repair on the frozen 2449.44 um core (flow timing),0.196,0.000,0.073,92,0,1909736,
 signoff-c10d470,2026-12-23,c10d470,whole sign-off (gatesim and rtl failed; lvs stopped),,,,92,0,,
 signoff-ea39e9a,2026-12-23,ea39e9a,whole sign-off (28 passed; rtl failed),0.225,0.000,0.103,85,0,1897837,111862
+signoff-d4bbb2c,2026-12-23,d4bbb2c,whole sign-off: SIGNOFF PASS,0.225,0.000,0.103,85,0,1897837,111862

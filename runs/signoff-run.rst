@@ -1,8 +1,8 @@
 Whole sign-off runs
 ===================
 
-Two whole runs of ``signoff run signoff/minorca.toml -j 8 --record`` were made
-on the frozen RTL, on eight cores beside other work.
+Three whole runs of ``signoff run signoff/minorca.toml --record`` were made on
+the frozen RTL, the third of them clean.
 
 First run, at c10d470
 ---------------------
@@ -82,6 +82,23 @@ extracted the GDS with Magic and held every pin of every instance to the
 database, with the SRAMs, pad cells, corners and bond pads as the kit's black
 boxes. The 911 ``Pad.fR`` markers of the kit's bond pad against its I/O cell are
 noted by the command and not counted.
+
+Third run, at d4bbb2c
+---------------------
+
+The same chip, with the pool and decode modules named whole under
+``[[retimed]]``, on ten cores, in about 54 minutes::
+
+    PASS  slack        78 of 78 items passed, 373 s
+    PASS  gatesim      22 of 22 items passed, 1637 s
+    PASS  mutants      2 of 2 items passed, 1710 s
+    PASS  drc          3 of 3 items passed, 1859 s
+    PASS  rtl          7 of 7 items passed, 1867 s
+    PASS  lvs          27 of 27 items passed
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS minorca: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+runs/signoff.csv holds its figures, written by the command.
 
 Supply check on the second run's drop results
 ---------------------------------------------
