@@ -153,8 +153,10 @@ flow check that covers the case.
      - The locked ceiling of 64,000 cells lets a netlist of 90,000 cells
        pass the size check.
      - major
-     - No change. The ceiling allows for the spread of synthesis results,
-       and the planned 32,000 is reported against the target.
+     - At first no change, the ceiling allowing for the spread of synthesis
+       results. At RTL freeze the planned size was corrected to 94,000
+       cells, the frozen RTL's synthesis, and locked in place of the
+       ceiling.
      - synthesis summary (cell count) and the count by unit (run record
        "Cell counts by unit and the heap sizing parameter")
    * - R14

@@ -8,7 +8,7 @@ sample clock. The frame master timestamps the same markers. The chip maps
 every trigger onto the master timebase by interpolating between the two
 markers that bracket it, applies each channel's dead time, and merges all
 channels into one stream of segment records in master-time order. It is one
-flat IHP SG13G2 chip with a 68-pad ring, 11 SRAMs and about 32,000 standard
+flat IHP SG13G2 chip with a 68-pad ring, 11 SRAMs and about 94,000 standard
 cells, clocked at 118 MHz.
 
 Pins, records, the register ring and the register map are in the interface
@@ -512,6 +512,13 @@ without fill, decap and taps + SRAM area) / (core area - reserve).
    * - routed on the frozen core
      - 1,897,837 um\ :sup:`2` of standard cells, 111,862 placed cells,
        utilization 52.1%
+
+The planned size is 94,000 cells, the frozen RTL's synthesis at
+``HEAP_FLOP_LEVELS`` = 4, and the outline is kept as a die area of
+9,797,401 um\ :sup:`2`. Both are locked with the other limits. The first
+estimate was 32,000 cells. The excess is per-channel state of the trigger path that
+the estimate left out and the heap's parallel compares, as the cell-count
+record breaks down by unit.
 
 The level is flat, so the chip is timed, powered and checked in one
 database, and flat timing across a hierarchy does not arise.

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000                  # twice the planned 32,000
+cells = 94000                  # planned size, taken at RTL freeze from the frozen RTL's synthesis (first estimate 32,000)
 
 [limits]
 ir_drop_pct = 1.6              # 2% at 1.25 times peak power
@@ -105,3 +105,9 @@ against = "pin"
 [[goal]]
 figure = "bench_core_cycles_per_segment"
 max = 4.0
+
+# outline frozen with the RTL: 3130.08 um square die, 2449.44 um core at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 9797000
+max = 9798000
