@@ -1,7 +1,7 @@
 module dead_time (
   input  logic          clk,
   input  logic          rst_n,
-  input  logic          test_mode,
+  input  logic          shift_mode,
   input  logic [3:0]    ahead_channel,
   input  logic          in_valid,
   input  logic [3:0]    in_channel,
@@ -56,7 +56,7 @@ module dead_time (
   clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (accept),
-    .test_enable (test_mode),
+    .test_enable (shift_mode),
     .gated_clk   (gated_clk)
   );
 

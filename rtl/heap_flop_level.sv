@@ -3,7 +3,7 @@ module heap_flop_level #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        shift_mode,
   input  logic        enable,
   input  logic        write,
   input  logic [8:0]  address,
@@ -28,7 +28,7 @@ module heap_flop_level #(
     clock_gate u_gate (
       .clk         (clk),
       .enable      (enable & write & (address == 9'(i))),
-      .test_enable (test_mode),
+      .test_enable (shift_mode),
       .gated_clk   (entry_clk)
     );
 
@@ -67,7 +67,7 @@ module heap_flop_level #(
   clock_gate u_read_gate (
     .clk         (clk),
     .enable      (read_pending),
-    .test_enable (test_mode),
+    .test_enable (shift_mode),
     .gated_clk   (read_clk)
   );
 

@@ -4,7 +4,6 @@ module heap_level #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
   input  logic        shift_mode,
 
   input  logic        init_valid,
@@ -53,7 +52,7 @@ module heap_level #(
   clock_gate u_write_gate (
     .clk         (clk),
     .enable      (write_valid),
-    .test_enable (test_mode),
+    .test_enable (shift_mode),
     .gated_clk   (write_clk)
   );
 
@@ -89,7 +88,7 @@ module heap_level #(
     ) u_storage (
       .clk        (clk),
       .rst_n      (rst_n),
-      .test_mode  (test_mode),
+      .shift_mode (shift_mode),
       .enable     (enable),
       .write      (write),
       .address    (address),

@@ -4,7 +4,7 @@ module heap_stage #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        shift_mode,
   input  logic        flush,
   input  logic [1:0]  phase,
 
@@ -101,7 +101,7 @@ module heap_stage #(
   clock_gate u_load_gate (
     .clk         (clk),
     .enable      (load_strobe),
-    .test_enable (test_mode),
+    .test_enable (shift_mode),
     .gated_clk   (load_clk)
   );
 
@@ -133,7 +133,7 @@ module heap_stage #(
     clock_gate u_capture_gate (
       .clk         (clk),
       .enable      (busy & (phase == CAPTURE_PHASE)),
-      .test_enable (test_mode),
+      .test_enable (shift_mode),
       .gated_clk   (capture_clk)
     );
 

@@ -1,7 +1,6 @@
 module marker_lock (
   input  logic          clk,
   input  logic          rst_n,
-  input  logic          test_mode,
   input  logic          shift_mode,
   input  logic          bist_mode,
   input  logic          bist_enable,
@@ -108,7 +107,7 @@ module marker_lock (
       slope_div u_slope_div (
         .clk          (clk),
         .rst_n        (rst_n),
-        .test_mode    (test_mode),
+        .shift_mode   (shift_mode),
         .start        (divider_start[g]),
         .master_delta (master_delta),
         .local_delta  (length_of[g]),

@@ -3,7 +3,7 @@ module mbist #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  test_mode,
+  input  logic                  shift_mode,
   input  logic                  start,
   output logic                  bist_mode,
   output logic                  bist_enable,
@@ -53,7 +53,7 @@ module mbist #(
   clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (start | running | in_reset),
-    .test_enable (test_mode),
+    .test_enable (shift_mode),
     .gated_clk   (gated_clk)
   );
 

@@ -3,7 +3,6 @@ module merge_heap #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
-  input  logic                        test_mode,
   input  logic                        shift_mode,
 
   input  logic                        init_start,
@@ -189,7 +188,7 @@ module merge_heap #(
   clock_gate u_root_gate (
     .clk         (clk),
     .enable      (write_valid[0] | init_start),
-    .test_enable (test_mode),
+    .test_enable (shift_mode),
     .gated_clk   (root_clk)
   );
 
@@ -218,7 +217,7 @@ module merge_heap #(
     ) u_stage (
       .clk                 (clk),
       .rst_n               (rst_n),
-      .test_mode           (test_mode),
+      .shift_mode          (shift_mode),
       .flush               (flush),
       .phase               (phase),
       .load_strobe         (load_strobe[k]),
@@ -288,7 +287,6 @@ module merge_heap #(
     ) u_level (
       .clk           (clk),
       .rst_n         (rst_n),
-      .test_mode     (test_mode),
       .shift_mode    (shift_mode),
       .init_valid    (init_running),
       .init_address  (init_count),

@@ -166,7 +166,6 @@ module minorca_core #(
   trigger_path u_trigger_path (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
-    .test_mode            (test_mode),
     .shift_mode           (shift_mode),
     .init_start           (init_start),
     .init_busy            (trigger_init_busy),
@@ -202,7 +201,6 @@ module minorca_core #(
   merge_heap #(.HEAP_FLOP_LEVELS(HEAP_FLOP_LEVELS)) u_heap (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
-    .test_mode       (test_mode),
     .shift_mode      (shift_mode),
     .init_start      (init_start),
     .init_busy       (heap_init_busy),
@@ -296,7 +294,7 @@ module minorca_core #(
   reg_file #(.FLAG_COUNT(FLAG_COUNT)) u_reg_file (
     .clk                        (core_clk),
     .rst_n                      (core_reset_n),
-    .test_mode                  (test_mode),
+    .shift_mode                 (shift_mode),
     .ring_rst_n                 (ring_reset_n),
     .request_toggle             (request_toggle),
     .request_write              (request_write),
@@ -332,7 +330,7 @@ module minorca_core #(
   mbist #(.FLAG_COUNT(FLAG_COUNT)) u_mbist (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
-    .test_mode    (test_mode),
+    .shift_mode   (shift_mode),
     .start        (bist_start),
     .bist_mode    (bist_mode),
     .bist_enable  (bist_enable),

@@ -1,7 +1,7 @@
 module record_decode (
   input  logic          clk,
   input  logic          rst_n,
-  input  logic          test_mode,
+  input  logic          shift_mode,
   input  logic          record_valid,
   input  logic [47:0]   record_data,
   output logic          record_taken,
@@ -445,7 +445,7 @@ module record_decode (
   clock_gate u_marker_gate (
     .clk         (clk),
     .enable      (update_channel),
-    .test_enable (test_mode),
+    .test_enable (shift_mode),
     .gated_clk   (gated_clk)
   );
 

@@ -3,7 +3,7 @@ module reg_file #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  test_mode,
+  input  logic                  shift_mode,
   input  logic                  ring_rst_n,
   input  logic                  request_toggle,
   input  logic                  request_write,
@@ -132,7 +132,7 @@ module reg_file #(
   clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (pending | access | in_reset),
-    .test_enable (test_mode),
+    .test_enable (shift_mode),
     .gated_clk   (gated_clk)
   );
 

@@ -1,7 +1,7 @@
 module slope_div (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        shift_mode,
   input  logic        start,
   input  logic [23:0] master_delta,
   input  logic [23:0] local_delta,
@@ -22,7 +22,7 @@ module slope_div (
   clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (start | busy),
-    .test_enable (test_mode),
+    .test_enable (shift_mode),
     .gated_clk   (gated_clk)
   );
 

@@ -1,7 +1,6 @@
 module trigger_path (
   input  logic          clk,
   input  logic          rst_n,
-  input  logic          test_mode,
   input  logic          shift_mode,
   input  logic          init_start,
   output logic          init_busy,
@@ -156,7 +155,7 @@ module trigger_path (
   record_decode u_record_decode (
     .clk                 (clk),
     .rst_n               (rst_n),
-    .test_mode           (test_mode),
+    .shift_mode          (shift_mode),
     .record_valid        (held_valid),
     .record_data         (held_data),
     .record_taken        (record_taken),
@@ -268,7 +267,6 @@ module trigger_path (
   marker_lock u_marker_lock (
     .clk                (clk),
     .rst_n              (rst_n),
-    .test_mode          (test_mode),
     .shift_mode         (shift_mode),
     .bist_mode          (bist_mode),
     .bist_enable        (bist_enable),
@@ -330,7 +328,7 @@ module trigger_path (
   dead_time u_dead_time (
     .clk             (clk),
     .rst_n           (rst_n),
-    .test_mode       (test_mode),
+    .shift_mode      (shift_mode),
     .ahead_channel   (ahead_channel[2]),
     .in_valid        (interp_out_valid),
     .in_channel      (interp_out_channel),

@@ -50,7 +50,7 @@ module bist_tb;
   mbist #(.FLAG_COUNT(3)) u_mbist (
     .clk          (clk),
     .rst_n        (rst_n),
-    .test_mode    (1'b0),
+    .shift_mode   (1'b0),
     .start        (bist_start),
     .bist_mode    (bist_mode),
     .bist_enable  (bist_enable),

@@ -41,7 +41,6 @@ module merge_heap_tb;
   merge_heap dut (
     .clk             (clk),
     .rst_n           (rst_n),
-    .test_mode       (1'b0),
     .shift_mode      (1'b0),
     .init_start      (init_start),
     .init_busy       (init_busy),

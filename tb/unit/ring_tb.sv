@@ -76,7 +76,7 @@ module ring_tb;
   reg_file #(.FLAG_COUNT(11)) u_reg_file (
     .clk                        (core_clk),
     .rst_n                      (core_rst_n),
-    .test_mode                  (1'b0),
+    .shift_mode                 (1'b0),
     .ring_rst_n                 (ring_rst_n),
     .request_toggle             (request_toggle),
     .request_write              (request_write),

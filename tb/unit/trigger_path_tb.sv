@@ -36,7 +36,6 @@ module trigger_path_tb;
   trigger_path dut (
     .clk                  (clk),
     .rst_n                (rst_n),
-    .test_mode            (1'b0),
     .shift_mode           (1'b0),
     .init_start           (init_start),
     .init_busy            (init_busy),
