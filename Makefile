@@ -101,8 +101,8 @@ runs/minorca-placed.png: $(STAMPS)/picture.sha
 	  > $(FLOW_DIR)/picture.log 2>&1 || { tail -n 30 $(FLOW_DIR)/picture.log; exit 1; }
 
 # equivalence of the synthesized and the placed netlists with the RTL
-.PHONY: eqcheck
-eqcheck: $(EQUIV_DIR)/synth.pass $(EQUIV_DIR)/place.pass
+.PHONY: equivalence
+equivalence: $(EQUIV_DIR)/synth.pass $(EQUIV_DIR)/place.pass
 
 $(eval $(call stamp,equiv_synth,$(RTL_FILES) tools/equiv.sh $(NETLIST)))
 $(EQUIV_DIR)/synth.pass: $(STAMPS)/equiv_synth.sha

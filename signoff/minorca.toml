@@ -157,14 +157,14 @@ reason = "scan flops are swapped in and stitched after the floorplan, each chain
 # Synthesis names each bit of an unpacked register array by element and bit
 # (head[20][9]), where the RTL check's reader numbers the array's bits in one row
 # (head[209]), so these registers find no partner by name. The equivalence job of
-# make eqcheck pairs them and proves the netlist equal to the RTL.
+# make equivalence pairs them and proves the netlist equal to the RTL.
 [[retimed]]
 registers = [
   "u_core.u_trigger_path.u_trigger_wait.*",
   "u_core.u_trigger_path.u_record_decode.*",
   "u_core.u_trigger_path.fail_request*",
 ]
-reason = "unpacked register arrays are named by element and bit in the netlist and by one bit index in the RTL check's reading; make eqcheck proves these registers equal"
+reason = "unpacked register arrays are named by element and bit in the netlist and by one bit index in the RTL check's reading; make equivalence proves these registers equal"
 
 [power]
 # The worse of the two peak workloads for the core supply, on the final netlist of
