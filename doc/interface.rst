@@ -77,12 +77,13 @@ the output link uses ``sg13g2_IOPadOut30mA`` and the north outputs
      - in
      - north
      - static
-     - scan test mode
+     - scan test mode; takes each reset straight from its pin
    * - ``scan_en``
      - in
      - north
-     - static
-     - scan shift enable, read only while ``test_mode`` is high
+     - every clock in shift
+     - scan shift enable, read only while ``test_mode`` is high; opens
+       every clock gate
    * - ``bist_en``
      - in
      - north

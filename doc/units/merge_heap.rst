@@ -31,7 +31,7 @@ storage port (``heap_level``).
    * - ``clock_gate``
      - root, every flop entry, flop read data, operation, child A and
        write registers
-     - clock gating, ``test_enable`` = ``test_mode``
+     - clock gating, ``test_enable`` = ``shift_mode``
 
 Heap word
 ---------
@@ -297,12 +297,10 @@ Ports
    * - ``clk``, ``rst_n``
      - in
      - ``core_clk`` and its synchronized reset (asserted low)
-   * - ``test_mode``
-     - in
-     - test enable of every clock gate
    * - ``shift_mode``
      - in
-     - disables the SRAMs during scan shift
+     - scan shift (``test_mode & scan_en``): test enable of every clock gate,
+       and disables the SRAMs
    * - ``init_start``
      - in
      - one-cycle pulse, starts the initialization
