@@ -217,6 +217,7 @@ $(FLOW_DIR)/final.gds: $(STAMPS)/gds.sha
 	  -rd threads=$(GDS_THREADS) -rd output=$@ > $(GDS_DIR)/fill.log 2>&1 || { tail -n 30 $(GDS_DIR)/fill.log; exit 1; }
 
 include flow/handoff.mk
+include flow/tree_report.mk
 include checks/power_grid.mk
 
 # routed timing, every mode at the slow and fast corners, extracted wires

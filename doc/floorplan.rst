@@ -122,6 +122,75 @@ reads them, and a 5 um halo.
 Each heap level's compare drives the read address of the level two below it,
 so levels k and k+2 sit on the same strip where they can.
 
+Unit placement
+--------------
+
+.. image:: ../runs/minorca-units.png
+   :width: 700
+
+The picture shows the standard cells of the routed chip coloured by unit
+(``make unit-picture``), over the SRAMs and pads. It was drawn from the same
+development database as the clock figures below, the previous chip. Synthesis
+keeps the hierarchy only in the names of registers, so each gate without one
+is given the unit of most of its neighbours on nets of up to 16 pins. Tree and
+repair buffers are drawn as other, with the top-level glue.
+
+The plan puts the heap levels across the north strip with the SRAMs of levels
+4 to 7. The marker, master and pending SRAMs form the west column with the
+input link and input FIFO, and the decode, slope dividers, interpolation and
+dead time take the middle. The output FIFO and output link go east to their
+pads, and the register file and BIST go south-east, clear of the analog
+reserve.
+
+The heap fills the north strip as planned. Levels 1 to 3 and the stage
+registers sit in the middle of it, and the logic of levels 4 to 9 lies along
+the pin edges of their SRAMs: levels 4 and 5 in the 200 um strip of the west
+column, levels 6 to 9 in the strips of the east column. The marker lock fills
+the west column beside the marker and master SRAMs and reaches into the search
+channel between marker A and B. The input link and input FIFO sit below the
+marker lock, above pending A and next to the west link pads. The record decode
+takes the middle of the core with the watermark east of it, and the trigger
+wait lies south of the middle, east of the pending SRAMs and their wait
+channel. The analog reserve holds no cell.
+
+Five units sit elsewhere than the plan puts them, each pulled by its widest
+connection:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - plan
+     - placed
+     - connection that places it
+   * - slope dividers
+     - middle
+     - west column, below master times
+     - the 16 dividers belong to the marker lock, which gives them the master
+       and channel intervals and takes their slopes
+   * - interpolation
+     - middle
+     - north-west of the middle, beside master times and marker B
+     - its 88 bits of offset, slope and base are registers of the marker
+       lock, the base read straight from the master-times SRAM
+   * - dead time
+     - middle
+     - east of the middle, above the register file
+     - the 384 dead-time bits of the register file
+   * - output FIFO and output link
+     - east, at the output pads
+     - north of the middle, below the heap's root
+     - the 44-bit release record of the heap's root, against 17 pad nets,
+       so the launch registers lie 0.9 to 2.1 mm from their pads
+   * - memory BIST
+     - south-east, with the register file
+     - middle, between the two SRAM columns
+     - the BIST ports of all eleven SRAMs (``bist_data`` alone reaches 704
+       SRAM data pins)
+
+The register file and register ring sit south-east of the middle as planned,
+north-west of the reserve.
+
 Power grid
 ----------
 
@@ -186,5 +255,230 @@ Clocking
 
 Clock gates (the kit's ``sg13g2_slgcp_1``) sit on the heap's flop levels and
 stage registers, the dividers, the dead-time state, the BIST engine and the
-register file. Their test enable is ``test_mode``, so every gate is open in
-scan.
+register file. Their test enable is the shift enable (``test_mode`` and
+``scan_en`` together), so the gates are open in shift and follow their own
+enables in capture.
+
+Trees
+~~~~~
+
+``make tree-report`` measures the clock, reset and scan-enable trees of the
+routed database in one session a corner, with the func constraints and
+propagated clocks. Arrivals are late rising edges with the constraints' 5%
+derate. The insertion delay runs from the earliest to the latest register or
+SRAM clock pin, and the skew is their difference. Levels count the buffers and
+inverters between the pad or root and a sink, worst and median. The reset and
+scan-enable trees are timed with the test pins free, since func holds them
+constant, and their delay runs from the root to the latest sink.
+
+The figures below are development figures from the previous chip (the RTL of
+3918cb9, before the clock gates took the shift enable), from the run record
+"Clock trees and high-fanout nets". They will be replaced by the final chip's.
+
+.. list-table:: Clock trees (previous chip)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - sinks
+     - insertion (ns)
+     - skew (ns), all and flops only
+     - levels, worst and median
+     - buffers
+     - gates
+   * - ``core_clk``
+     - slow
+     - 15,120
+     - 2.330 to 2.753
+     - 0.423, 0.275
+     - 13, 10
+     - 3,985
+     - 66
+   * - ``core_clk``
+     - typical
+     - 15,120
+     - 1.489 to 1.750
+     - 0.261, 0.182
+     - 13, 10
+     - 3,985
+     - 66
+   * - ``core_clk``
+     - fast
+     - 15,120
+     - 0.989 to 1.184
+     - 0.196, 0.152
+     - 13, 10
+     - 3,985
+     - 66
+   * - ``link_clk``
+     - slow
+     - 1,053
+     - 1.723 to 1.798
+     - 0.074
+     - 7, 7
+     - 234
+     - 0
+   * - ``link_clk``
+     - typical
+     - 1,053
+     - 1.115 to 1.168
+     - 0.053
+     - 7, 7
+     - 234
+     - 0
+   * - ``link_clk``
+     - fast
+     - 1,053
+     - 0.758 to 0.811
+     - 0.053
+     - 7, 7
+     - 234
+     - 0
+   * - ``ring_clk``
+     - slow
+     - 123
+     - 1.399 to 1.425
+     - 0.026
+     - 6, 6
+     - 32
+     - 0
+   * - ``ring_clk``
+     - typical
+     - 123
+     - 0.901 to 0.923
+     - 0.022
+     - 6, 6
+     - 32
+     - 0
+   * - ``ring_clk``
+     - fast
+     - 123
+     - 0.613 to 0.631
+     - 0.018
+     - 6, 6
+     - 32
+     - 0
+   * - ``link_out_clk``
+     - slow, typical, fast
+     - the port
+     - 6.089, 3.797, 2.684
+     - one pin
+     - 7
+     - on the link tree
+     - 0
+
+The core tree's skew includes the eleven SRAMs, which are joined one level
+above their read-data registers and so arrive early. The forwarded clock
+reaches its output pad 18 ps after the first of its 17 launch registers at
+every corner, and 1 to 8 ps after the last. The pad adds the rest of its port
+arrival.
+
+Each SRAM's clock against the first of its 64 read-data registers (the first
+register's arrival less the SRAM's, in ps, so a negative figure breaks the
+rule above):
+
+.. list-table:: SRAM clock margins (previous chip)
+   :header-rows: 1
+
+   * - SRAM
+     - slow
+     - typical
+     - fast
+   * - heap level 4
+     - 82
+     - 43
+     - 19
+   * - heap level 5
+     - 142
+     - 86
+     - 55
+   * - heap level 6
+     - 138
+     - 81
+     - 46
+   * - heap level 7
+     - 155
+     - 95
+     - 58
+   * - heap level 8
+     - 100
+     - 60
+     - 32
+   * - heap level 9
+     - 11
+     - -4
+     - -12
+   * - marker A
+     - 122
+     - 73
+     - 47
+   * - marker B
+     - 150
+     - 93
+     - 61
+   * - master times
+     - 202
+     - 106
+     - 44
+   * - pending A
+     - 114
+     - 70
+     - 48
+   * - pending B
+     - 124
+     - 72
+     - 42
+
+On the previous chip, heap level 9's clock arrives 4 ps (typical) and 12 ps
+(fast) after its earliest read-data register.
+
+.. list-table:: Reset and scan-enable trees (previous chip)
+   :header-rows: 1
+
+   * - tree
+     - root
+     - sinks
+     - levels, worst and median
+     - buffers
+     - delay (ns), slow, typical, fast
+   * - core reset
+     - ``u_core.u_core_reset.u_bypass``
+     - 3,707
+     - 42, 27
+     - 737
+     - 5.988, 3.703, 2.441
+   * - link reset
+     - ``u_core.u_link_reset.u_bypass``
+     - 149
+     - 19, 16
+     - 47
+     - 4.142, 2.584, 1.676
+   * - ring reset
+     - ``u_core.u_ring_reset.u_bypass``
+     - 69
+     - 17, 16
+     - 23
+     - 3.902, 2.407, 1.541
+   * - scan enable
+     - the ``test_mode`` and ``scan_en`` gate in ``u_core``
+     - 16,294
+     - 40, 15
+     - 2,913
+     - 13.408, 8.010, 5.058
+   * - heap initialization
+     - ``u_core.u_heap.init_running``
+     - 586
+     - 17, 9
+     - 135
+     - 5.667, 3.444, 2.169
+   * - BIST write data
+     - ``u_core.u_mbist.bist_data``
+     - 977
+     - 32, 22
+     - 409
+     - 6.066, 3.606, 2.246
+
+The heap's initialization flag and the BIST write data are the only other
+nets of the previous chip with more than 500 sinks. On that chip the clock
+gates still took their test enable from ``test_mode``, so its scan-enable tree
+lacks their 66 pins.
