@@ -225,11 +225,12 @@ horizontal Metal5 straps (2 um every 20 um) cross its vertical Metal4
      - 9 mA
      - 33 Via4 cuts a net at 0.28 mA each
 
-The peak workload (BIST on all eleven SRAMs, or the trigger storm) is
-measured on the final netlist, and the static drop and current density are
-judged at 1.25 times the worse of the two (run record "Peak power and
-supply"). The table above holds the estimates from the SRAM Liberty at the
-typical corner, from which the grid was sized.
+Both peak workloads (BIST on all eleven SRAMs and the trigger storm) are
+measured on the final netlist. The static drop and current density of each
+are judged at 1.25 times its own core-supply power, the sign-off power less
+the IO pads' power, because the two load the grid in different places (run
+record "Peak power and supply"). The table above holds the estimates from the
+SRAM Liberty at the typical corner, from which the grid was sized.
 
 Clocking
 --------

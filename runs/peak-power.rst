@@ -1,11 +1,13 @@
 Peak power and supply
 =====================
 
-Both peak workloads are to be measured on the final netlist with the sign-off
-command's power and drop checks (``--only power,ir``), at the typical corner in
-func mode, and the project's supply check (checks/power_grid) then judges drop
-and current density at 1.25 times the worse. The first runs read the routed
-database of 7192144 (core 2479.68 um).
+Both peak workloads are measured on the final netlist with the sign-off
+command's power and drop checks, at the typical corner in func mode. BIST is
+the workload of the whole sign-off run, and the storm has a run of its own
+(``make power-storm``). The project's supply check (checks/power_grid) judges
+the static drop and current density of each at 1.25 times its own core-supply
+power. The first runs below read the routed database of 7192144 (core 2479.68
+um).
 
 BIST on all eleven SRAMs
 ------------------------
@@ -83,5 +85,230 @@ one array, an approximation. Cell and SRAM pins are listed and not judged.
 The check failed, as it must, on currents 20 times the real ones and on drops
 10 times the real ones (``make check-power-grid-bad``).
 
-The supply check above reads the BIST run on 7192144. On the frozen core it
-runs after the whole sign-off run (make signoff).
+The supply check above read the BIST run alone, on 7192144.
+
+Core-supply power
+-----------------
+
+The sign-off command's power (``power_mw``) counts every instance, the IO
+cells included. Its drop check leaves out the pads' own current and gives the
+solver the power of every other instance, so the load on the core grid is the
+sign-off power less the pad power (``pad_power_mw``). This is the core-supply
+power. Most of the pad power is the output drivers' load on the IO supply.
+The solver prints the total it was given (``Total power`` in ``ir/VDD.log``
+and ``ir/VSS.log``), and the supply check refuses a run in which that total
+differs from the core-supply power by more than 1%.
+
+The solver takes each instance as a fixed current, its power over 1.2 V, into
+a resistive grid fed from ideal sources on the supply pads' TopMetal2 shapes.
+Every drop and every segment current is therefore proportional to the load,
+and the check scales both by 1.25 to judge the grid at 1.25 times the
+core-supply power.
+
+Storm run
+---------
+
+The whole sign-off run keeps BIST, and the storm has a configuration of its
+own, signoff/minorca_storm.toml. It includes the same limits file and
+repeats only what the power and drop checks read from signoff/minorca.toml:
+the design file, the routed database, the technology and cell LEF, the func
+mode's SDC, the typical corner's pad library and the three SRAM sizes. Its
+[power] table names the storm run (``test=workload``, as design.json lists
+it) in func mode from 65 to 172 us, the window of the earlier storm runs in
+which both links are busy. The corner is the typical one, the command's
+default, as in the whole run.
+
+A configuration that includes signoff/minorca.toml cannot set [power] again,
+because the command refuses a key that an included file has set ("power.workload
+is already set, to another value, by an included file"). The command's help
+gives [vars] and ``-D`` for paths, and ``from_ns`` and ``to_ns`` take a number
+or a figure's name, so the main configuration was left as it is. The cost of
+the second file is that both must be kept in step by hand. The supply check
+therefore compares the database hashes that both runs record in report.json,
+and it refuses results from two different databases.
+
+``make power-storm`` runs::
+
+    signoff run signoff/minorca_storm.toml --only power,ir -j $(THREADS) --out build/signoff/minorca_storm
+
+The run empties only its own folder.
+
+Both workloads on the previous chip
+-----------------------------------
+
+These are development figures from the previous chip, the routed database of
+the whole sign-off run at d4bbb2c (SHA-256 6af353a45269...), whose RTL is one
+commit older than the present one and whose grid and floorplan are the same.
+BIST is that run's own power and drop result, and the storm is ``make
+power-storm`` on the same database, made twice with the same figures. Both
+are to be rerun on the final chip, whose figures will replace these.
+
+===========================  ================  ================
+figure                       BIST, 1 to 44 us  storm, 65 to 172
+                                               us
+===========================  ================  ================
+power                        134.94 mW         172.35 mW
+internal                     111.27 mW         108.00 mW
+switching                    23.64 mW          64.33 mW
+clock                        17.73 mW          20.00 mW
+macros (SRAMs)               56.85 mW          33.64 mW
+pads                         15.95 mW          67.43 mW
+leakage                      0.026 mW          0.026 mW
+core supply                  118.99 mW         104.93 mW
+core supply at 1.25 times    148.73 mW         131.16 mW
+drop at 1.0 times, VDD       5.79 mV           5.24 mV
+drop at 1.0 times, VSS       6.04 mV           5.47 mV
+===========================  ================  ================
+
+``make check-power-grid`` passed on both, and printed for the storm::
+
+    storm: test=workload, 65 to 172 us, mode func, corner typ_1p20V_25C (build/signoff/minorca_storm)
+      power 172.35 mW, of which 67.43 mW in the pads; core supply 104.93 mW, judged at 1.25 times: 131.16 mW
+      static drop, limit 24.0 mV (2% of 1.2 V)
+        pass VDD: 6.55 mV (0.546%) at FILLER_199_3110 (1833.6, 1092.42)
+        pass VSS: 6.84 mV (0.570%) at FILLER_197_3058 (1810.08, 1088.64)
+
+The tables give the drop and the worst current density of each class at
+1.25 times each workload's core-supply power, with its place in um. Densities
+are shares of the technology LEF's DC limit, against the bar of 70%. Via
+arrays are judged per cut, averaged over the array.
+
+.. list-table:: VDD at 1.25 times
+   :header-rows: 1
+
+   * - item
+     - BIST
+     - storm
+   * - static drop (2% is 24 mV)
+     - 7.24 mV (0.603%) at (1580, 1130)
+     - 6.55 mV (0.546%) at (1834, 1092)
+   * - Metal1 rail
+     - 39.9% at (2799, 2121)
+     - 39.1% at (2799, 2121)
+   * - Metal5 strap
+     - 6.1% at (383, 1730)
+     - 7.8% at (2008, 2776)
+   * - TopMetal1 strap and ring
+     - 6.1% at (2802, 2301)
+     - 6.0% at (2802, 2301)
+   * - TopMetal2 strap and ring
+     - 10.9% at (982, 327)
+     - 8.6% at (982, 327)
+   * - Via1 to Via4
+     - 3.7% at (2803, 2121)
+     - 3.6% at (2803, 2121)
+   * - TopVia1
+     - 8.6% at (385, 1730)
+     - 8.2% at (2785, 2252)
+   * - TopVia2
+     - 10.2% at (326, 1625)
+     - 8.4% at (326, 1625)
+   * - via stack metal
+     - 3.0% at (2847, 2199)
+     - 2.9% at (2847, 2199)
+   * - pad connections
+     - 10.2% at (2842, 2227)
+     - 9.6% at (2842, 2227)
+
+.. list-table:: VSS at 1.25 times
+   :header-rows: 1
+
+   * - item
+     - BIST
+     - storm
+   * - static drop (2% is 24 mV)
+     - 7.55 mV (0.629%) at (1810, 1089)
+     - 6.84 mV (0.570%) at (1810, 1089)
+   * - Metal1 rail
+     - 36.5% at (340, 945)
+     - 31.0% at (340, 945)
+   * - Metal5 strap
+     - 5.1% at (359, 1720)
+     - 4.8% at (1078, 2785)
+   * - TopMetal1 strap and ring
+     - 7.3% at (1092, 330)
+     - 6.1% at (1059, 2803)
+   * - TopMetal2 strap and ring
+     - 7.4% at (1131, 334)
+     - 6.4% at (1131, 334)
+   * - Via1 to Via4
+     - 3.3% at (334, 945)
+     - 2.8% at (334, 945)
+   * - TopVia1
+     - 8.0% at (2755, 2464)
+     - 8.1% at (2755, 2464)
+   * - TopVia2
+     - 11.0% at (1091, 333)
+     - 9.1% at (1058, 2796)
+   * - via stack metal
+     - 7.4% at (309, 1400)
+     - 6.2% at (309, 1400)
+   * - pad connections
+     - 8.3% at (2820, 2406)
+     - 7.9% at (2820, 2406)
+
+BIST drops more on both rails and is the worse workload. The storm draws 14 mW
+less from the core supply, but it puts more of it into the heap SRAMs of the
+top row, and its Metal5 straps over heap levels 4 and 6 carry more than under
+BIST (7.8% at the west edge of level 6 against 6.1%). Its TopVia1 arrays of
+VSS over heap level 7 are level with BIST's. Every item of both lies far
+below the bar, the worst a Metal1 rail beside the east ring's via stack, so
+the grid stays as sized in the floorplan chapter.
+
+The pictures show the static drop over the core at 1.25 times the BIST
+power, from ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of the whole
+sign-off run. Each 10 um tile takes the colour of its worst cell pin, and the
+SRAMs, whose own nodes are left out, the analog reserve and the net's pads are
+drawn in outline or blue. ``make drop-pictures`` draws both from the worse
+workload, which it finds itself.
+
+.. image:: drop-vdd.png
+
+.. image:: drop-vss.png
+
+The drop is deepest in the logic between the two SRAM columns, about 1.1 mm
+from the nearest supply pad, and least beside the north pads on VDD and the
+east pad on VSS.
+
+===============================  ==================
+step (2 threads)                 time
+===============================  ==================
+``make power-storm``             9 min 11 s (power
+                                 350 s, ir 549 s)
+supply shapes from the database  28 s
+``make check-power-grid``        48 s
+``make check-power-grid-bad``    3 min 21 s
+``make drop-pictures``           8 s
+===============================  ==================
+
+``make check-power-grid-bad`` gives each workload in turn currents 20 times
+the real ones, and then drops 10 times the real ones, beside the other
+workload's real results. The check failed on all four, as it must, with the
+other workload passing each time::
+
+    power grid: FAIL: bist VDD Metal1 rail: 22607 over; ... bist VSS TopMetal2 strap: 83 over
+    power grid: FAIL: bist drop on VDD; bist drop on VSS
+    power grid: FAIL: storm VDD Metal1 rail: 23038 over; ... storm VSS TopMetal2 strap: 73 over
+    power grid: FAIL: storm drop on VDD; storm drop on VSS
+
+It also refused, with exit status 2, the storm results of 3918cb9 beside
+this BIST run (another database), a missing run folder, and a report whose
+pad power was set to 0, whose core-supply power then disagreed with the
+solver's.
+
+Not checked
+-----------
+
+* Simultaneous switching of the output pads, and the IO supply (IOVDD and
+  IOVSS), which the drop check does not analyse because they feed no logic
+  cell or SRAM.
+* The pad cells' own current, which the drop check leaves out, so the pad
+  ring's rails and the pad connections carry only the core's current here.
+* Dynamic drop. The solution is static, on activity averaged over each window
+  and counted without cell delays, so glitch power is left out.
+* Corners other than the typical one, and the temperature at which the LEF's
+  DC limits apply.
+* The storm's window, taken from the earlier storm runs and not chosen again
+  on this chip.
+* Cell and SRAM pins, whose densities are listed but not judged. Via
+  currents are given to the nearest via within 10 um, as before.

@@ -2,6 +2,7 @@
 import argparse
 import collections
 import csv
+import json
 import math
 import re
 import sys
@@ -112,6 +113,8 @@ def read_shapes(path, known):
             try:
                 if words[0] == "units":
                     units = int(words[1])
+                    continue
+                if words[0] in ("core", "blockage"):
                     continue
                 kind, net, layer = words[:3]
                 if kind == "cell":
@@ -250,11 +253,115 @@ def density(path, net, units, layers, limits, wires, vias, pads, scale):
     return segments
 
 
+def read_run(label, folder):
+    # power figures of a sign-off run with power and ir
+    path = f"{folder}/report.json"
+    try:
+        report = json.load(open(path))
+        checks, figures = report["checks"], report["figures"]
+        for name in ("power", "ir"):
+            if name in report["not_run"] or name not in checks:
+                raise CannotRead(f"{path}: the {name} check did not run")
+        if checks["power"]["status"] != "pass":
+            raise CannotRead(f"{path}: the power check did not pass")
+        total, pads = figures["power_mw"], figures["pad_power_mw"]
+        texts = [item["text"] for item in checks["power"]["items"] if item["name"] == "total"]
+        databases = sorted(value for key, value in report["inputs"].items() if key.endswith((".odb", ".def")))
+    except OSError as error:
+        raise CannotRead(f"{path}: {error.strerror}")
+    except (ValueError, KeyError, TypeError) as error:
+        raise CannotRead(f"{path}: cannot read: {error}")
+    found = re.search(r"on the run (\S+), mode (\S+), corner (\S+)", texts[0] if texts else "")
+    if not found:
+        raise CannotRead(f"{path}: no workload in the power check's total")
+    window = ""
+    for note in checks["power"].get("notes", []):
+        counted = re.search(r"counted from (\d+) to (\d+) ns", note)
+        if counted:
+            window = f", {int(counted[1]) / 1e3:g} to {int(counted[2]) / 1e3:g} us"
+    core = total - pads
+
+    # The solver is given every instance's power but the pads', so its total must be the core supply's.
+    for net in NETS:
+        log = f"{folder}/ir/{net}.log"
+        try:
+            solved = re.search(r"Total power\s*:\s*(\S+) W", open(log).read())
+        except OSError as error:
+            raise CannotRead(f"{log}: {error.strerror}")
+        if not solved:
+            raise CannotRead(f"{log}: no total power")
+        if abs(1e3 * float(solved[1]) - core) > 0.01 * core:
+            raise CannotRead(f"{log}: the solver's {1e3 * float(solved[1]):.1f} mW is not the core supply's "
+                             f"{core:.1f} mW ({total:.1f} mW less {pads:.1f} mW in the pads)")
+    return {"label": label, "folder": folder, "workload": found[1], "mode": found[2], "corner": found[3],
+            "window": window, "total": total, "pads": pads, "core": core, "databases": databases}
+
+
+def judge(run, options, layers, limits, units, wires, vias, pads, summary):
+    folder, scale = run["folder"], options.scale
+    drops = {net: worst_drop(f"{folder}/ir/{net}.voltage.csv", net, options.supply) for net in NETS}
+    items = {net: density(f"{folder}/ir/{net}.current.csv", net, units, layers, limits,
+                          wires, vias, pads, scale) for net in NETS}
+    missed = []
+
+    print(f"{run['label']}: {run['workload']}{run['window']}, mode {run['mode']}, corner {run['corner']} ({folder})")
+    print(f"  power {run['total']:.2f} mW, of which {run['pads']:.2f} mW in the pads; core supply "
+          f"{run['core']:.2f} mW, judged at {scale:g} times: {scale * run['core']:.2f} mW")
+
+    allowed = options.drop_pct / 100 * options.supply
+    print(f"  static drop, limit {1e3 * allowed:.1f} mV ({options.drop_pct:g}% of {options.supply:g} V)")
+    for net, (drop, instance, x, y) in drops.items():
+        scaled = drop * scale
+        verdict = "pass" if scaled <= allowed else "FAIL"
+        if verdict == "FAIL":
+            missed.append(f"{run['label']} drop on {net}")
+        print(f"    {verdict} {net}: {1e3 * scaled:.2f} mV ({100 * scaled / options.supply:.3f}%) at {instance} ({x:g}, {y:g})")
+        summary.append((run["label"], net, "drop", f"{1e3 * scaled:.2f} mV ({100 * scaled / options.supply:.3f}%)",
+                        f"at {instance} ({x:.0f}, {y:.0f})"))
+
+    share = options.density_pct / 100
+    print(f"  current density, limit {options.density_pct:g}% of DCCURRENTDENSITY"
+          " (wires mA/um of width, vias mA per cut, averaged over each array)")
+    order = [name for name, _ in layers]
+    for net in NETS:
+        by_class = {}
+        by_layer = collections.defaultdict(list)
+        for item in items[net]:
+            by_layer[item[1], item[2]].append(item)
+        print(f"    {net}: {len(items[net])} items")
+        for layer, group in sorted(by_layer, key=lambda key: (order.index(key[0]), key[1])):
+            entries = sorted(by_layer[layer, group], reverse=True)
+            over = [entry for entry in entries if entry[0] > share]
+            verdict = "FAIL" if over else "pass"
+            if group in OWN_METAL:
+                verdict = "info"
+            elif over:
+                missed.append(f"{run['label']} {net} {layer} {group}: {len(over)} over")
+            unit = "mA/cut" if isinstance(entries[0][5], int) else "mA/um"
+            print(f"      {verdict} {layer:9} {group:6} {len(entries):7} items, {len(over)} over, "
+                  f"worst {100 * entries[0][0]:.1f}% of {entries[0][4]:g} {unit}")
+            for ratio, _, _, value, _, size, x, y, owner in entries[:options.worst]:
+                size_text = f"{size} cuts" if isinstance(size, int) else f"{size:g} um wide"
+                print(f"          {100 * ratio:6.1f}%  {value:8.4f} {unit}  {size_text:14} at ({x:.2f}, {y:.2f})  {owner}")
+            # straps and vias by layer, rails, stacks and pad connections each as one class
+            key = (group, layer if group in ("strap", "via") else "")
+            if group not in OWN_METAL and entries[0] > by_class.get(key, (0,)):
+                by_class[key] = entries[0]
+        classes = ("rail", "strap", "via", "stack", "pad")
+        for group, layer in sorted(by_class, key=lambda key: (classes.index(key[0]), order.index(key[1]) if key[1] else 0)):
+            ratio, layer, _, _, _, _, x, y, owner = by_class[group, layer]
+            summary.append((run["label"], net, group, f"{100 * ratio:.1f}% on {layer}", f"at ({x:.0f}, {y:.0f}) {owner}"))
+    print()
+    return missed
+
+
 def main():
-    parser = argparse.ArgumentParser(description="static drop and supply current density at a margin over sign-off's power")
-    parser.add_argument("signoff", help="sign-off output folder with ir/NET.current.csv and ir/NET.voltage.csv")
+    parser = argparse.ArgumentParser(description="static drop and supply current density of each workload, "
+                                     "at a margin over its core-supply power")
     parser.add_argument("shapes", help="supply shapes written by shapes.tcl")
     parser.add_argument("lef", help="technology LEF")
+    parser.add_argument("runs", nargs="+", metavar="NAME=FOLDER",
+                        help="sign-off output folder of each workload, with report.json and ir/")
     parser.add_argument("--scale", type=float, default=1.25)
     parser.add_argument("--supply", type=float, default=1.2)
     parser.add_argument("--drop-pct", type=float, default=2.0)
@@ -262,49 +369,27 @@ def main():
     parser.add_argument("--worst", type=int, default=3)
     options = parser.parse_args()
 
+    missed, summary = [], []
     try:
+        named = [run.split("=", 1) for run in options.runs]
+        if any(len(pair) != 2 or not all(pair) for pair in named):
+            raise CannotRead(f"each run is NAME=FOLDER, not {' '.join(options.runs)}")
+        runs = [read_run(label, folder) for label, folder in named]
+        for run in runs[1:]:
+            if run["databases"] != runs[0]["databases"]:
+                raise CannotRead(f"{run['folder']} was run on another database than {runs[0]['folder']}; "
+                                 "run both on the same one")
         layers, limits = read_limits(options.lef)
         units, wires, vias, pads = read_shapes(options.shapes, {name for name, _ in layers})
-        drops = {net: worst_drop(f"{options.signoff}/ir/{net}.voltage.csv", net, options.supply) for net in NETS}
-        items = {net: density(f"{options.signoff}/ir/{net}.current.csv", net, units, layers, limits,
-                              wires, vias, pads, options.scale) for net in NETS}
+        for run in runs:
+            missed += judge(run, options, layers, limits, units, wires, vias, pads, summary)
     except CannotRead as error:
         print(f"power grid: cannot judge: {error}")
         return 2
 
-    missed = []
-    allowed = options.drop_pct / 100 * options.supply
-    print(f"static drop at {options.scale:g} times sign-off's power, limit {1e3 * allowed:.1f} mV "
-          f"({options.drop_pct:g}% of {options.supply:g} V)")
-    for net, (drop, instance, x, y) in drops.items():
-        scaled = drop * options.scale
-        verdict = "pass" if scaled <= allowed else "FAIL"
-        if verdict == "FAIL":
-            missed.append(f"drop on {net}")
-        print(f"  {verdict} {net}: {1e3 * scaled:.2f} mV ({100 * scaled / options.supply:.3f}%) at {instance} ({x:g}, {y:g})")
-
-    share = options.density_pct / 100
-    print(f"\ncurrent density at {options.scale:g} times, limit {options.density_pct:g}% of DCCURRENTDENSITY"
-          " (wires mA/um of width, vias mA per cut, averaged over each array)")
-    for net in NETS:
-        by_layer = collections.defaultdict(list)
-        for item in items[net]:
-            by_layer[item[1], item[2]].append(item)
-        print(f"  {net}: {len(items[net])} items")
-        for (layer, group) in sorted(by_layer, key=lambda key: ([name for name, _ in layers].index(key[0]), key[1])):
-            entries = sorted(by_layer[layer, group], reverse=True)
-            over = [entry for entry in entries if entry[0] > share]
-            verdict = "FAIL" if over else "pass"
-            if group in OWN_METAL:
-                verdict = "info"
-            elif over:
-                missed.append(f"{net} {layer} {group}: {len(over)} over")
-            unit = "mA/cut" if isinstance(entries[0][5], int) else "mA/um"
-            print(f"    {verdict} {layer:9} {group:6} {len(entries):7} items, {len(over)} over, "
-                  f"worst {100 * entries[0][0]:.1f}% of {entries[0][4]:g} {unit}")
-            for ratio, _, _, value, _, size, x, y, owner in entries[:options.worst]:
-                size_text = f"{size} cuts" if isinstance(size, int) else f"{size:g} um wide"
-                print(f"        {100 * ratio:6.1f}%  {value:8.4f} {unit}  {size_text:14} at ({x:.2f}, {y:.2f})  {owner}")
+    print(f"worst of each workload, rail and class, at {options.scale:g} times")
+    for label, net, group, value, place in summary:
+        print(f"  {label:8} {net:4} {group:6} {value:20} {place}")
 
     if missed:
         print("\npower grid: FAIL: " + "; ".join(missed))

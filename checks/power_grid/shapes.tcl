@@ -9,6 +9,12 @@ proc rect {box} {
   list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
+# core and placement blockages, for the drop pictures
+puts $out [join [list core {*}[rect [$block getCoreArea]]]]
+foreach blockage [$block getBlockages] {
+  puts $out [join [list blockage {*}[rect [$blockage getBBox]]]]
+}
+
 foreach name $nets {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
