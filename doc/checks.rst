@@ -177,16 +177,26 @@ Every ``-bad`` twin failed its check, as it must, on the placed netlist.
 Supply check
 ------------
 
-``checks/power_grid`` reads the drop and current files of a sign-off run
+``checks/power_grid`` judges both peak workloads: BIST, from the whole
+sign-off run, and the trigger storm, from a power and drop run of its own
+(``make power-storm``). For each it reads the drop and current files
 (``ir/VDD.current.csv``, ``ir/VSS.current.csv`` and the voltage files) and
-the supply shapes of its database, and scales every current and drop by 1.25.
-It fails when a rail drops by 2% of 1.2 V or more, or when a strap segment,
-via array or pad connection carries 70% or more of the technology LEF's DC
-limit for its layer (per um of width for wires, per cut for vias, with the
-cuts of an array counted together). It exits with 2 when a file is missing,
-a line cannot be read, or a layer has no limit. The solver's files carry no
-via names, so each via current is given to the nearest via within 10 um, and
-rows of single cuts are taken as one array. Cell and SRAM pins are listed
-but not judged. ``make check-power-grid-bad`` runs the check on currents 20
-times the real ones and on drops 10 times the real ones, and passes only when
-both fail.
+the supply shapes of the database, and scales every current and drop by 1.25.
+The solver holds each instance at a fixed current in a resistive grid, so
+this gives the result at 1.25 times the workload's core-supply power, which is
+the sign-off power less the pads' (the IO supply carries the pads). The check
+fails when a rail drops by 2% of 1.2 V or more, or when a strap segment, via
+array or pad connection carries 70% or more of the technology LEF's DC limit
+for its layer (per um of width for wires, per cut for vias, with the cuts of
+an array counted together).
+
+It exits with 2 when a file is missing, a line cannot be read, a layer has no
+limit, the two runs read different databases, or the solver's total power
+differs from the core-supply power by more than 1%. The solver's files carry
+no via names, so each via current is given to the nearest via within 10 um,
+and rows of single cuts are taken as one array. Cell and SRAM pins are listed
+but not judged. ``make check-power-grid-bad`` gives each workload in turn
+currents 20 times the real ones and drops 10 times the real ones, beside the
+other workload's real results, and passes only when all four cases fail.
+``make drop-pictures`` draws the static drop of each rail at the worse
+workload.
