@@ -57,7 +57,7 @@ $(eval $(call layout_stage,4_scan,flow/scan_swap.tcl,$(SETTINGS) flow/settings/s
 $(eval $(call layout_stage,5_grid,flow/grid.tcl,$(SETTINGS) flow/settings/grid.tcl $(FLOW_DIR)/4_scan.odb))
 $(eval $(call layout_stage,6_global,flow/global_place.tcl,$(SETTINGS) flow/settings/place.tcl $(FLOW_DIR)/5_grid.odb))
 $(eval $(call layout_stage,7_stitch,flow/scan_stitch.tcl,$(SETTINGS) flow/settings/scan.tcl $(FLOW_DIR)/6_global.odb))
-$(eval $(call layout_stage,8_place,flow/detail_place.tcl,$(SETTINGS) flow/settings/place.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/7_stitch.odb))
+$(eval $(call layout_stage,8_place,flow/detail_place.tcl,$(SETTINGS) flow/settings/place.tcl flow/fanout_trees.tcl flow/settings/trees.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/7_stitch.odb))
 $(FLOW_DIR)/8_place.def $(FLOW_DIR)/8_place.v: $(FLOW_DIR)/8_place.odb ;
 
 .PHONY: floorplan pads macros scan-swap grid global-place scan-stitch place

@@ -20,6 +20,8 @@ set reserve_size 300.0
 set pad_clearance 200.0
 set utilization_tolerance 1.0
 set max_scan_enable_loads 32
+set reset_sources {u_core.u_core_reset.u_bypass u_core.u_link_reset.u_bypass u_core.u_ring_reset.u_bypass}
+set max_tree_levels 8
 
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -478,6 +480,65 @@ if {$enable_root eq ""} {
   fail "a scan enable net drives $widest pins, no buffer tree"
 } else {
   pass "every scan enable comes from $enable_root through buffers, at most $widest pins a net"
+}
+
+# reset and scan-enable trees: buffers and inverters from each source to every sink
+# Delay cells that hold repair puts ahead of a tree are passed over, as they are no level of it.
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc tree_levels {net} {
+  set sinks 0
+  set nearest 1000000
+  set deepest -1
+  set deepest_sink ""
+  set nets [list [list $net 0]]
+  while {[llength $nets]} {
+    set nets [lassign $nets entry]
+    lassign $entry net level
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+        lappend nets [list [[output_of $inst] getNet] [expr {$level + 1}]]
+      } elseif {[string match sg13g2_dlygate* $master]} {
+        lappend nets [list [[output_of $inst] getNet] $level]
+      } else {
+        incr sinks
+        set nearest [expr {min($nearest, $level)}]
+        if {$level > $deepest} {
+          set deepest $level
+          set deepest_sink "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  return [list $sinks $nearest $deepest $deepest_sink]
+}
+set tree_sources $reset_sources
+if {$enable_root ne ""} {
+  lappend tree_sources [string map {inverted: {}} $enable_root]
+}
+foreach source $tree_sources {
+  set inst [$block findInst $source]
+  if {$inst eq "NULL"} {
+    fail "no tree source $source"
+    continue
+  }
+  lassign [tree_levels [[output_of $inst] getNet]] sinks nearest deepest deepest_sink
+  if {$deepest > $max_tree_levels} {
+    fail "tree of $source: $deepest levels to $deepest_sink, over the bound of $max_tree_levels"
+  } else {
+    pass "tree of $source: $sinks sinks, $nearest to $deepest levels"
+  }
 }
 
 if {$failures} {

@@ -483,3 +483,73 @@ The heap's initialization flag and the BIST write data are the only other
 nets of the previous chip with more than 500 sinks. On that chip the clock
 gates still took their test enable from ``test_mode``, so its scan-enable tree
 lacks their 66 pins.
+
+Reset and scan-enable trees
+---------------------------
+
+Each synchronized reset and the scan enable reaches its sinks through a
+buffer tree that is built from the sinks' places in the placement stage,
+ahead of repair and the clock trees. Every other net that reaches 500 sinks
+or more through buffers and inverters, clocks and tie cells aside, gets a
+tree in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - source
+     - sinks
+     - tree levels
+   * - core reset
+     - ``u_core.u_core_reset.u_bypass``
+     - 3,707
+     - 4
+   * - link reset
+     - ``u_core.u_link_reset.u_bypass``
+     - 149
+     - 3
+   * - ring reset
+     - ``u_core.u_ring_reset.u_bypass``
+     - 69
+     - 3
+   * - scan enable (``shift_mode``)
+     - the gate of ``test_mode`` and ``scan_en``
+     - 16,361
+     - 5, behind one inverter
+   * - BIST data bit
+     - ``u_core.u_mbist.bist_data``
+     - 1,041
+     - 4, and 3 more behind an inverter for 66 sinks
+   * - heap initialization
+     - ``u_core.u_heap.init_running``
+     - 587
+     - 3, and 3 more behind an inverter for 165 sinks
+
+The sinks and levels are those of the placement in the run record "Reset and
+high-fanout trees".
+
+The sinks are split into clusters of at most 8 by halving the wider side of
+their bounding box until each part is small enough, and a buffer is placed
+at the centre of each cluster. The buffers are clustered in the same way,
+level by level, until a single root is left. Each buffer is sized for its
+pins and 1.5 times the half perimeter of its cluster in wire. Buffers that
+synthesis put on such a net are removed first. An inverter among the sinks
+gets a tree of its own and is placed at that tree's root. The cells and nets
+of every tree are marked don't-touch, so repair, the clock tree and the
+repair after routing neither chain nor resize them. The net from the source
+to the root is left free, so that hold repair can add delay there.
+
+Each reset synchronizer, with both its flops and its test-mode bypass mux,
+is placed beside the root of its tree. The synchronized release then starts
+at the centre of its domain, and the long wire lies on the reset pin's side.
+Assertion through that wire is asynchronous, and the constraints bound the
+pin's path to one period of its domain.
+
+Every tree cell drives at most 8 pins, the Liberty fanout limit, so a tree of
+L levels serves up to 8\ :sup:`L` sinks. The scan enable's 16,361 sinks need
+5 levels and the core reset's 3,707 need 4. With the scan enable's inverter
+and up to two repair buffers ahead of a root, no reset or scan-enable sink may
+lie more than 8 buffers or inverters from its source (the bypass mux of its
+reset synchronizer, or the gate of ``test_mode`` and ``scan_en``). The
+floorplan check holds every placement to this bound. Delay cells that hold
+repair puts ahead of a root are not counted as levels.

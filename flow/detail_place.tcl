@@ -16,7 +16,10 @@ foreach mode $modes {
   define_scene $mode -mode $mode -liberty $slow_libs
 }
 
-# slew, load and fanout, which also gives scan_en its buffer tree
+# buffer trees of the resets, the scan enable and other wide nets, ahead of repair
+source [file dirname [info script]]/fanout_trees.tcl
+
+# slew, load and fanout
 estimate_parasitics -placement
 repair_design
 detailed_placement
