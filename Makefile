@@ -121,8 +121,8 @@ $(EQUIV_DIR)/place.pass: $(STAMPS)/equiv_place.sha
 check-floorplan: $(FLOW_DIR)/8_place.odb
 	$(FLOW_ENV) openroad -no_init -threads $(THREADS) -exit checks/floorplan.tcl
 
-# the check must fail on a placed design with a pad in the keep-out, a turned SRAM and a
-# scan flop enabled past test_mode
+# the check must fail on a placed design with a pad in the keep-out, a turned SRAM, a
+# scan flop enabled past test_mode and a reset flop behind a chain of buffers
 check-floorplan-bad: $(FLOW_DIR)/8_place.odb
 	@if $(FLOW_ENV) CHECK_EDITS=tests/cases/floorplan_bad.tcl \
 	    openroad -no_init -threads $(THREADS) -exit checks/floorplan.tcl; then \
@@ -325,6 +325,8 @@ $(CHECK_DIR)/bist_gate_bad.pass: $(STAMPS)/check_bist_gate_bad.sha
 	$(call expect_failure,check-bist-gate-bad,a stuck SRAM bit,$(call gate_check,bist_gate_bad,bist_gate_tb,checks/bist_gate/run.tcl,$(BIST_NETLIST),SRAM_MODEL_DIR=$(CHECK_DIR)/bist_gate_bad/sram))
 	@touch $@
 
+include checks/scan_capture.mk
+
 # protocol and heap pipeline models, outside CI
 MODEL_DIR := $(BUILD)/model
 MODELS := messages heap_pipeline
@@ -343,10 +345,13 @@ $(MODEL_DIR)/%.pass: model/%.m
 
 # the whole chip to GDS, the sign-off command and the project's own checks
 .PHONY: signoff
-signoff: finish gds routed-timing handoff check-floorplan model
-	$(MAKE) check-scan check-reset-x check-bist-gate CHECK_NETLIST=$(FLOW_DIR)/final.v BIST_NETLIST=$(FLOW_DIR)/final.v
-	$(SIGNOFF_RUN) --out $(BUILD)/signoff/minorca
-	$(MAKE) check-power-grid POWER_GRID_SIGNOFF=$(BUILD)/signoff/minorca
+FINAL_CHECKS := check-scan check-scan-capture check-reset-x check-bist-gate
+signoff: finish gds routed-timing handoff check-floorplan check-floorplan-bad model
+	$(MAKE) $(FINAL_CHECKS) $(addsuffix -bad,$(FINAL_CHECKS)) CHECK_NETLIST=$(FLOW_DIR)/final.v BIST_NETLIST=$(FLOW_DIR)/final.v
+	$(SIGNOFF_RUN) --record --out $(BUILD)/signoff/minorca
+	$(MAKE) power-storm
+	$(MAKE) check-power-grid check-power-grid-bad drop-pictures POWER_GRID_SIGNOFF=$(BUILD)/signoff/minorca
+	$(MAKE) tree-report tree-report-bad unit-picture routed-picture
 
 # small picture for the README
 runs/minorca-small.png: runs/minorca-routed.png

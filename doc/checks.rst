@@ -1,12 +1,13 @@
 Gate-level checks
 =================
 
-Three simulations of the chip's gate-level netlists stand beside sign-off.
-The first shifts every scan chain end to end, the second watches the
-control outputs for unknown values after reset, and the third runs the
-memory BIST to its result. Each bench drives ``minorca_chip`` through its
-pins alone. A fourth check judges the supply grid's drop and current density
-from the sign-off command's drop results (Supply check).
+Four simulations of the chip's gate-level netlists stand beside sign-off.
+The first shifts every scan chain end to end, the second captures into the
+chains one clock domain at a time, the third watches the control outputs
+for unknown values after reset, and the fourth runs the memory BIST to its
+result. Each bench drives ``minorca_chip`` through its pins alone. A fifth
+check judges the supply grid's drop and current density from the sign-off
+command's drop results (Supply check).
 
 Simulation
 ----------
@@ -30,6 +31,12 @@ log under ``build/checks``.
      - ``CHECK_NETLIST``, placed; chain list ``SCAN_CHAINS``
      - ``checks/scan_shift``
      - chain 6 cut before its last flop, whose scan input is tied low
+   * - ``check-scan-capture``
+     - ``CHECK_NETLIST``, placed; chain list ``SCAN_CHAINS``; reference
+       ``CAPTURE_REFERENCE``, synthesized
+     - ``checks/scan_capture``
+     - every clock gate's test enable tied to ``test_mode``, and in a second
+       copy the scan enable of ``u_core.u_link_rx.data_q[3]`` tied high
    * - ``check-reset-x``
      - ``CHECK_NETLIST``, placed
      - ``checks/reset_x``
@@ -44,7 +51,7 @@ pass, with 1 when the netlist fails it, and with 2 when it could not run: a
 missing netlist or chain list, a simulator error, a bench that gave no
 verdict, or no result within 300 s. A ``-bad`` twin makes its broken copy
 with a script under ``tests/cases`` and passes only when the check exits
-with 1 on it. A run takes seconds, and well under a minute.
+with 1 on it. A run takes seconds, and the capture check under a minute.
 
 Scan shift
 ----------
@@ -70,6 +77,175 @@ the chain lengths to add up to that count.
 The check does not time the shift paths, which the shift mode's timing
 analysis covers, and it does not capture, since ``scan_en`` stays high.
 Clock gates and reset synchronizers are seen only in their test state.
+
+Scan capture
+------------
+
+Random patterns are applied at the pins in scan mode, and every captured
+bit is compared with the synthesized netlist. Ten patterns go to each of
+``core_clk``, ``link_clk`` and ``ring_clk`` in turn, 30 captures in all.
+For each pattern a pseudo-random state is shifted into all eight chains,
+one domain gets a single capture edge, and the chains are shifted out while
+the next pattern is shifted in. Every scan flop is compared at the unload
+with the state that the reference reaches from the same load.
+
+The bench follows the scan tester protocol of the specification with a
+40 ns tester cycle. ``test_mode`` and the three resets are high and
+``bist_en`` is low from the start. In a shift cycle all three clocks rise
+at the start and fall at 20 ns. Scan inputs and ``scan_en`` change at
+18 ns, the latest time the protocol allows, and the scan outputs are
+strobed at 20 ns, the earliest. The other inputs take a new pseudo-random
+value before each capture and hold it until the next one. Around a capture
+the tester cycles run as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tester cycle
+     - rising clock edges
+     - ``scan_en``
+     - strobe
+   * - last shift
+     - all three clocks
+     - falls at 18 ns
+     - none
+   * - settling
+     - none
+     - low
+     - none
+   * - capture
+     - the captured domain's clock
+     - rises at 18 ns
+     - none
+   * - first unload
+     - none
+     - high
+     - the last flop of each chain
+   * - each following shift
+     - all three clocks
+     - high
+     - the next flop up each chain
+
+The capture edge comes 80 ns after the last shift edge and 62 ns after
+``scan_en`` fell, and the next shift edge 80 ns after the capture edge.
+The bench asserts that no strobe falls in a tester cycle in which
+``scan_en`` changed, the condition under which the path from ``scan_en``
+through the scan output muxes to ``link_out_data[7:0]`` has two tester
+cycles. A violation ends the run without a verdict, so the check exits
+with 2. Run by hand on the check's file list with ``+early_unload``, the
+bench strobes the first bit in the capture cycle, and the assertion failed
+there (tester cycle 2,520) while every compared bit was equal.
+
+Reference
+~~~~~~~~~
+
+The reference is the synthesized netlist (``CAPTURE_REFERENCE``, by default
+``build/synth/minorca_chip.v``), which has no scan flops, scan output muxes
+or chains. Its clock gates see ``scan_en`` low and follow their own
+enables, as the chip's must in capture.
+
+The driver traces each chain in the netlist under test from the pad of
+``link_out_data[c]`` back through the scan output mux and the flops' scan
+inputs to the pad of ``link_in_data[c]``, through any buffer, delay cell or
+inverter on the way. The check fails when a chain's length or end flops
+differ from the chain list. Each scan flop is then mapped by instance name
+to the register of the same name in the reference, and a register on no
+chain, or a scan flop without a register, fails the check. An odd number of
+inverters between two flops is allowed for in the load and the unload.
+
+In a copy of the reference, every register becomes a model of the bench
+with a load port, wired to three ports added to the top. Before each
+capture the bench loads the pattern into all registers at once, drives the
+same pins as on the chip, and clocks the reference once in the captured
+domain. A bit fails when the unloaded value differs from the reference's or
+when either is unknown. The flops of the two domains that were not clocked
+must hold their load. For each domain the report also counts the registers
+that the capture changed, so a run in which the capture did little shows in
+its numbers.
+
+SRAM read data
+~~~~~~~~~~~~~~
+
+The 704 read-data registers beside the 11 SRAMs, whose D pin is an
+``A_DOUT`` bit in the reference, are masked after a ``core_clk`` capture.
+After the other captures they hold their load and are compared. The SRAMs
+are disabled in shift and no pattern writes them, so ``A_DOUT`` is unknown
+in both netlists, as it is on silicon, where it holds the result of an
+earlier read. The models' words and output registers could have been
+initialized by hierarchical reference in both netlists. That was not done,
+because the bench would then reach past the pins and check the SRAM models
+rather than the chip, and a production pattern set must mask these
+registers too. The path from ``A_DOUT`` to the read-data registers and the
+SRAM writes in capture are therefore not checked.
+
+Broken inputs
+~~~~~~~~~~~~~
+
+``check-scan-capture-bad`` makes two broken copies of the netlist and
+passes only when the check exits with 1 on each. In the first, every clock
+gate takes ``test_mode`` as its test enable, as before commit 9b24fe7
+(``tests/cases/gate_test_enable.tcl``), so the gates stay open in capture.
+In the second, the scan enable of the flop of ``u_core.u_link_rx.data_q[3]``
+is tied high (``tests/cases/scan_enable_tie.tcl``), so that flop shifts in
+capture. The scan shift check passes on both copies.
+
+The simulation has no delays, so the capture paths are not timed here, and
+the patterns are random, so the check gives no fault coverage. The
+functional outputs are not strobed in capture.
+
+Capture results
+~~~~~~~~~~~~~~~
+
+The runs below were made on 23 December 2026 on the netlists of commit
+9b24fe7 under ``build``, with the chain list of their placement (SHA-256
+f514905f6d24c12c...) and the synthesized netlist (SHA-256
+86cf19bae479980c...) as reference. Both netlists hold 16,274 scan flops,
+and both gave the same counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - bits compared
+     - changed by the capture
+     - masked
+     - wrong or unknown
+   * - ``core_clk``
+     - 155,700
+     - 18,547
+     - 7,040
+     - 0
+   * - ``link_clk``
+     - 162,740
+     - 617
+     - 0
+     - 0
+   * - ``ring_clk``
+     - 162,740
+     - 501
+     - 0
+     - 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - ``check-scan-capture``
+     - ``check-scan-capture-bad``
+   * - placed (SHA-256 3f76908f7300d132...)
+     - PASS, 19 s of simulation in 78,118 tester cycles, 32 s in all
+     - both copies FAIL, 69 s in all
+   * - final (SHA-256 af45689e159e3de3...)
+     - PASS, 25 s of simulation, 39 s in all
+     - both copies FAIL, 79 s in all
+
+On both netlists the copy with the clock gates opened by ``test_mode``
+reported 14,585 of 155,700 ``core_clk`` bits wrong, the first at chain 4
+place 2502 (``u_core.u_heap.g_levels[9].u_level.forward_word[60]``,
+expected 1, unloaded 0), a register that holds behind its closed gate in
+the reference and took its D input on the chip. The copy with the tied
+scan enable reported 7 of 162,740 ``link_clk`` bits wrong, all at chain 6
+place 0.
 
 Reset unknowns
 --------------
