@@ -236,8 +236,10 @@ simulates in under 20 s in Verilator.
        reset released on each beat position in a trigger stream; a gap
        after one and after two beats of a record; a type ``00`` record; a
        ninth record without a gap. ``scan_en`` is held high throughout,
-       which ``test_mode`` low makes the chip ignore.
-     - Input framing
+       which ``test_mode`` low makes the chip ignore. Then scan shift (see
+       `Scan shift`_), all three resets, and traffic with the counters
+       checked.
+     - Input framing; Modes
      - R7
    * - ``late``
      - Triggers of eight channels at the lateness bound (``t = L[K-1]``,
@@ -247,8 +249,9 @@ simulates in under 20 s in Verilator.
        channel's marker while 40 triggers drain from the closed list, with
        a dead time that makes the order visible; late triggers by the
        direct path; every channel's next interval closed while its closed
-       list still drains (36 triggers, then 10). Each channel's triggers
-       keep their local-time order.
+       list still drains (36 triggers, then 10); late triggers that reach
+       a closed list holding one entry and no spare (see `Relink at the
+       last entry`_). Each channel's triggers keep their local-time order.
      - Triggers; Order within a channel; Interface, Where requests meet
      - R2, R18
    * - ``lock``
@@ -287,7 +290,11 @@ simulates in under 20 s in Verilator.
        before the marker and one open trigger on every channel after it,
        after which every record of that interval must leave with no further
        marker (``HEAP_OCCUPANCY`` 0), because each channel is bounded by
-       ``M[K]``.
+       ``M[K]``; one channel closed only after the other channels' 420
+       records of the interval are held in the heap (``HEAP_OCCUPANCY``
+       420, since its open list holds the watermark at ``M[K]``), so that
+       its 80 records enter as replaces that come to rest part of the way
+       down.
      - Triggers; Merge heap and release; Counting
      - R1, R3, R5, R14
    * - ``dead_time``
@@ -387,6 +394,61 @@ Design review rows R10, R11 and R13 concern the floorplan, the power grid
 and the cell count, and are covered by the flow's checks. Row R19, the
 latency bound, is not visible at the pins (see `Not checked`_).
 
+Relink at the last entry
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A late trigger appended to a closed list that has no spare entry makes the
+pool rewrite the next pointer of the list's last entry. When the drain has
+read that entry in the cycle before the append, the entry leaves while the
+rewrite waits, and the list's new head must be the appended trigger. A list
+is left without a spare only by a full pool, because an append takes a new
+spare whenever a free entry is left.
+
+The section of ``late`` fills the pool with one trigger of each of channels
+0 to 14 at 10% of the open interval and 1,040 triggers of channel 15, of
+which 31 find the pool full. A channel marker of channel 15 that pairs with
+neither ``Km`` nor ``Km + 1`` then flushes its 1,009 waiting triggers, which
+frees the pool without giving any list a spare. After the master marker the
+channels close one at a time. Each channel marker is followed by N idle link
+cycles, the channel's late trigger at 60% of the same interval and 100 idle
+cycles. The drain reads the single entry first before the slope is stored,
+which blocks the channel, and again once it is. For channel c, N is c + 1
+and c + 2 in the first two of four rounds, which meet the first read, and
+c + 17 and c + 18 in the last two, which meet the second. Channel 15 leads
+the next cluster and locks again. Both segment records of every channel are
+checked against the model, with ``DROP_POOL`` and ``DROP_FLUSH`` exact.
+
+A probe bound into ``trigger_wait`` outside sign-off, on the bench at
+9b24fe7 with this change, counted two appends that met the first read (the
+link engine waits in ``LINK_READ`` for the read in flight) and two that met
+the second (the drained entry ends the relink), and sign-off's coverage
+shows the same branches reached.
+
+Scan shift
+~~~~~~~~~~
+
+With ``test_mode`` and ``scan_en`` high, ``link_in_data[7:0]`` are the scan
+inputs of chains 0 to 7 and ``link_out_data[7:0]`` their outputs. The
+section of ``link_framing`` holds every scan input at 0. A chain that has
+shifted more times than it holds flops then reads 0 at its output, in a
+stitched netlist and in the RTL, whose scan outputs are tied low until the
+chains are stitched. The longest chains of the final netlist hold 2,517
+flops (``core_clk``), 1,053 (``link_clk``) and 123 (``ring_clk``), as
+Gate-level checks, Results gives them, and the section shifts 3,000, 1,200
+and 300 times.
+
+A batch of 120 triggers is closed first, and ``link_clk`` is stopped low
+while the heap releases it, so that the output FIFO is full when shift
+starts. ``core_clk`` and ``ring_clk`` then run until their chains are
+flushed, and ``link_clk`` starts again. From its first edge
+``link_out_data[5:0]`` and ``link_out_data[7]`` must read 0, and bit 6 as
+well from the 1,200th edge, for 100 more cycles. A pin that stays on the
+functional path in shift shows the records of the FIFO. The output, ring
+and BIST monitors are off in shift. All three resets are then pulled low
+while ``test_mode`` is still high, ``test_mode`` falls, and after the
+release the chip must be ready and carry three intervals of traffic with
+every counter as the model gives it.
+
 Readings of the specification
 -----------------------------
 
@@ -440,12 +502,136 @@ every sampled input beat with the receiver state, and every output beat.
 Not checked
 -----------
 
-The bench does not exercise scan shift or capture (``test_mode`` stays
-low). Every chain is shifted on the netlists instead (Gate-level checks,
-Scan shift). Capture mode is not run as a functional mode either, because
-its clock gates are held open. A BIST that finds a fault cannot be made through the pins, and
+The bench checks scan shift only at the scan outputs of flushed chains (see
+`Scan shift`_). The content of each chain and its length are checked on the
+netlists instead (Gate-level checks, Scan shift), and capture on the final
+netlist (Gate-level checks, Scan capture). A BIST that finds a fault cannot be
+made through the pins, and
 counters wrapping at 2\ :sup:`32` take too long to reach. The bound of 13
 core cycles from the input FIFO to the heap is not visible at the pins,
 because no record can be released in the slot that inserts it. The
 60-cycle ring latency of frames passed on for other chips is checked, but
 not a ring of several chips.
+
+Coverage
+--------
+
+Sign-off measures line and branch coverage over all eleven runs. On the
+bench at 9b24fe7 with this change it gives 99.2% of lines (1,426 of 1,437)
+and 98.9% of branches (535 of 541), with no exclusion. Every point not
+reached lies in the link engine of the pending pool (``rtl/trigger_wait.sv``),
+and none can be reached:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - lines
+     - branch
+     - reason
+   * - 372 to 375, 726, 727, 730 to 732
+     - ``LINK_WRITE``: the write port's arm, the move into the state and
+       the state itself
+     - ``LINK_WRITE`` is entered only from ``LINK_WAIT`` when the link read
+       returns in a cycle with ``append_valid`` high. That needs a trigger
+       taken in the cycle before, and ``pool_hold`` holds every trigger
+       then, through ``link_possible`` in the cycle the job starts and
+       ``link_busy`` in ``LINK_READ`` and in a ``LINK_WAIT`` that does not
+       write back at once.
+   * - 722, 723
+     - ``link_drained`` in ``LINK_WAIT``
+     - The link read is issued only while no read is in flight, and no
+       drain read is issued while a relink runs, so no drain read returns
+       in ``LINK_WAIT``.
+
+The ``LINK_WRITE`` points were excluded from the figure before this change.
+The exclusion is removed because nothing in the runs checks its argument.
+An assertion on the state has to look inside ``trigger_wait``, and
+sign-off's design check fails a bench that reaches inside the design: a
+bind of such an assertion was refused with "1 places where the bench
+reaches inside the design". An assertion in the RTL, which sign-off
+allows, would check it in every run. Outside sign-off, the probe of
+`Relink at the last entry`_ saw no cycle in ``LINK_WRITE`` in any of the
+eleven runs of the bench at 9b24fe7 with this change. On a copy of the RTL
+whose ``LINK_WAIT`` moved to ``LINK_WRITE`` instead of ``LINK_IDLE`` after a
+write-back, the same probe reported the state in 164 cycles of ``late``,
+the first as "PROBE LINK_WRITE at 641108.3", while that run still ended
+with ``BENCH PASS``, because the extra cycle writes the same word again.
+
+The divider's idle branches (``rtl/slope_div.sv``, lines 49 and 61) are
+clocked only while its clock gate is held open, which the scan-shift
+section does.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic,
+with its default seed. The bench at 9b24fe7 caught 26 of 30 and 14 of 20.
+Survivor 28 (``rtl/scan_out_mux.sv:14``, the select of scan output 4
+stuck at 0) is now caught by the scan-shift section of ``link_framing``,
+and survivor 93 (``rtl/heap_stage.sv:166``, level 3 moving child A up past
+a carried record that is earlier) by the last channel's close in
+``rates``. On the bench at 9b24fe7 with this change, 27 of 30 and 15 of 20
+are caught. The eleven runs take 12.2 s together in sign-off's Verilator
+build, against the limit of 40 s. The remaining survivors are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 23 22 48
+
+   * - mutant
+     - place
+     - change
+     - reason
+   * - 2
+     - ``rtl/trigger_wait.sv:401``, ``drain_busy``
+     - the second read stage left out
+     - Redundant where ``drain_busy`` holds a channel marker and where it
+       bars a second drain read: a marker waits two cycles at decode, in
+       which no drain read of its channel is issued, and the drain pick is
+       formed from channels without a read in the first stage. What is
+       left is one channel's drain rank for one cycle, which changes only
+       the order of service. With the mutant on, every beat of the storm's
+       output came in the same cycle as without it.
+   * - 3
+     - ``rtl/heap_level.sv:82``, level 1
+     - bit 24 of the empty word's record inverted
+     - Redundant. The record of an empty entry is never read, because
+       every compare and move of a child is qualified by its valid bit.
+   * - 20
+     - ``rtl/heap_flop_level.sv:35``, level 1, entry 1
+     - vacancy bit 2 inverted
+     - Redundant. An insert steers by the left child's vacancy alone, and
+       the right child's vacancy is only written back to its own entry.
+   * - 92
+     - ``rtl/merge_heap.sv:147``, ``slot``
+     - ``~init_start`` stuck at 1
+     - Redundant. ``init_start`` rises only in the first cycle after a
+       core reset or at the end of BIST, when ``init_done`` is still low
+       from the reset.
+   * - 99
+     - ``rtl/watermark.sv:209``, ``scan_clean``
+     - a lock in the first 15 steps of a scan no longer discards it
+     - Shows only when a channel locks in the scan of 16 cycles in which
+       the least bound of the other channels passes its ``M[k0]``. Whether
+       the channel locks at all depends on that cycle, which the pins
+       cannot set and the model does not predict (see `Reference model`_).
+   * - 101
+     - ``rtl/trigger_wait.sv:242``, ``refill_busy``
+     - busy on any read in the first stage
+     - Delays refills, spills and flush splices by a cycle while another
+       read is in flight, and loses no entry. The storm's rate stays at
+       4.000 core cycles a segment with the mutant on, and no check is
+       finer than the bar of 4.0.
+   * - 102
+     - ``rtl/slope_div.sv:49``, divider 7
+     - ``busy`` stuck at 1 in the idle branch
+     - The divider's clock gate is closed while it is idle, so the branch
+       is clocked only in shift, where the gate is held open, and a core
+       reset follows every shift.
+   * - 105
+     - ``rtl/heap_flop_level.sv:62``, level 2
+     - read address loaded on writes too
+     - Redundant. The read data is taken in the cycle after the read, and
+       no write reaches a level in the cycle after one of its reads.

@@ -175,14 +175,3 @@ workload = "test=bist,seed=3"
 mode = "func"
 from_ns = 1000
 to_ns = 44000
-
-# coverage
-[[coverage.exclude]]
-module = "trigger_wait"
-text = [
-  "end else if (link_state == LINK_WRITE) begin",
-  "end else if (read_valid_2 && (read_kind_2 == READ_LINK)) begin",
-  "default: begin",
-  "if (!append_valid) begin",
-]
-reason = "LINK_WRITE is entered only from LINK_WAIT when the link read returns in a cycle with append_valid high. That needs a trigger taken in the cycle before, and pool_hold holds every trigger then, through link_possible in the cycle the job starts and link_busy in LINK_READ and in a LINK_WAIT that does not write back at once."

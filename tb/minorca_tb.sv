@@ -94,6 +94,7 @@ module minorca_tb;
   realtime link_phase;
   realtime ring_phase;
   bit clocks_ready = 0;
+  bit link_clock_stopped = 0;
 
   initial begin
     core_clk = 0;
@@ -106,7 +107,12 @@ module minorca_tb;
     link_clk = 0;
     wait (clocks_ready);
     #(link_phase);
-    forever #(LINK_PERIOD / 2.0) link_clk = ~link_clk;
+
+    // a stop holds the clock low and keeps its phase
+    forever begin
+      #(LINK_PERIOD / 2.0);
+      if (!link_clock_stopped || link_clk) link_clk = ~link_clk;
+    end
   end
 
   initial begin
@@ -202,6 +208,7 @@ module minorca_tb;
   bit [15:0] driven_data = 0;
   bit driven_optional = 0;
   int idle_left = 0;
+  bit scan_inputs_low = 0;
   longint sent_records = 0;
   longint skipped_records = 0;
 
@@ -276,6 +283,7 @@ module minorca_tb;
 
     link_in_valid = valid;
     link_in_data = valid ? data : 16'(noise.next());
+    if (scan_inputs_low) link_in_data[7:0] = 8'h00;
     driven_valid = valid;
     driven_data = data;
     driven_optional = drive_optional;
@@ -1631,7 +1639,7 @@ module minorca_tb;
     longint next;
     realtime start;
     int counts[16];
-    time_limit = 900000.0;
+    time_limit = 1200000.0;
 
     // scan_en is read only while test_mode is high
     scan_enable_high = 1;
@@ -1719,6 +1727,97 @@ module minorca_tb;
     for (int k = next + 1; k <= next + 2; k++) storm_interval(k, 250, 16'hFFFF, start + (k - next) * INTERVAL);
     drain(next + 3);
     check_counters("after framing");
+    scan_shift(next + 5);
+  endtask
+
+  // longest chains of the stitched netlist: 2,517 flops (core), 1,053 (link), 123 (ring)
+  localparam int CORE_CHAIN_SHIFTS = 3000;
+  localparam int LINK_CHAIN_SHIFTS = 1200;
+  localparam int RING_CHAIN_SHIFTS = 300;
+
+  // Shift with every scan input low. A chain that has shifted more times than it holds flops
+  // reads 0 at its output, and so does the tie that stands for it in the RTL. The link clock
+  // stops first, so that the output FIFO still holds released records when it starts again in
+  // shift, and a pin left on the functional data shows them.
+  task automatic scan_shift(longint next);
+    int counts[16];
+    longint first_core;
+    longint first_ring;
+    longint first_link;
+    logic [7:0] pins;
+    logic [7:0] judged;
+    realtime start;
+
+    // a batch that the heap releases at once, behind the stopped link
+    send_cluster(next, 16'hFFFF);
+    spread_counts(120, 16'hFFFF, counts);
+    send_triggers(next, counts, 0.0, 0.0);
+    send_cluster(next + 1, 16'hFFFF);
+    send_cluster(next + 2, 16'hFFFF);
+    wait_link_idle();
+    #(2 * COMMIT_AGE);
+    commit(0.0);
+    monitor_on = 0;
+    link_clock_stopped = 1;
+    repeat (1000) @(posedge core_clk);
+
+    // shift: the core and ring chains first, while the link clock is stopped
+    ring_monitor_on = 0;
+    bist_watch = 0;
+    scan_inputs_low = 1;
+    link_in_valid = 0;
+    link_in_data[7:0] = 8'h00;
+    test_mode = 1;
+    scan_en = 1;
+    first_core = core_cycle;
+    first_ring = ring_cycle;
+    while (core_cycle < first_core + CORE_CHAIN_SHIFTS || ring_cycle < first_ring + RING_CHAIN_SHIFTS) begin
+      @(posedge core_clk);
+    end
+
+    // chain 6 is judged once it has shifted its own length
+    link_clock_stopped = 0;
+    first_link = link_cycle;
+    while (link_cycle < first_link + LINK_CHAIN_SHIFTS + 100) begin
+      @(posedge link_clk);
+      #5.0;
+      pins = link_out_data[7:0];
+      judged = link_cycle >= first_link + LINK_CHAIN_SHIFTS ? 8'hFF : 8'hBF;
+      if ((pins & judged) !== 8'h00) begin
+        fail($sformatf("scan outputs read %b in shift %0d link cycles after the link clock started, not 0",
+                       pins, link_cycle - first_link));
+        break;
+      end
+    end
+
+    // the resets act straight from their pins while test_mode is high
+    core_reset_assert();
+    link_reset_assert();
+    ring_reset_assert();
+    test_mode = 0;
+    scan_inputs_low = 0;
+    #(RESET_MINIMUM);
+    core_reset_release();
+    link_reset_release();
+    ring_reset_release();
+    out_beats = 0;
+    out_records = 0;
+    last_out_clock = 0;
+    ring_monitor_on = 1;
+    monitor_on = 1;
+    bist_watch = 1;
+    #(4 * LINK_PERIOD);
+    check_quiet_outputs("after scan shift");
+    reopen_after_core_reset();
+    expect_register(ADDRESS_STATUS, 32'h1, "STATUS after scan shift and a reset");
+
+    // traffic again after the reset
+    next += 3;
+    start = $realtime;
+    send_cluster(next, 16'hFFFF, start);
+    for (int k = next + 1; k <= next + 2; k++) storm_interval(k, 200, 16'hFFFF, start + (k - next) * INTERVAL);
+    drain(next + 3);
+    check_counters("after scan shift");
   endtask
 
   task automatic run_late();
@@ -1728,7 +1827,8 @@ module minorca_tb;
     longint times[$];
     longint last_local[16];
     int draining[$];
-    time_limit = 900000.0;
+    int filler;
+    time_limit = 1200000.0;
     start_locked();
     for (int c = 0; c < 16; c++) begin
       set_dead_time(c, c < 8 ? 50 : 0);
@@ -1794,7 +1894,37 @@ module minorca_tb;
     send_cluster(next + 2, 16'hFFFF);
     next += 3;
     drain(next);
+    next += 2;
     check_counters("two intervals in each closed list");
+
+    // A full pool has taken every list's spare, and a flush then frees the pool without giving
+    // any back. Each channel closes alone with one trigger in its list, and its late trigger
+    // follows the marker after its own number of idle link cycles. The short gaps meet the
+    // drain's first read of that entry, which finds the slope not yet stored, and the long ones
+    // its second, which takes the entry that the link engine was to relink.
+    filler = 15;
+    for (int round = 0; round < 4; round++) begin
+      for (int c = 0; c < 15; c++) send(trigger_record(c, frame.local_inside(c, next - 1, 100000)));
+      model.pool_margin = 0;
+      frame.triggers_between(filler, next - 1, 1040, 150000, 900000, times);
+      foreach (times[i]) send(trigger_record(filler, times[i]));
+      send(marker_record(filler, next + 1, frame.local_inside(filler, next - 1, 950000)));
+      wait_link_idle();
+      commit(0.0);
+      model.pool_margin = POOL_MARGIN;
+      send(master_record(next, frame.master_at(next)));
+      for (int c = 0; c < 15; c++) begin
+        send(marker_record(c, next, frame.local_at(c, next)));
+        send_idle(c + (round < 2 ? 1 + round : 15 + round));
+        send(trigger_record(c, frame.local_inside(c, next - 1, 600000)));
+        send_idle(100);
+      end
+      send(marker_record(filler, next, frame.local_at(filler, next)));
+      send_cluster(next + 1, 16'hFFFF, 0, 1, 16'(1) << filler);
+      next += 2;
+    end
+    drain(next);
+    check_counters("late triggers at the last entry of a list without a spare");
   endtask
 
   task automatic run_lock();
@@ -2143,6 +2273,28 @@ module minorca_tb;
     drain(next);
     next += 2;
     check_counters("open triggers bound the watermark");
+
+    // One channel closes only once the others' records of the interval are in the heap, where its
+    // open list holds the watermark below them all. Its records then enter as replaces among those
+    // already held, and each comes to rest part of the way down.
+    holder = int'(random.range(0, 15));
+    spread_counts(420, ~(16'(1) << holder), counts);
+    counts[holder] = 80;
+    send_triggers(next - 1, counts, 0.0, 0.0);
+    send(master_record(next, frame.master_at(next)));
+    for (int c = 0; c < 16; c++) begin
+      if (c != holder) send(marker_record(c, next, frame.local_at(c, next)));
+    end
+    wait_link_idle();
+    #(420 * 6 * core_period);
+    read_register(ADDRESS_HEAP_OCCUPANCY, occupancy);
+    $display("heap occupancy before the last channel closes: %0d", occupancy);
+    if (occupancy != 420) fail($sformatf("heap holds %0d records before the last close, not the 420 closed", occupancy));
+    send(marker_record(holder, next, frame.local_at(holder, next)));
+    next++;
+    drain(next);
+    next += 2;
+    check_counters("records entering a full heap part of the way down");
   endtask
 
   task automatic run_dead_time();
