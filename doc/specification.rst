@@ -486,9 +486,11 @@ planned, 3 to 5 accepted. At 5 the SRAM count is 10, and at 3 it is 12
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at the commit that the README names for its figures. From
-then on an RTL change needs a reason from a report, a review or a failing
-test. The outline follows from the areas measured on the routed chip of the
+The RTL was frozen at 3918cb9. From then on an RTL change needs a reason
+from a report, a review or a failing test. One change followed, at 9b24fe7:
+the clock gates take their test enable from the shift enable instead of
+``test_mode``, so that capture runs the gates' own enables (design review,
+R22). It adds no cell and leaves every mode but capture as it was. The outline follows from the areas measured on the routed chip of the
 frozen RTL and from the utilization of 53%, taken as (standard-cell area
 without fill, decap and taps + SRAM area) / (core area - reserve).
 
