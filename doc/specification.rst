@@ -490,7 +490,7 @@ The RTL was frozen at 3918cb9. From then on an RTL change needs a reason
 from a report, a review or a failing test. One change followed, at 9b24fe7:
 the clock gates take their test enable from the shift enable instead of
 ``test_mode``, so that capture runs the gates' own enables (design review,
-R22). It adds no cell and leaves every mode but capture as it was. The outline follows from the areas measured on the routed chip of the
+R22). It adds no logic and leaves every mode but capture as it was. The outline follows from the areas measured on the routed chip of the
 frozen RTL and from the utilization of 53%, taken as (standard-cell area
 without fill, decap and taps + SRAM area) / (core area - reserve).
 
