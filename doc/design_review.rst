@@ -6,7 +6,10 @@ who had no part in writing it. Each reviewer worked concrete cases through
 the plan step by step and reported only faults that could be shown with a
 failing case. The plan was then changed. Rows R1 to R13 come from that
 review, rows R14 to R19 from a second reading of the changed plan, and R20
-and R21 from the testbench after design.
+and R21 from the testbench after design. R22 comes from a review of the
+signed-off chip, and R23 to R25 from the review of the RTL change that R22
+asked for, by one reviewer who had the requirements, the specification and
+the change.
 Where a fix belongs in the specification, the specification was checked
 for it. The last column names the testbench run (by its plusargs), model or
 flow check that covers the case.
@@ -252,3 +255,48 @@ flow check that covers the case.
      - testbench ``+test=workload`` (4.000 at seeds 1 to 6, against an
        ideal figure of 4.000) and ``+test=saturate`` (4.000); heap unit
        testbench
+   * - R22
+     - Found by a review of the signed-off chip. Every clock gate's test
+       enable was ``test_mode``, so in capture every gate was open and every
+       gated register loaded its D input on each pulse. No capture observed
+       a gate's enable logic, and capture was not the functional behaviour.
+     - major
+     - The test enable is the shift enable (``test_mode & scan_en``), the
+       net of the scan flops' enable: gates are open in shift and follow
+       their own enables in capture. This is an RTL change after freeze,
+       with this row as its reason (Specification, RTL freeze and outline).
+     - scan capture check on the final netlist, which fails with the gates'
+       test enable tied to ``test_mode``; whole sign-off run (run record
+       "Release 1.0")
+   * - R23
+     - Found by the review of R22. The specification's modes table still
+       gave capture as in shift, with the gates forced on: with
+       ``in_valid`` low (no accept) a capture pulse of ``core_clk`` leaves
+       ``last[3]`` of the dead-time state unchanged, where the table
+       implied it loads.
+     - major
+     - The modes table, the unit and interface chapters, the floorplan
+       chapter and the constraints' comments give the new test enable.
+     - the specification's modes table; scan capture check (held and
+       loaded gated registers)
+   * - R24
+     - Found by the review of R22. ``scan_en`` was held by case analysis in
+       every mode, so the path from its pad to the gates' test enable and
+       the flops' scan enable was timed nowhere, though it now changes
+       twice a pattern and the gate's enable is the tightest endpoint.
+     - minor
+     - Shift leaves ``scan_en`` free, so setup and hold of every path from
+       it are timed, and the specification gives the tester's timing of
+       ``scan_en``. The path to the scan outputs has two tester cycles by a
+       named exception, which the scan capture check asserts.
+     - sign-off slack in shift (run record "Scan enable timed in shift");
+       the scan capture check's strobe assertion
+   * - R25
+     - Found by the review of R22. No bench saw the change: every bench
+       holds ``test_mode`` or ``scan_en`` low, and the shift check holds both
+       high from the start, so reverting it passed every test.
+     - minor
+     - A gate-level scan capture check on the final netlist, against the
+       netlist without scan as reference, and a bad twin with the gates'
+       test enable tied to ``test_mode``, which it fails.
+     - scan capture check (``make check-scan-capture``) and its bad twin
