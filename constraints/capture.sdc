@@ -1,8 +1,8 @@
 set minorca_mode capture
 set sdc_dir [file dirname [info script]]
 
-# Test mode forces every clock gate on and takes each reset straight from its pin,
-# while scan_en low keeps the chains in their functional paths.
+# Test mode takes each reset straight from its pin. scan_en low keeps the chains in
+# their functional paths, the SRAMs enabled and every clock gate on its own enable.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 

@@ -376,14 +376,14 @@ Modes
    * - ``shift``
      - ``test_mode`` and ``scan_en`` high, every clock at 25 MHz
      - disabled (``A_MEN`` low)
-     - gates forced on by their test enable, resets taken straight from the
+     - gates held open by their test enable, resets taken straight from the
        pins
      - ``link_in_data[7:0]`` are scan inputs, ``link_out_data[7:0]`` scan
        outputs
    * - ``capture``
      - ``test_mode`` high, ``scan_en`` low
      - functional ports
-     - as in shift
+     - gates follow their enables, resets taken straight from the pins
      - functional, so the link paths are timed at speed
    * - ``mbist``
      - ``bist_en`` high at core reset release
@@ -391,11 +391,55 @@ Modes
      - as in func
      - input ignored, output idle
 
+The shift enable is ``test_mode`` and ``scan_en`` together. It selects the
+scan input of every scan flop, is the test enable of every clock gate,
+switches ``link_out_data[7:0]`` to the chain outputs and disables the SRAMs.
+``test_mode`` alone only takes each reset synchronizer out through its bypass,
+so in capture the clock gates follow their own enables and the SRAMs are
+reached through their functional ports.
+
 Scan has eight chains, each in one clock domain, so no lockup latch is
 needed. Chains 0 to 5 are clocked by ``core_clk`` and split its flops
-evenly (about 2,340 each), chain 6 holds the ``link_clk`` flops (about 1,050)
-and chain 7 the ``ring_clk`` flops (about 120). No chain
+evenly (2,516 or 2,517 each), chain 6 holds the ``link_clk`` flops (1,053)
+and chain 7 the ``ring_clk`` flops (123). No chain
 ends on a synchronizer's first stage.
+
+Scan timing
+~~~~~~~~~~~
+
+The tester runs scan with a cycle of 40 ns (25 MHz). Before the first shift
+cycle it sets ``test_mode`` high and the three reset pins high (inactive), and
+it keeps them so through shift and capture, with ``bist_en`` low. In shift
+``scan_en`` is high, and ``core_clk``, ``link_clk`` and ``ring_clk`` each
+pulse once in every tester cycle. Times are given from the rising clock edge
+of the tester cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - event
+     - timing
+   * - ``link_in_data[7:0]`` and ``scan_en`` change
+     - 0 to 18 ns after the edge (45% of the cycle)
+   * - ``link_out_data[7:0]`` strobed
+     - from 20 ns after the edge (50% of the cycle) until the next edge
+   * - ``scan_en`` falls before a capture, rises after it
+     - as any input, 0 to 18 ns after an edge. No scan output is strobed in
+       that tester cycle, and the first unload strobe comes in the next one
+   * - capture pulse
+     - one pulse on one clock, the other two held still, with ``scan_en``
+       low for at least one full tester cycle before it. It comes at least
+       40 ns after the last shift edge
+   * - first shift edge after a capture
+     - at least 40 ns after the capture pulse
+
+Every path from ``scan_en`` to the scan flops' enables, the clock gates' test
+enables and the SRAM enables must settle before the edge that follows a move
+of ``scan_en``, and must not arrive within the hold time of the edge before
+it, as the paths from the other inputs do. The path through the scan output
+muxes to ``link_out_data[7:0]`` has two tester cycles, because nothing is
+strobed in the cycle in which ``scan_en`` changes.
 
 Memory BIST
 ~~~~~~~~~~~

@@ -10,11 +10,8 @@ foreach lib [expr {$corner eq "fast" ? $fast_libs : $slow_libs}] {
 read_db $build_dir/final.odb
 read_spef $build_dir/final_$corner.spef
 
-# as at sign-off: the tree is built, and scan_en is held high in shift
+# as at sign-off, with the tree built
 set ::clock_tree_built 1
-if {$mode eq "shift"} {
-  set ::shift_scan_en 1
-}
 read_sdc $constraints_dir/$mode.sdc
 
 set report $build_dir/routed_timing/$mode.$corner.rpt

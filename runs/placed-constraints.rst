@@ -40,6 +40,10 @@ now give each mode the variables that sign-off gives it, and the placement
 repair, the placed timing and the flow checks read every mode with them.
 Capture times ``scan_en`` at 0.
 
+This was superseded once the clock gates took the shift enable as their test
+enable. ``scan_en`` is now left free in shift everywhere, and its path to the
+scan outputs has two tester cycles (run record Scan enable timed in shift).
+
 Forwarded clock port
 --------------------
 

@@ -26,11 +26,9 @@ extra_rules = false
 name = "func"
 sdc = ["constraints/func.sdc"]
 
-# scan_en is held high in shift, here and in the flow
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-vars = { shift_scan_en = "1" }
 
 [[mode]]
 name = "capture"
@@ -107,13 +105,13 @@ reason = "each domain follows the other domains' synchronized resets to block it
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n", "link_rst_n", "ring_rst_n"]
-modes = ["capture"]
+modes = ["shift", "capture"]
 reason = "test mode takes each reset straight from its pin, so the other domains synchronize the pin itself"
 
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "link_rst_n", "ring_rst_n"]
-modes = ["capture"]
+modes = ["shift", "capture"]
 reason = "in test mode each reset pin clears its domain's registers directly, bypassing the synchronizers, and the tester moves a reset pin only in a cycle with no clock pulse"
 
 [[crossing]]

@@ -13,7 +13,7 @@ set place_setup_margin 0.0
 set place_hold_margin 0.1
 
 # variables that the constraints of a mode read, as sign-off sets them
-set mode_vars {shift {shift_scan_en 1}}
+set mode_vars {}
 
 proc read_mode_constraints {mode args} {
   set names {}
