@@ -156,23 +156,26 @@ proc build_tree {sinks prefix} {
 
 # A tree for the net's sinks, with the buffers of synthesis taken out first. An
 # inverter among the sinks gets a tree of its own and moves to that tree's root,
-# so that the long wire stays in this tree. Returns the root's place, if any.
+# so that the long wire stays in this tree. Returns the root's place, if any: that
+# of the net's own tree, or else of its inverter's tree.
 proc tree_net {net prefix} {
   lassign [sinks_through_buffers $net] sinks buffers
   if {[llength $buffers]} {
     remove_buffers [lmap inst $buffers {sta::db_inst_to_sta $inst}]
   }
+  set inverted_root {}
   foreach sink $sinks {
     set inst [$sink getInst]
     if {[string match sg13g2_inv_* [master_of $inst]]} {
       set root [tree_net [[output_of $inst] getNet] $prefix]
       if {[llength $root]} {
         move_to $inst {*}$root
+        set inverted_root $root
       }
     }
   }
   if {[llength $sinks] <= $::tree_fanout} {
-    return {}
+    return $inverted_root
   }
   lassign [build_tree $sinks $prefix] levels count x y
   set driver [tree_driver $net]
@@ -181,6 +184,28 @@ proc tree_net {net prefix} {
   puts $::tree_report $line
   puts "trees: $line"
   return [list $x $y]
+}
+
+# A gate that takes all its inputs from pads, as the shift enable's NAND of
+# test_mode and scan_en does, moves to its tree's root like a reset synchronizer.
+# Its inputs are then the pads' own point-to-point nets. Left beside its pads,
+# with the root 1.3 mm away and another sink 2 mm away, the shift enable's
+# nand2_2 came back from repair with a chain of four inverters ahead of its tree.
+proc pad_fed {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+    set driver [tree_driver $net]
+    if {$driver eq "" || ![string match sg13g2_IOPad* [master_of [$driver getInst]]]} {
+      return {}
+    }
+  }
+  return [list $inst]
 }
 
 # tree roots
@@ -209,7 +234,7 @@ foreach net [$block getNets] {
     continue
   }
   if {[logical_sinks $net] >= $tree_min_sinks && ![llength [get_property [sta::db_to_sta_pin $driver] clocks]]} {
-    dict set tree_roots [$net getName] [list $driver {}]
+    dict set tree_roots [$net getName] [list $driver [pad_fed $inst]]
   }
 }
 
