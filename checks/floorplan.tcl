@@ -337,8 +337,8 @@ proc clock_domain {inst} {
   return ""
 }
 # scan data pins and scan output muxes behind a net, through repair buffers
-# repair may put buffers or inverter pairs behind a chain link; a load
-# reached through an odd number of inverters would invert the shift data
+# repair may put buffers, delay cells or inverter pairs behind a chain link; a
+# load reached through an odd number of inverters would invert the shift data
 proc scan_loads {net} {
   set loads {}
   set nets [list [list $net 0]]
@@ -358,7 +358,7 @@ proc scan_loads {net} {
         } else {
           lappend loads $inst
         }
-      } elseif {[string match sg13g2_buf_* $master]} {
+      } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
         lappend nets [list [[$inst findITerm X] getNet] $inverted]
       } elseif {[string match sg13g2_inv_* $master]} {
         lappend nets [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
