@@ -543,7 +543,12 @@ Each reset synchronizer, with both its flops and its test-mode bypass mux,
 is placed beside the root of its tree. The synchronized release then starts
 at the centre of its domain, and the long wire lies on the reset pin's side.
 Assertion through that wire is asynchronous, and the constraints bound the
-pin's path to one period of its domain.
+pin's path to one period of its domain. A tree's driving gate whose inputs
+all come from pads, the gate of ``test_mode`` and ``scan_en``, is placed at
+its tree's root in the same way. Left by its pads, its 2 mm net to the root
+and to a second sink came back from repair with four inverters in series
+ahead of the tree, 10 levels in all (run record "Reset and high-fanout trees",
+Shift enable root).
 
 Every tree cell drives at most 8 pins, the Liberty fanout limit, so a tree of
 L levels serves up to 8\ :sup:`L` sinks. The scan enable's 16,361 sinks need

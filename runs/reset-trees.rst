@@ -151,6 +151,57 @@ at 26, 20, 10 and 23 levels. The placed netlist with trees proved equal to the
 RTL, and the flow checks and every check of the sign-off command's early run
 passed on it.
 
+Shift enable root with ``scan_en`` timed
+----------------------------------------
+
+Once shift timed ``scan_en`` (run record "Scan enable timed in shift"), the
+first full build at 9b26bbb failed the floorplan check on the placed chip::
+
+    FAIL tree of _082060_: 10 levels to u_core.u_link_rx.data_q\[6\]$_DFF_P_/SCE, over the bound of 8
+
+The tree itself still had 5 levels under its inverter. The gate of
+``test_mode`` and ``scan_en`` (``_082060_``, a ``sg13g2_nand2_2``) had stayed
+beside its pads in the north, and its net ran 1.3 mm to the inverter at the
+tree's root and 2 mm to a second sink, an ``o21ai`` in the south. That net is
+left free of the tree, and with ``scan_en`` no longer a constant the repairs
+worked on it: repair for slew put a ``buf_8`` on it, and setup repair replaced
+that with four inverters in series ahead of the tree's inverter. Read at
+placement, the paths through them had more than 13 ns of setup slack in
+shift, so the chain was not needed for timing.
+
+The tree step now moves a tree's driving gate to the tree's root when all of
+its inputs come from pads, as it already moved each reset synchronizer with its
+cells. The long wires are then the pads' own nets. Traced stage by stage on the
+same placement (the step's cells after the trees, after repair for slew and
+after setup repair):
+
+==========================  ==========================  ==========================
+stage                       driver stays by its pads    driver at the tree's root
+==========================  ==========================  ==========================
+trees built                 ``inv_2``, ``o21ai_1``      ``inv_2``, ``o21ai_1``
+repair for slew             ``buf_8`` (load_slew)       unchanged
+setup repair                ``inv_4`` + 3 ``inv_8``     one ``buf_1`` to the
+                            ahead of the tree           ``o21ai`` branch
+floorplan check             10 levels, failed           6 levels, passed
+==========================  ==========================  ==========================
+
+The same build stopped the chain trace at chain 4: repair for slew had used a
+``sg13g2_dlygate4sd3_1`` as the buffer behind a marker-lock register that
+feeds an SRAM's write data and the next scan flop. A delay cell is a buffer to
+the shift data, and the trace now passes it as it passes buffers; all 16,274
+scan flops are on their chains. The release build at 69e1052 passed the check::
+
+    pass all 16274 scan flops are on a chain
+    pass every scan enable comes from inverted:_082060_ through buffers, at most 8 pins a net
+    pass tree of u_core.u_core_reset.u_bypass: 3707 sinks, 4 to 4 levels
+    pass tree of u_core.u_link_reset.u_bypass: 149 sinks, 3 to 3 levels
+    pass tree of u_core.u_ring_reset.u_bypass: 69 sinks, 3 to 3 levels
+    pass tree of _082060_: 16361 sinks, 2 to 6 levels
+    check-floorplan: passed
+
+Not checked
+-----------
+
 Not checked or not cured: repair estimates that coupling could flip eight nets
 ahead of reset pins by up to 0.7 of the supply. At placement the worst is a
 2.2 mm link reset tree net driven by the largest buffer, and after routing a
@@ -158,4 +209,5 @@ net between two slew buffers that repair put ahead of reset pins. The baseline
 showed five such nets after routing. No sign-off check judges crosstalk. The
 reset pins' paths in shift and capture, where test mode takes them straight
 through the bypass, are not in the tables (sign-off reads 56.2 and 34.2 ns of
-recovery there). No whole sign-off, DRC or LVS was run on the chip with trees.
+recovery there). No whole sign-off, DRC or LVS was run on the chip with trees in this run; the release run
+(run record "Release 1.0") is the whole sign-off of the chip with them.
