@@ -499,9 +499,18 @@ neighbours must stay below the shortest such delay.
    * - delay from ``ring_clk`` to ``ring_out`` at the pins, into 10 pF
      - value
    * - longest, slow corner
-     - (figure from the final run)
+     - 7.52 ns
    * - shortest, fast corner
-     - (figure from the final run)
+     - 2.32 ns
+
+Both figures come from the release build at 69e1052 (run record "Release
+1.0"): the routed chip with extracted wires, one corner a session, func mode,
+without the sign-off derate. The path runs from ``ring_clk``'s pin through
+the ring's clock tree to the last ring register and its output pad, which
+takes 5.18 ns (slow) and 1.57 ns (fast) of it into the 10 pF. With 7.52 ns of
+the 40 ns used, the board's delay and the ``ring_clk`` skew between chips may
+take up to about 32 ns, and hold between neighbours holds for skews under
+2.3 ns.
 
 Resets and start-up
 -------------------
