@@ -18,8 +18,8 @@ its port, and its centre lies 105 um in from the die edge.
 The tables below give the pads of each edge in order, west and east from
 south to north, north and south from west to east. The position is the bond
 pad's centre along the edge, in um from the die's south-west corner, read
-from the placed chip of 9b24fe7 (the same as on the signed-off chip of
-d4bbb2c). The pads are spread evenly between the corner cells, except that
+from the placed chip of 9b24fe7 and the same in the release build at 69e1052
+(run record "Release 1.0"). The pads are spread evenly between the corner cells, except that
 the east and south pads keep 200 um clear of the analog reserve, a 300 um
 square at the core's south-east corner. The smallest bond pad pitch is
 111 um, on the west edge.
@@ -610,8 +610,8 @@ Scan test
 All 16,274 flops are scan flops on eight chains. Each chain lies in one clock
 domain, so no lockup latch is needed, and chain n enters on
 ``link_in_data[n]`` and leaves on ``link_out_data[n]``. The lengths come from
-the chain list of the placed chip of 9b24fe7, and the final netlist of the
-frozen RTL shifted the same lengths (Gate-level checks, section Results).
+the chain list of the placed chip of 9b24fe7, the release build at 69e1052
+has the same, and its final netlist shifted the same lengths (Gate-level checks, section Results).
 
 .. list-table::
    :header-rows: 1
