@@ -101,6 +101,22 @@ before, but neither sign-off nor the routed timing checked it.
 The flow's routed timing of every mode (slow setup 0.255 ns in func, capture
 and mbist, 8.234 ns in shift; hold 0.060 ns at the fast corner) met.
 
+On the release build at 69e1052 (run record "Release 1.0"), with the shift
+enable's gate at its tree's root, the same paths read, in the same way:
+
+=========================================  =======  =======  =======  =======
+Ends (count)                               Setup    Hold     Setup    Hold
+                                           slow     slow     fast     fast
+=========================================  =======  =======  =======  =======
+scan flops, ``SCE`` (16,274)               +13.987  +1.812   +16.917  +0.679
+clock gates, ``SCE`` (66)                  +15.634  +2.698   +19.277  +1.050
+SRAM enables (``A_MEN``, ``A_BIST_MEN``)   +11.673  +1.161   +17.934  +0.362
+``link_out_data[7:0]``                     +26.399  +10.042  +33.652  +4.012
+=========================================  =======  =======  =======  =======
+
+The least hold slack is at ``A_MEN`` of the pending SRAM A at the fast
+corner, and the least for scan flops at a trigger-wait segment counter.
+
 Sign-off
 --------
 
