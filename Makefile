@@ -348,10 +348,17 @@ $(MODEL_DIR)/%.pass: model/%.m
 FINAL_CHECKS := check-scan check-scan-capture check-reset-x check-bist-gate
 signoff: finish gds routed-timing handoff check-floorplan check-floorplan-bad model
 	$(MAKE) $(FINAL_CHECKS) $(addsuffix -bad,$(FINAL_CHECKS)) CHECK_NETLIST=$(FLOW_DIR)/final.v BIST_NETLIST=$(FLOW_DIR)/final.v
-	$(SIGNOFF_RUN) --release --record --out $(BUILD)/signoff/minorca
+	$(SIGNOFF_RUN) --record --out $(BUILD)/signoff/minorca
 	$(MAKE) power-storm
 	$(MAKE) check-power-grid check-power-grid-bad drop-pictures POWER_GRID_SIGNOFF=$(BUILD)/signoff/minorca
 	$(MAKE) tree-report tree-report-bad unit-picture routed-picture
+
+# the release bars, on the chip that make signoff built and recorded; nothing may
+# be open. The sign-off command compares the figures with the record, which it
+# writes only in a run of its own.
+.PHONY: release
+release:
+	$(SIGNOFF_RUN) --release --out $(BUILD)/signoff/release
 
 # small picture for the README
 runs/minorca-small.png: runs/minorca-routed.png
