@@ -479,7 +479,8 @@ set reported {}
 dict for {domain prefix} $reset_syncs {
   set roots 0
   foreach inst [$block getInsts] {
-    if {![string match $prefix.* [$inst getName]]} {
+    # the tree's own buffers carry the synchronizer's name too, and are no root
+    if {![string match $prefix.* [$inst getName]] || [dict exists $::tree_cells [[$inst getMaster] getName]]} {
       continue
     }
     foreach iterm [$inst getITerms] {
