@@ -2,16 +2,17 @@ name,figure,value
 minorca,bench_bist_cycles,5182
 minorca,bench_core_cycles_per_segment,4
 minorca,bench_ideal_cycles_per_segment,4
-minorca,cell_area_um2,1.89784e+06
+minorca,cell_area_um2,1.91848e+06
 minorca,core_area_um2,5.99976e+06
 minorca,die_area_um2,9.7974e+06
-minorca,excepted_endpoints,33612
-minorca,exceptions,19
-minorca,hold_slack_ns,0.102969
+minorca,excepted_endpoints,99188
+minorca,exceptions,21
+minorca,hold_slack_ns,0.079221
 minorca,max_delays_ns,238.474
+minorca,multicycles,3
 minorca,period_ns,8.474
-minorca,power_mw,134.936
-minorca,setup_slack_ns,0.225376
-minorca,synth_cells,94059
-minorca,timed_endpoints,150868
-minorca,wire_length_um,7.26673e+06
+minorca,power_mw,136.576
+minorca,setup_slack_ns,0.151232
+minorca,synth_cells,94772
+minorca,timed_endpoints,168848
+minorca,wire_length_um,7.33611e+06
