@@ -293,6 +293,15 @@ testbench only.
 Results
 -------
 
+On the release build of 9a702dc (run record "Release 1.0"), the final
+netlist (SHA-256 f2ad07f0232af9e4..., 16,274 scan flops, with the chain list
+f514905f6d24c12c... and the synthesized netlist 86cf19bae479980c... as
+capture reference) passed all four checks, and each ``-bad`` twin failed as
+it must. Scan shift took 3 s, reset unknowns 3 s, memory BIST 6 s
+(``bist_done`` after 5,171 core cycles, ``bist_fail`` low) and scan capture
+30 s, with the capture counts of the table in `Capture results`_. The
+results below are those of earlier netlists.
+
 The final netlist of the frozen RTL (commit c10d470, SHA-256
 89ccf71721edcbcf..., 16,274 scan flops) passes all three checks: chains 0 to
 5 of 2,516 or 2,517 flops, chain 6 of 1,053 and chain 7 of 123 shift with

@@ -40,6 +40,12 @@ for the clock tree and repair. At the freeze it follows the routed chip.
      - 3,130.08 um a side
      - core + 340.32 um a side
 
+The table gives the figures from which the outline was frozen. The release
+build (run record "Release 1.0") synthesizes to 94,803 cells with the same
+16,274 flops, after the clock gates took the shift enable as their test
+enable, and routes with 1.918 mm\ :sup:`2` of standard cells without fill.
+Its utilization by the definition above is 52.46%.
+
 The 340 um margin holds the seal ring (70 um), the bond pad (70 um), the IO
 cell (180 um) and the core ring (20 um). The plan's first cut assumed 1.0
 mm\ :sup:`2` of standard cells and a 2.05 mm core. The RTL came out at about
@@ -129,8 +135,8 @@ Unit placement
    :width: 700
 
 The picture shows the standard cells of the routed chip coloured by unit
-(``make unit-picture``), over the SRAMs and pads. It was drawn from the same
-development database as the clock figures below, the previous chip. Synthesis
+(``make unit-picture``), over the SRAMs and pads, from the release build of
+9a702dc (run record "Release 1.0"). Synthesis
 keeps the hierarchy only in the names of registers, so each gate without one
 is given the unit of most of its neighbours on nets of up to 16 pins. Tree and
 repair buffers are drawn as other, with the top-level glue.
@@ -149,12 +155,14 @@ column, levels 6 to 9 in the strips of the east column. The marker lock fills
 the west column beside the marker and master SRAMs and reaches into the search
 channel between marker A and B. The input link and input FIFO sit below the
 marker lock, above pending A and next to the west link pads. The record decode
-takes the middle of the core with the watermark east of it, and the trigger
-wait lies south of the middle, east of the pending SRAMs and their wait
-channel. The analog reserve holds no cell.
+takes the middle of the core with the watermark south-east of it, the dead
+time sits at the centre, and the trigger wait lies south of the middle, east
+of the pending SRAMs and their wait channel. The analog reserve holds no
+cell.
 
-Five units sit elsewhere than the plan puts them, each pulled by its widest
-connection:
+Four units sit elsewhere than the plan puts them, each pulled by its widest
+connection. Places are the medians of each unit's registers, on a core that
+runs from 340 um to 2,790 um in both directions.
 
 .. list-table::
    :header-rows: 1
@@ -173,23 +181,22 @@ connection:
      - north-west of the middle, beside master times and marker B
      - its 88 bits of offset, slope and base are registers of the marker
        lock, the base read straight from the master-times SRAM
-   * - dead time
-     - middle
-     - east of the middle, above the register file
-     - the 384 dead-time bits of the register file
    * - output FIFO and output link
      - east, at the output pads
-     - north of the middle, below the heap's root
+     - north-east of the middle at (1,890, 1,870) um, below the heap and
+       west of heap level 9
      - the 44-bit release record of the heap's root, against 17 pad nets,
-       so the launch registers lie 0.9 to 2.1 mm from their pads
+       so the launch registers lie 0.7 to 2.2 mm from their pads
    * - memory BIST
      - south-east, with the register file
-     - middle, between the two SRAM columns
+     - north of the middle at (1,510, 2,000) um, between the two SRAM
+       columns
      - the BIST ports of all eleven SRAMs (``bist_data`` alone reaches 704
        SRAM data pins)
 
-The register file and register ring sit south-east of the middle as planned,
-north-west of the reserve.
+The register file and register ring sit east of the middle at (2,110, 1,520)
+um and (2,200, 1,700) um, north-west of the reserve, which is the plan's
+place drawn closer to the centre.
 
 Power grid
 ----------
@@ -272,11 +279,10 @@ inverters between the pad or root and a sink, worst and median. The reset and
 scan-enable trees are timed with the test pins free, since func holds them
 constant, and their delay runs from the root to the latest sink.
 
-The figures below are development figures from the previous chip (the RTL of
-3918cb9, before the clock gates took the shift enable), from the run record
-"Clock trees and high-fanout nets". They will be replaced by the final chip's.
+The figures below come from the release build, ``make signoff`` from an empty
+build folder at 9a702dc (run record "Release 1.0").
 
-.. list-table:: Clock trees (previous chip)
+.. list-table:: Clock trees
    :header-rows: 1
 
    * - clock
@@ -290,95 +296,97 @@ The figures below are development figures from the previous chip (the RTL of
    * - ``core_clk``
      - slow
      - 15,120
-     - 2.330 to 2.753
-     - 0.423, 0.275
-     - 13, 10
-     - 3,985
+     - 2.158 to 2.784
+     - 0.626, 0.314
+     - 12, 10
+     - 3,713
      - 66
    * - ``core_clk``
      - typical
      - 15,120
-     - 1.489 to 1.750
-     - 0.261, 0.182
-     - 13, 10
-     - 3,985
+     - 1.396 to 1.826
+     - 0.430, 0.224
+     - 12, 10
+     - 3,713
      - 66
    * - ``core_clk``
      - fast
      - 15,120
-     - 0.989 to 1.184
-     - 0.196, 0.152
-     - 13, 10
-     - 3,985
+     - 0.954 to 1.255
+     - 0.301, 0.171
+     - 12, 10
+     - 3,713
      - 66
    * - ``link_clk``
      - slow
      - 1,053
-     - 1.723 to 1.798
-     - 0.074
+     - 1.733 to 1.791
+     - 0.057
      - 7, 7
-     - 234
+     - 214
      - 0
    * - ``link_clk``
      - typical
      - 1,053
-     - 1.115 to 1.168
-     - 0.053
+     - 1.093 to 1.134
+     - 0.041
      - 7, 7
-     - 234
+     - 214
      - 0
    * - ``link_clk``
      - fast
      - 1,053
-     - 0.758 to 0.811
-     - 0.053
+     - 0.729 to 0.760
+     - 0.031
      - 7, 7
-     - 234
+     - 214
      - 0
    * - ``ring_clk``
      - slow
      - 123
-     - 1.399 to 1.425
-     - 0.026
-     - 6, 6
-     - 32
+     - 1.434 to 1.441
+     - 0.006
+     - 5, 5
+     - 27
      - 0
    * - ``ring_clk``
      - typical
      - 123
-     - 0.901 to 0.923
-     - 0.022
-     - 6, 6
-     - 32
+     - 0.902 to 0.910
+     - 0.008
+     - 5, 5
+     - 27
      - 0
    * - ``ring_clk``
      - fast
      - 123
-     - 0.613 to 0.631
-     - 0.018
-     - 6, 6
-     - 32
+     - 0.585 to 0.597
+     - 0.011
+     - 5, 5
+     - 27
      - 0
    * - ``link_out_clk``
      - slow, typical, fast
      - the port
-     - 6.089, 3.797, 2.684
+     - 6.091, 3.785, 2.670
      - one pin
      - 7
      - on the link tree
      - 0
 
 The core tree's skew includes the eleven SRAMs, which are joined one level
-above their read-data registers and so arrive early. The forwarded clock
-reaches its output pad 18 ps after the first of its 17 launch registers at
-every corner, and 1 to 8 ps after the last. The pad adds the rest of its port
-arrival.
+above their read-data registers and so arrive early. The earliest of them,
+marker B, is clocked 0.326 ns ahead of its first read-data register at the
+slow corner. Among flops alone the skew is 0.314 ns. The forwarded clock
+reaches its output pad 33 to 39 ps after the first of its 17 launch registers
+and 22 to 23 ps after the last, fast to slow corner. The pad adds the rest of
+its port arrival.
 
 Each SRAM's clock against the first of its 64 read-data registers (the first
 register's arrival less the SRAM's, in ps, so a negative figure breaks the
 rule above):
 
-.. list-table:: SRAM clock margins (previous chip)
+.. list-table:: SRAM clock margins
    :header-rows: 1
 
    * - SRAM
@@ -386,54 +394,59 @@ rule above):
      - typical
      - fast
    * - heap level 4
-     - 82
-     - 43
-     - 19
-   * - heap level 5
-     - 142
-     - 86
-     - 55
-   * - heap level 6
-     - 138
-     - 81
-     - 46
-   * - heap level 7
-     - 155
-     - 95
-     - 58
-   * - heap level 8
-     - 100
-     - 60
-     - 32
-   * - heap level 9
-     - 11
-     - -4
-     - -12
-   * - marker A
-     - 122
-     - 73
-     - 47
-   * - marker B
-     - 150
-     - 93
-     - 61
-   * - master times
-     - 202
      - 106
-     - 44
-   * - pending A
-     - 114
-     - 70
-     - 48
-   * - pending B
-     - 124
-     - 72
+     - 68
+     - 47
+   * - heap level 5
+     - 113
+     - 73
+     - 50
+   * - heap level 6
+     - 110
+     - 66
      - 42
+   * - heap level 7
+     - 119
+     - 72
+     - 46
+   * - heap level 8
+     - 125
+     - 55
+     - 19
+   * - heap level 9
+     - 40
+     - 40
+     - 39
+   * - marker A
+     - 107
+     - 82
+     - 63
+   * - marker B
+     - 326
+     - 218
+     - 143
+   * - master times
+     - 150
+     - 76
+     - -6
+   * - pending A
+     - 152
+     - 93
+     - 56
+   * - pending B
+     - 106
+     - 78
+     - 53
 
-On the previous chip, heap level 9's clock arrives 4 ps (typical) and 12 ps
-(fast) after its earliest read-data register.
+At the fast corner the master-times SRAM is clocked 6 ps after the first of
+its read-data registers (1.142 ns against 1.136 ns), against the rule above.
+The rule protects the slow corner's read budget, where this SRAM leads by
+150 ps. At the fast corner the read path has 3 ns of setup slack, and hold
+is not at risk, because the SRAM's fast view gives about 1.9 ns from its
+clock to ``A_DOUT``. The miss is listed as open in the README and was not
+mended.
 
-.. list-table:: Reset and scan-enable trees (previous chip)
+.. list-table:: Reset and scan-enable trees
    :header-rows: 1
 
    * - tree
@@ -445,44 +458,46 @@ On the previous chip, heap level 9's clock arrives 4 ps (typical) and 12 ps
    * - core reset
      - ``u_core.u_core_reset.u_bypass``
      - 3,707
-     - 42, 27
-     - 737
-     - 5.988, 3.703, 2.441
+     - 4, 4
+     - 531
+     - 1.408, 0.929, 0.657
    * - link reset
      - ``u_core.u_link_reset.u_bypass``
      - 149
-     - 19, 16
-     - 47
-     - 4.142, 2.584, 1.676
+     - 3, 3
+     - 23
+     - 0.825, 0.539, 0.367
    * - ring reset
      - ``u_core.u_ring_reset.u_bypass``
      - 69
-     - 17, 16
-     - 23
-     - 3.902, 2.407, 1.541
+     - 3, 3
+     - 12
+     - 0.699, 0.434, 0.279
    * - scan enable
      - the ``test_mode`` and ``scan_en`` gate in ``u_core``
-     - 16,294
-     - 40, 15
-     - 2,913
-     - 13.408, 8.010, 5.058
+     - 16,361
+     - 6, 6
+     - 2,340
+     - 2.021, 1.332, 0.929
    * - heap initialization
      - ``u_core.u_heap.init_running``
-     - 586
-     - 17, 9
-     - 135
-     - 5.667, 3.444, 2.169
+     - 587
+     - 9, 5
+     - 89
+     - 2.365, 1.465, 0.958
    * - BIST write data
      - ``u_core.u_mbist.bist_data``
-     - 977
-     - 32, 22
-     - 409
-     - 6.066, 3.606, 2.246
+     - 1,041
+     - 12, 8
+     - 158
+     - 2.730, 1.833, 1.311
 
-The heap's initialization flag and the BIST write data are the only other
-nets of the previous chip with more than 500 sinks. On that chip the clock
-gates still took their test enable from ``test_mode``, so its scan-enable tree
-lacks their 66 pins.
+The scan enable's sinks are every scan flop's scan enable, the 66 clock
+gates' test enables, the eight scan output muxes and the gates of the SRAM
+disables. The heap's initialization flag and the BIST write data are the
+only other nets with more than 500 sinks. Their levels count the inverter
+that heads part of each tree and the repair buffers on the net from the
+source to the root.
 
 Reset and scan-enable trees
 ---------------------------

@@ -18,11 +18,11 @@ its port, and its centre lies 105 um in from the die edge.
 The tables below give the pads of each edge in order, west and east from
 south to north, north and south from west to east. The position is the bond
 pad's centre along the edge, in um from the die's south-west corner, read
-from the placed chip of 9b24fe7 and the same in the release build at 69e1052
-(run record "Release 1.0"). The pads are spread evenly between the corner cells, except that
-the east and south pads keep 200 um clear of the analog reserve, a 300 um
-square at the core's south-east corner. The smallest bond pad pitch is
-111 um, on the west edge.
+from the placed chip of 9b24fe7 and the same in the first release build, at
+69e1052 (run record "Release 1.0"). The pads are spread evenly between the
+corner cells, except that the east and south pads keep 200 um clear of the
+analog reserve, a 300 um square at the core's south-east corner. The
+smallest bond pad pitch is 111 um, on the west edge.
 
 .. list-table:: West edge
    :header-rows: 1
@@ -503,8 +503,8 @@ neighbours must stay below the shortest such delay.
    * - shortest, fast corner
      - 2.32 ns
 
-Both figures come from the release build at 69e1052 (run record "Release
-1.0"): the routed chip with extracted wires, one corner a session, func mode,
+Both figures come from the first release build, at 69e1052 (run record
+"Release 1.0"): the routed chip with extracted wires, one corner a session, func mode,
 without the sign-off derate. The path runs from ``ring_clk``'s pin through
 the ring's clock tree to the last ring register and its output pad, which
 takes 5.18 ns (slow) and 1.57 ns (fast) of it into the 10 pF. With 7.52 ns of
@@ -610,8 +610,9 @@ Scan test
 All 16,274 flops are scan flops on eight chains. Each chain lies in one clock
 domain, so no lockup latch is needed, and chain n enters on
 ``link_in_data[n]`` and leaves on ``link_out_data[n]``. The lengths come from
-the chain list of the placed chip of 9b24fe7, the release build at 69e1052
-has the same, and its final netlist shifted the same lengths (Gate-level checks, section Results).
+the chain list of the placed chip of 9b24fe7. The release build has the
+same, and its final netlist shifted the same lengths (Gate-level checks,
+section Results).
 
 .. list-table::
    :header-rows: 1

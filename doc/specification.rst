@@ -534,7 +534,8 @@ The RTL was frozen at 3918cb9. From then on an RTL change needs a reason
 from a report, a review or a failing test. One change followed, at 9b24fe7:
 the clock gates take their test enable from the shift enable instead of
 ``test_mode``, so that capture runs the gates' own enables (design review,
-R22). It adds no logic and leaves every mode but capture as it was. The outline follows from the areas measured on the routed chip of the
+R22). It adds no logic to the RTL and leaves every mode but capture as it
+was. The outline follows from the areas measured on the routed chip of the
 frozen RTL and from the utilization of 53%, taken as (standard-cell area
 without fill, decap and taps + SRAM area) / (core area - reserve).
 
@@ -555,15 +556,18 @@ without fill, decap and taps + SRAM area) / (core area - reserve).
    * - die
      - 3,130.08 um square (the core and 340.32 um a side for seal ring,
        bond pads, pad cells and core ring)
-   * - routed on the frozen core
+   * - routed on the frozen core, at the freeze (d4bbb2c)
      - 1,897,837 um\ :sup:`2` of standard cells, 111,862 placed cells,
        utilization 52.1%
+   * - routed on the frozen core, release 1.0 (9a702dc)
+     - 1,918,481 um\ :sup:`2` of standard cells, 112,397 placed cells,
+       utilization 52.46% (94,803 cells after synthesis)
 
 The planned size is 94,000 cells, the frozen RTL's synthesis at
 ``HEAP_FLOP_LEVELS`` = 4, and the outline is kept as a die area of
 9,797,401 um\ :sup:`2`. Both are locked with the other limits. The first
-estimate was 32,000 cells. The excess is per-channel state of the trigger path that
-the estimate left out and the heap's parallel compares, as the cell-count
+estimate was 32,000 cells. The excess is per-channel state of the trigger
+path that the estimate left out and the heap's parallel compares, as the cell-count
 record breaks down by unit.
 
 The level is flat, so the chip is timed, powered and checked in one
