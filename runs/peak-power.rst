@@ -7,7 +7,8 @@ the workload of the whole sign-off run, and the storm has a run of its own
 (``make power-storm``). The project's supply check (checks/power_grid) judges
 the static drop and current density of each at 1.25 times its own core-supply
 power. The first runs below read the routed database of 7192144 (core 2479.68
-um).
+um), and the final figures are those of the section "Both workloads on the
+final chip".
 
 BIST on all eleven SRAMs
 ------------------------
@@ -133,40 +134,38 @@ and it refuses results from two different databases.
 
 The run empties only its own folder.
 
-Both workloads on the previous chip
------------------------------------
+Both workloads on the final chip
+--------------------------------
 
-These are development figures from the previous chip, the routed database of
-the whole sign-off run at d4bbb2c (SHA-256 6af353a45269...), whose RTL is one
-commit older than the present one and whose grid and floorplan are the same.
-BIST is that run's own power and drop result, and the storm is ``make
-power-storm`` on the same database, made twice with the same figures. Both
-are to be rerun on the final chip, whose figures will replace these.
+These figures come from the release build, ``make signoff`` from an empty
+build folder at 9a702dc (run record "Release 1.0"). BIST is the whole
+sign-off run's own power and drop result, and the storm is ``make
+power-storm`` on the same routed database (SHA-256 26005a34649f...).
 
 ===========================  ================  ================
 figure                       BIST, 1 to 44 us  storm, 65 to 172
                                                us
 ===========================  ================  ================
-power                        134.94 mW         172.35 mW
-internal                     111.27 mW         108.00 mW
-switching                    23.64 mW          64.33 mW
-clock                        17.73 mW          20.00 mW
+power                        136.58 mW         174.27 mW
+internal                     113.35 mW         109.98 mW
+switching                    23.20 mW          64.26 mW
+clock                        19.73 mW          22.09 mW
 macros (SRAMs)               56.85 mW          33.64 mW
-pads                         15.95 mW          67.43 mW
-leakage                      0.026 mW          0.026 mW
-core supply                  118.99 mW         104.93 mW
-core supply at 1.25 times    148.73 mW         131.16 mW
-drop at 1.0 times, VDD       5.79 mV           5.24 mV
-drop at 1.0 times, VSS       6.04 mV           5.47 mV
+pads                         15.94 mW          67.41 mW
+leakage                      0.026 mW          0.027 mW
+core supply                  120.64 mW         106.85 mW
+core supply at 1.25 times    150.80 mW         133.57 mW
+drop at 1.0 times, VDD       6.04 mV           5.39 mV
+drop at 1.0 times, VSS       6.25 mV           5.59 mV
 ===========================  ================  ================
 
 ``make check-power-grid`` passed on both, and printed for the storm::
 
     storm: test=workload, 65 to 172 us, mode func, corner typ_1p20V_25C (build/signoff/minorca_storm)
-      power 172.35 mW, of which 67.43 mW in the pads; core supply 104.93 mW, judged at 1.25 times: 131.16 mW
+      power 174.27 mW, of which 67.41 mW in the pads; core supply 106.85 mW, judged at 1.25 times: 133.57 mW
       static drop, limit 24.0 mV (2% of 1.2 V)
-        pass VDD: 6.55 mV (0.546%) at FILLER_199_3110 (1833.6, 1092.42)
-        pass VSS: 6.84 mV (0.570%) at FILLER_197_3058 (1810.08, 1088.64)
+        pass VDD: 6.74 mV (0.561%) at FILLER_76_3145 (1851.84, 631.26)
+        pass VSS: 6.99 mV (0.583%) at FILLER_175_3617 (2078.4, 1005.48)
 
 The tables give the drop and the worst current density of each class at
 1.25 times each workload's core-supply power, with its place in um. Densities
@@ -180,35 +179,35 @@ arrays are judged per cut, averaged over the array.
      - BIST
      - storm
    * - static drop (2% is 24 mV)
-     - 7.24 mV (0.603%) at (1580, 1130)
-     - 6.55 mV (0.546%) at (1834, 1092)
+     - 7.55 mV (0.629%) at (1852, 631)
+     - 6.74 mV (0.561%) at (1852, 631)
    * - Metal1 rail
-     - 39.9% at (2799, 2121)
-     - 39.1% at (2799, 2121)
+     - 39.3% at (2795, 2385)
+     - 39.9% at (2795, 2385)
    * - Metal5 strap
-     - 6.1% at (383, 1730)
-     - 7.8% at (2008, 2776)
+     - 6.0% at (383, 1730)
+     - 7.9% at (2008, 2776)
    * - TopMetal1 strap and ring
      - 6.1% at (2802, 2301)
-     - 6.0% at (2802, 2301)
+     - 6.1% at (2802, 2301)
    * - TopMetal2 strap and ring
-     - 10.9% at (982, 327)
-     - 8.6% at (982, 327)
+     - 11.2% at (982, 327)
+     - 8.8% at (982, 327)
    * - Via1 to Via4
-     - 3.7% at (2803, 2121)
-     - 3.6% at (2803, 2121)
+     - 3.6% at (2803, 2385)
+     - 3.7% at (2803, 2385)
    * - TopVia1
-     - 8.6% at (385, 1730)
+     - 8.5% at (385, 1730)
      - 8.2% at (2785, 2252)
    * - TopVia2
-     - 10.2% at (326, 1625)
-     - 8.4% at (326, 1625)
+     - 10.3% at (326, 1625)
+     - 8.6% at (326, 1625)
    * - via stack metal
-     - 3.0% at (2847, 2199)
+     - 3.1% at (2847, 2199)
      - 2.9% at (2847, 2199)
    * - pad connections
-     - 10.2% at (2842, 2227)
-     - 9.6% at (2842, 2227)
+     - 10.3% at (2842, 2227)
+     - 9.8% at (2842, 2227)
 
 .. list-table:: VSS at 1.25 times
    :header-rows: 1
@@ -217,43 +216,45 @@ arrays are judged per cut, averaged over the array.
      - BIST
      - storm
    * - static drop (2% is 24 mV)
-     - 7.55 mV (0.629%) at (1810, 1089)
-     - 6.84 mV (0.570%) at (1810, 1089)
+     - 7.81 mV (0.651%) at (1830, 627)
+     - 6.99 mV (0.583%) at (2078, 1005)
    * - Metal1 rail
-     - 36.5% at (340, 945)
-     - 31.0% at (340, 945)
+     - 33.7% at (341, 1686)
+     - 28.6% at (341, 1686)
    * - Metal5 strap
-     - 5.1% at (359, 1720)
+     - 5.0% at (359, 1720)
      - 4.8% at (1078, 2785)
    * - TopMetal1 strap and ring
-     - 7.3% at (1092, 330)
+     - 7.5% at (1092, 330)
      - 6.1% at (1059, 2803)
    * - TopMetal2 strap and ring
-     - 7.4% at (1131, 334)
-     - 6.4% at (1131, 334)
+     - 7.7% at (1131, 334)
+     - 6.7% at (1131, 334)
    * - Via1 to Via4
-     - 3.3% at (334, 945)
-     - 2.8% at (334, 945)
+     - 3.1% at (334, 1686)
+     - 2.6% at (334, 1686)
    * - TopVia1
-     - 8.0% at (2755, 2464)
-     - 8.1% at (2755, 2464)
+     - 7.9% at (2755, 2464)
+     - 8.2% at (2755, 2464)
    * - TopVia2
-     - 11.0% at (1091, 333)
+     - 11.2% at (1091, 333)
      - 9.1% at (1058, 2796)
    * - via stack metal
-     - 7.4% at (309, 1400)
-     - 6.2% at (309, 1400)
+     - 7.6% at (309, 1400)
+     - 6.3% at (309, 1400)
    * - pad connections
-     - 8.3% at (2820, 2406)
-     - 7.9% at (2820, 2406)
+     - 8.5% at (310, 1376)
+     - 8.0% at (2820, 2406)
 
 BIST drops more on both rails and is the worse workload. The storm draws 14 mW
 less from the core supply, but it puts more of it into the heap SRAMs of the
-top row, and its Metal5 straps over heap levels 4 and 6 carry more than under
-BIST (7.8% at the west edge of level 6 against 6.1%). Its TopVia1 arrays of
-VSS over heap level 7 are level with BIST's. Every item of both lies far
-below the bar, the worst a Metal1 rail beside the east ring's via stack, so
-the grid stays as sized in the floorplan chapter.
+top row, and its Metal5 straps over heap level 6 carry more than under BIST
+(7.9% against 6.0%), as do its VDD Metal1 rails beside the east ring's via
+stack and its VSS TopVia1 arrays over heap level 7. Every item of both lies
+far below the bar, the worst a Metal1 rail beside the east ring's via stack
+(39.9%), so the grid stays as sized in the floorplan chapter. The Metal1
+shapes inside cells, which the check lists and does not judge, reach 47.8%
+under BIST at a hold buffer beside the west ring.
 
 The pictures show the static drop over the core at 1.25 times the BIST
 power, from ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of the whole
@@ -266,9 +267,13 @@ workload, which it finds itself.
 
 .. image:: drop-vss.png
 
-The drop is deepest in the logic between the two SRAM columns, about 1.1 mm
-from the nearest supply pad, and least beside the north pads on VDD and the
-east pad on VSS.
+The drop is deepest south of the middle, in the trigger wait at about (1850,
+630) um, more than 1 mm from the nearest supply pad, and least beside the
+north pads and the west pad.
+
+The steps took these times on the previous chip, with two threads. On the
+release build, with eight, the storm's power check took 423 s and its drop
+check 724 s.
 
 ===============================  ==================
 step (2 threads)                 time
@@ -283,18 +288,18 @@ supply shapes from the database  28 s
 
 ``make check-power-grid-bad`` gives each workload in turn currents 20 times
 the real ones, and then drops 10 times the real ones, beside the other
-workload's real results. The check failed on all four, as it must, with the
-other workload passing each time::
+workload's real results. On the release build the check failed on all four,
+as it must, with the other workload passing each time::
 
-    power grid: FAIL: bist VDD Metal1 rail: 22607 over; ... bist VSS TopMetal2 strap: 83 over
+    power grid: FAIL: bist VDD Metal1 rail: 21575 over; ... bist VSS TopMetal2 strap: 85 over
     power grid: FAIL: bist drop on VDD; bist drop on VSS
-    power grid: FAIL: storm VDD Metal1 rail: 23038 over; ... storm VSS TopMetal2 strap: 73 over
+    power grid: FAIL: storm VDD Metal1 rail: 22751 over; ... storm VSS TopMetal2 strap: 73 over
     power grid: FAIL: storm drop on VDD; storm drop on VSS
 
-It also refused, with exit status 2, the storm results of 3918cb9 beside
-this BIST run (another database), a missing run folder, and a report whose
-pad power was set to 0, whose core-supply power then disagreed with the
-solver's.
+On the previous chip it also refused, with exit status 2, the storm results
+of 3918cb9 beside that chip's BIST run (another database), a missing run
+folder, and a report whose pad power was set to 0, whose core-supply power
+then disagreed with the solver's.
 
 Not checked
 -----------

@@ -189,7 +189,8 @@ The same build stopped the chain trace at chain 4: repair for slew had used a
 ``sg13g2_dlygate4sd3_1`` as the buffer behind a marker-lock register that
 feeds an SRAM's write data and the next scan flop. A delay cell is a buffer to
 the shift data, and the trace now passes it as it passes buffers; all 16,274
-scan flops are on their chains. The release build at 69e1052 passed the check::
+scan flops are on their chains. The first release build, at 69e1052, passed
+the check, and the release build at 9a702dc gave the same lines::
 
     pass all 16274 scan flops are on a chain
     pass every scan enable comes from inverted:_082060_ through buffers, at most 8 pins a net

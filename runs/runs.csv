@@ -16,3 +16,6 @@ routed-91674d2,2026-12-23,91674d2,detailed route and repair on the frozen 2449.4
 signoff-c10d470,2026-12-23,c10d470,whole sign-off (gatesim and rtl failed; lvs stopped),,,,92,0,,
 signoff-ea39e9a,2026-12-23,ea39e9a,whole sign-off (28 passed; rtl failed),0.225,0.000,0.103,85,0,1897837,111862
 signoff-d4bbb2c,2026-12-23,d4bbb2c,whole sign-off: SIGNOFF PASS,0.225,0.000,0.103,85,0,1897837,111862
+reset-trees,2026-12-23,9b24fe7+,detailed route and repair with reset and scan-enable trees (flow timing),0.156,0.000,0.077,73,0,1923487,112338
+scan-enable-timing,2026-12-23,9b24fe7+,detailed route and repair with scan_en timed in shift (flow timing),0.255,0.000,0.060,,,,
+release-1.0,2026-12-23,9a702dc,whole sign-off from an empty build folder: SIGNOFF PASS,0.151,0.000,0.079,72,0,1918481,112397

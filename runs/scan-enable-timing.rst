@@ -101,8 +101,8 @@ before, but neither sign-off nor the routed timing checked it.
 The flow's routed timing of every mode (slow setup 0.255 ns in func, capture
 and mbist, 8.234 ns in shift; hold 0.060 ns at the fast corner) met.
 
-On the release build at 69e1052 (run record "Release 1.0"), with the shift
-enable's gate at its tree's root, the same paths read, in the same way:
+On the first release build, at 69e1052 (run record "Release 1.0"), with the
+shift enable's gate at its tree's root, the same paths read, in the same way:
 
 =========================================  =======  =======  =======  =======
 Ends (count)                               Setup    Hold     Setup    Hold

@@ -2,7 +2,9 @@ Whole sign-off runs
 ===================
 
 Three whole runs of ``signoff run signoff/minorca.toml --record`` were made on
-the frozen RTL, the third of them clean.
+the frozen RTL, the third of them clean. A fourth, on the RTL changed after
+the freeze so that capture runs the clock gates' own enables, is the release
+run (run record "Release 1.0").
 
 First run, at c10d470
 ---------------------
@@ -98,7 +100,8 @@ The same chip, with the pool and decode modules named whole under
     PASS  goals        1 of 1 items passed, 0 s
     SIGNOFF PASS minorca: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-runs/signoff.csv holds its figures, written by the command.
+runs/signoff.csv held its figures, written by the command, until the release
+run replaced them.
 
 Supply check on the second run's drop results
 ---------------------------------------------
@@ -116,3 +119,17 @@ times the BIST power of 136.9 mW::
     power grid: pass
 
 Both bad-input twins failed, as they must.
+
+Fourth run, the release build of 9a702dc
+----------------------------------------
+
+``make signoff`` from a clean checkout and an empty build folder, on 9a702dc,
+in 69 minutes at eight jobs::
+
+    PASS  lvs          27 of 27 items passed, 4159 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS minorca: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup slack is +0.151 ns (capture, slow corner) and hold slack +0.079 ns
+(fast corner), with the die-area goal among the goals. The record "Release
+1.0" gives the whole report, the own checks and the release run.
