@@ -237,7 +237,10 @@ the floorplan check passed; the mutants took 535 s of it.
 Not checked
 -----------
 
-* The kit's extra DRC rules and its stricter antenna deck.
+* The kit's extra DRC rules. The kit's antenna deck, made stricter so that a
+  diode joined only through a higher metal does not count, was run once by
+  hand on the release GDS (KLayout, 3,555 s) and reported no marker in any
+  rule; it is not part of ``make signoff``.
 * The master-times SRAM's clock arrives 6 ps after its first read-data
   register at the fast corner (floorplan chapter, SRAM clock margins).
 * What the "Not checked" sections of the records "Peak power and supply" and
