@@ -1,0 +1,8 @@
+# the storm workload, for make power-storm
+include = ["signoff/minorca_compact.limits.toml", "signoff/minorca_common.toml", "signoff/workload_storm.toml"]
+
+[vars]
+supply_corner = "typ_1p20V_25C"
+
+[files]
+odb = "build/minorca_compact/flow/final.odb"
