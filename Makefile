@@ -1,5 +1,15 @@
 TOP := minorca_chip
+
+# the chip to build: minorca, the released chip, or minorca_compact, its derivative
+# in a smaller die, each with its own build folder, run records and sign-off
+CHIP ?= minorca
+ifeq ($(CHIP),minorca)
 BUILD := build
+RUNS := runs
+else
+BUILD := build/$(CHIP)
+RUNS := runs/$(CHIP)
+endif
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 EQUIV_DIR := $(BUILD)/equiv
@@ -41,7 +51,7 @@ $(NETLIST): $(STAMPS)/synth.sha
 # layout stages
 # Each stage reads the database of the one before and writes its own under build/flow.
 # $(call layout_stage,NAME,SCRIPT,INPUTS)
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+FLOW_ENV = FLOW_CHIP=$(CHIP) FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 define layout_stage
 $(eval $(call stamp,$(1),$(2) $(3)))
 $(FLOW_DIR)/$(1).odb: $(STAMPS)/$(1).sha
@@ -49,7 +59,7 @@ $(FLOW_DIR)/$(1).odb: $(STAMPS)/$(1).sha
 	$(FLOW_ENV) $(LAYOUT_RUN) $(2) > $(FLOW_DIR)/$(1).log 2>&1 || { tail -n 30 $(FLOW_DIR)/$(1).log; exit 1; }
 endef
 
-SETTINGS := flow/settings/common.tcl
+SETTINGS := flow/settings/common.tcl flow/settings/chips/$(CHIP).tcl
 $(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(SETTINGS) flow/settings/floorplan.tcl $(NETLIST)))
 $(eval $(call layout_stage,2_pads,flow/pads.tcl,$(SETTINGS) flow/settings/floorplan.tcl $(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_macros,flow/macros.tcl,$(SETTINGS) flow/settings/floorplan.tcl flow/settings/macros.tcl $(FLOW_DIR)/2_pads.odb))
@@ -72,7 +82,7 @@ place: $(FLOW_DIR)/8_place.odb
 
 # placed timing, slow corner, every mode
 .PHONY: timing
-timing: runs/placed-timing.txt
+timing: $(RUNS)/placed-timing.txt
 
 $(eval $(call stamp,timing,flow/timing.tcl $(SETTINGS) flow/settings/place.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/8_place.odb))
 $(FLOW_DIR)/timing/%.summary: $(STAMPS)/timing.sha
@@ -82,7 +92,8 @@ $(FLOW_DIR)/timing/%.summary: $(STAMPS)/timing.sha
 $(FLOW_DIR)/timing/%.paths: $(FLOW_DIR)/timing/%.summary ;
 
 TIMING_SUMMARIES := $(foreach mode,$(MODES),$(FLOW_DIR)/timing/$(mode).summary)
-runs/placed-timing.txt: $(TIMING_SUMMARIES) $(FLOW_DIR)/timing/func.paths
+$(RUNS)/placed-timing.txt: $(TIMING_SUMMARIES) $(FLOW_DIR)/timing/func.paths
+	@mkdir -p $(RUNS)
 	{ echo "placed, slow corner, ideal clocks (ns)"; \
 	  printf '%-8s %9s %10s %9s %10s\n' mode setup_wns setup_tns hold_wns hold_tns; \
 	  cat $(TIMING_SUMMARIES); \
@@ -93,10 +104,11 @@ runs/placed-timing.txt: $(TIMING_SUMMARIES) $(FLOW_DIR)/timing/func.paths
 
 # picture of the placed chip
 .PHONY: picture
-picture: runs/minorca-placed.png
+picture: $(RUNS)/$(CHIP)-placed.png
 
 $(eval $(call stamp,picture,flow/picture.tcl $(SETTINGS) $(FLOW_DIR)/8_place.def))
-runs/minorca-placed.png: $(STAMPS)/picture.sha
+$(RUNS)/$(CHIP)-placed.png: $(STAMPS)/picture.sha
+	@mkdir -p $(RUNS)
 	$(FLOW_ENV) PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit flow/picture.tcl \
 	  > $(FLOW_DIR)/picture.log 2>&1 || { tail -n 30 $(FLOW_DIR)/picture.log; exit 1; }
 
@@ -157,7 +169,7 @@ ci-flow-bad: $(FLOW_DIR)/8_place.odb
 
 # continuous integration: every part runs, in this order, and any failure fails the whole
 CI_PARTS := ci-bench ci-flow ci-equiv ci-early check-floorplan
-SIGNOFF_RUN = signoff run signoff/minorca.toml -j $(THREADS)
+SIGNOFF_RUN = signoff run signoff/$(CHIP).toml -j $(THREADS)
 .PHONY: ci $(CI_PARTS)
 ci:
 	$(MAKE) --keep-going $(CI_PARTS)
@@ -224,7 +236,7 @@ include checks/power_grid.mk
 CORNERS := slow fast
 ROUTED_SUMMARIES := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(FLOW_DIR)/routed_timing/$(mode).$(corner).summary))
 .PHONY: routed-timing
-routed-timing: runs/routed-timing.txt
+routed-timing: $(RUNS)/routed-timing.txt
 
 $(eval $(call stamp,routed_timing,flow/routed_timing.tcl $(ROUTE_SETTINGS) flow/settings/cts.tcl flow/settings/finish.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef))
 $(FLOW_DIR)/routed_timing/%.summary: $(STAMPS)/routed_timing.sha
@@ -232,7 +244,8 @@ $(FLOW_DIR)/routed_timing/%.summary: $(STAMPS)/routed_timing.sha
 	$(FLOW_ENV) MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) openroad -no_init -threads 1 -exit flow/routed_timing.tcl \
 	  > $(FLOW_DIR)/routed_timing/$*.log 2>&1 || { tail -n 30 $(FLOW_DIR)/routed_timing/$*.log; exit 1; }
 
-runs/routed-timing.txt: $(ROUTED_SUMMARIES)
+$(RUNS)/routed-timing.txt: $(ROUTED_SUMMARIES)
+	@mkdir -p $(RUNS)
 	{ echo "routed, propagated clocks, extracted wires (ns)"; \
 	  printf '%-8s %-5s %9s %10s %9s %10s\n' mode corner setup_wns setup_tns hold_wns hold_tns; \
 	  cat $^; } > $@
@@ -240,9 +253,10 @@ runs/routed-timing.txt: $(ROUTED_SUMMARIES)
 
 # picture of the routed chip
 .PHONY: routed-picture
-routed-picture: runs/minorca-routed.png
+routed-picture: $(RUNS)/$(CHIP)-routed.png
 
-runs/minorca-routed.png: $(FLOW_DIR)/final.odb flow/routed_picture.tcl
+$(RUNS)/$(CHIP)-routed.png: $(FLOW_DIR)/final.odb flow/routed_picture.tcl
+	@mkdir -p $(RUNS)
 	$(FLOW_ENV) PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit flow/routed_picture.tcl \
 	  > $(FLOW_DIR)/routed_picture.log 2>&1 || { tail -n 30 $(FLOW_DIR)/routed_picture.log; exit 1; }
 
@@ -348,9 +362,9 @@ $(MODEL_DIR)/%.pass: model/%.m
 FINAL_CHECKS := check-scan check-scan-capture check-reset-x check-bist-gate
 signoff: finish gds routed-timing handoff check-floorplan check-floorplan-bad model
 	$(MAKE) $(FINAL_CHECKS) $(addsuffix -bad,$(FINAL_CHECKS)) CHECK_NETLIST=$(FLOW_DIR)/final.v BIST_NETLIST=$(FLOW_DIR)/final.v
-	$(SIGNOFF_RUN) --record --out $(BUILD)/signoff/minorca
+	$(SIGNOFF_RUN) --record --out $(BUILD)/signoff/$(CHIP)
 	$(MAKE) power-storm
-	$(MAKE) check-power-grid check-power-grid-bad drop-pictures POWER_GRID_SIGNOFF=$(BUILD)/signoff/minorca
+	$(MAKE) check-power-grid check-power-grid-bad drop-pictures POWER_GRID_SIGNOFF=$(BUILD)/signoff/$(CHIP)
 	$(MAKE) tree-report tree-report-bad unit-picture routed-picture
 
 # the release bars, on the chip that make signoff built and recorded; nothing may
@@ -361,5 +375,5 @@ release:
 	$(SIGNOFF_RUN) --release --out $(BUILD)/signoff/release
 
 # small picture for the README
-runs/minorca-small.png: runs/minorca-routed.png
+$(RUNS)/$(CHIP)-small.png: $(RUNS)/$(CHIP)-routed.png
 	convert $< -resize 320x320 $@

@@ -15,7 +15,7 @@ set allowed_orientations {R0 MX}
 set sram_count 11
 set chain_domains {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 link_clk 7 ring_clk}
 set routing_range {Metal2 TopMetal2}
-set planned_utilization 53.0
+set planned_utilization [expr {100.0 * $target_utilization}]
 set reserve_size 300.0
 set pad_clearance 200.0
 set utilization_tolerance 1.0

@@ -1,8 +1,8 @@
 # supply drop and current density of both peak workloads, each at 1.25 times its own core-supply power
 # The check reads the power and ir results of the whole sign-off run (BIST) and of the storm's
 # own run (make power-storm), which must both come from the same database.
-POWER_GRID_SIGNOFF ?= $(BUILD)/signoff/minorca
-POWER_GRID_STORM ?= $(BUILD)/signoff/minorca_storm
+POWER_GRID_SIGNOFF ?= $(BUILD)/signoff/$(CHIP)
+POWER_GRID_STORM ?= $(BUILD)/signoff/$(CHIP)_storm
 POWER_GRID_RUNS = bist=$(POWER_GRID_SIGNOFF) storm=$(POWER_GRID_STORM)
 POWER_GRID_DIR := $(BUILD)/power_grid
 POWER_GRID_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -12,7 +12,7 @@ POWER_GRID_CHECK = python3 checks/power_grid/check.py $(POWER_GRID_SHAPES) $(POW
 # storm workload, power and drop only
 .PHONY: power-storm
 power-storm:
-	signoff run signoff/minorca_storm.toml --only power,ir -j $(THREADS) --out $(POWER_GRID_STORM)
+	signoff run signoff/$(CHIP)_storm.toml --only power,ir -j $(THREADS) --out $(POWER_GRID_STORM)
 
 .PHONY: check-power-grid check-power-grid-bad drop-pictures
 check-power-grid: SHELL := /bin/bash
@@ -53,4 +53,4 @@ check-power-grid-bad: $(POWER_GRID_SHAPES)
 
 # static drop of each rail over the core, at the worse workload
 drop-pictures: $(POWER_GRID_SHAPES)
-	python3 -B checks/power_grid/drop_map.py $< runs $(POWER_GRID_RUNS)
+	python3 -B checks/power_grid/drop_map.py $< $(RUNS) $(POWER_GRID_RUNS)

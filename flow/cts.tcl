@@ -54,7 +54,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_skew $clock_max_skew -apply_ndr root_only
 
-# SRAM clocks, one level or more above the nearest read-data register
+# SRAM clocks, sram_clock_levels or more above the nearest read-data register
 foreach sram $srams {
   set name [$sram getName]
   set sram_box [$sram getBBox]
@@ -70,6 +70,7 @@ foreach sram $srams {
   }
   set net [[$best findITerm CLK] getNet]
   set target ""
+  set levels 0
   while {$target eq ""} {
     set driver [driver_of $net]
     set cell [$driver getInst]
@@ -81,7 +82,8 @@ foreach sram $srams {
     } else {
       break
     }
-    if {[load_count $net] < $clock_fanout_limit} {
+    incr levels
+    if {$levels >= $sram_clock_levels && [load_count $net] < $clock_fanout_limit} {
       set target $net
     }
   }

@@ -29,12 +29,16 @@ make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
   -corner_site sg13g2_cornerSite -offset $ring_offset
 
 # slots: equal gaps between the corner cells, or packed against one end
-proc place_edge {row pads low high anchor} {
+proc place_edge {row pads low high anchor {pitch ""}} {
   set count [llength $pads]
   set free [expr {$high - $low - $count * $::pad_width}]
   switch $anchor {
     low {
-      set gap [expr {$free / $count}]
+      if {$pitch eq ""} {
+        set gap [expr {$free / $count}]
+      } else {
+        set gap [expr {$pitch - $::pad_width}]
+      }
       set start $low
     }
     high {
@@ -65,7 +69,7 @@ set reserve_top [expr {$core_bottom + $reserve_side}]
 set reserve_left [expr {$core_right - $reserve_side}]
 place_edge IO_WEST $pads_west $pads_low $pads_high middle
 place_edge IO_NORTH $pads_north $pads_low $pads_high middle
-place_edge IO_EAST $pads_east [expr {$reserve_top + $reserve_pad_clearance}] $pads_high low
+place_edge IO_EAST $pads_east [expr {$reserve_top + $reserve_pad_clearance}] $pads_high low $east_pad_pitch
 place_edge IO_SOUTH $pads_south $pads_low [expr {$reserve_left - $reserve_pad_clearance}] high
 
 place_corners sg13g2_Corner

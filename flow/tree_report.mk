@@ -3,11 +3,11 @@ TREE_DIR := $(BUILD)/reports/tree_report
 TREE_REPORT := $(BUILD)/reports/tree_report.txt
 TREE_CORNERS := slow typ fast
 TREE_ENV = $(FLOW_ENV) TREE_REPORT_DIR=$(TREE_DIR)
-TREE_SETTINGS := $(foreach part,common floorplan place cts finish,flow/settings/$(part).tcl)
+TREE_SETTINGS := $(SETTINGS) $(foreach part,floorplan place cts finish,flow/settings/$(part).tcl)
 TREE_INPUTS := flow/tree_report.tcl $(TREE_SETTINGS) $(CONSTRAINT_FILES) $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef
 
 .PHONY: tree-report tree-report-bad
-tree-report: runs/clock-trees.txt
+tree-report: $(RUNS)/clock-trees.txt
 
 $(eval $(call stamp,tree_report,$(TREE_INPUTS)))
 $(TREE_DIR)/%.txt: $(STAMPS)/tree_report.sha
@@ -18,7 +18,8 @@ $(TREE_DIR)/%.txt: $(STAMPS)/tree_report.sha
 $(TREE_REPORT): $(foreach corner,$(TREE_CORNERS),$(TREE_DIR)/$(corner).txt)
 	$(TREE_ENV) CORNER=all TREE_REPORT_FILE=$@ tclsh flow/tree_report.tcl
 
-runs/clock-trees.txt: $(TREE_REPORT)
+$(RUNS)/clock-trees.txt: $(TREE_REPORT)
+	@mkdir -p $(RUNS)
 	cp $< $@
 	cat $@
 
@@ -39,15 +40,16 @@ tree-report-bad: $(STAMPS)/tree_report.sha
 	fi
 
 # placed cells coloured by unit, over the SRAMs and pads
-UNIT_DRAWING := $(BUILD)/reports/minorca-units.mvg
+UNIT_DRAWING := $(BUILD)/reports/$(CHIP)-units.mvg
 .PHONY: unit-picture
-unit-picture: runs/minorca-units.png
+unit-picture: $(RUNS)/$(CHIP)-units.png
 
-$(eval $(call stamp,unit_picture,flow/unit_picture.tcl flow/settings/common.tcl flow/settings/floorplan.tcl $(FLOW_DIR)/final.odb))
+$(eval $(call stamp,unit_picture,flow/unit_picture.tcl $(SETTINGS) flow/settings/floorplan.tcl $(FLOW_DIR)/final.odb))
 $(UNIT_DRAWING): $(STAMPS)/unit_picture.sha
 	@mkdir -p $(dir $@)
 	$(FLOW_ENV) PICTURE_DRAWING=$@ openroad -no_init -threads 1 -exit flow/unit_picture.tcl \
 	  > $(BUILD)/reports/unit_picture.log 2>&1 || { tail -n 30 $(BUILD)/reports/unit_picture.log; exit 1; }
 
-runs/minorca-units.png: $(UNIT_DRAWING)
+$(RUNS)/$(CHIP)-units.png: $(UNIT_DRAWING)
+	@mkdir -p $(RUNS)
 	magick mvg:$< -resize 50% -define png:exclude-chunks=date,time PNG8:$@

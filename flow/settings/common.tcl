@@ -3,6 +3,10 @@ set build_dir $::env(FLOW_DIR)
 set netlist $::env(FLOW_NETLIST)
 set threads $::env(THREADS)
 
+# what differs between the released chip and its derivatives
+set chip $::env(FLOW_CHIP)
+source [file dirname [info script]]/chips/$chip.tcl
+
 # kit
 set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef

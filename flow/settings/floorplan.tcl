@@ -3,14 +3,10 @@
 # Until the RTL is frozen the core follows the netlist at hand. Its cell area grows by the
 # scan swap (area of each flop's scan twin less its own) and then by 18% for the clock tree
 # and repair, the middle of the 15 to 20% seen on this kit at this size. The side is rounded
-# up to 30.24 um, a whole number of sites (0.48 um) and rows (3.78 um).
-# At RTL freeze the side is fixed from the routed chip instead: 1,916,627 um2 of
-# standard cells without fill and 1,181,521 um2 of SRAMs need 5,935,562 um2 of core
-# at 53% with the reserve, a side of 2436.3 um, rounded up to 2449.44 um.
-set target_utilization 0.53
+# up to 30.24 um, a whole number of sites (0.48 um) and rows (3.78 um). Once frozen, the
+# chip's settings give the side and the utilization.
 set tree_and_repair_growth 0.18
 set side_step 30.24
-set core_side_frozen 2449.44
 set reserve_side 300.0
 set reserve_pad_clearance 200.0
 

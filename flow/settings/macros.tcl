@@ -1,12 +1,8 @@
 # SRAMs by instance pattern and master: column, the core edge they stack from, the gap
 # to the one before them (or to that edge) in um, and orientation. R0 puts the pins on
-# the bottom edge and MX on the top edge, facing the logic that uses them.
+# the bottom edge and MX on the top edge, facing the logic that uses them. The gaps are
+# the chip's settings.
 set macro_halo 5.0
-set heap_strip 200.0
-set level_strip 150.0
-set search_channel 150.0
-set wait_channel 150.0
-set back_gap 40.0
 set macro_plan [list \
   [list *level4*    RM_IHPSG13_1P_64x64_*  west top    0.0             R0] \
   [list *level5*    RM_IHPSG13_1P_64x64_*  west top    $heap_strip     MX] \

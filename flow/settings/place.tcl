@@ -1,6 +1,3 @@
-# placement
-set place_density 0.62
-
 # read-data registers stand within this many um of their SRAM's pin edge
 set read_data_depth 25.0
 set modes {func shift capture mbist}
