@@ -60,7 +60,16 @@ if {$link_launch_at_pads} {
     }
     return 0
   }
+  # pads in a fixed order, east from south and then south from east, so that a
+  # region that has to move finds the same place in every run
+  set pads {}
   foreach pad [get_cells -filter "ref_name =~ sg13g2_IOPadOut30mA"] {
+    set box [[$block findInst [get_full_name $pad]] getBBox]
+    lappend pads [list [expr {[$box xMin] >= [$core xMax] ? 0 : 1}] \
+      [expr {[$box xMin] >= [$core xMax] ? [$box yMin] : -[$box xMin]}] $pad]
+  }
+  foreach entry [lsort -index 0 -integer [lsort -index 1 -integer $pads]] {
+    set pad [lindex $entry 2]
     set launch {}
     foreach cell [get_fanin -to [get_pins [get_full_name $pad]/c2p] -startpoints_only -only_cells -flat] {
       if {[string match *u_link_tx.link_out_* [get_full_name $cell]]} {
@@ -95,6 +104,13 @@ if {$link_launch_at_pads} {
       }
     }
     lappend taken $box
+    if {[$pad_box xMin] >= [$core xMax]} {
+      set offset [expr {([lindex $box 1] + [lindex $box 3] - [$pad_box yMin] - [$pad_box yMax]) / 2.0 / $dbu}]
+    } else {
+      set offset [expr {([lindex $box 0] + [lindex $box 2] - [$pad_box xMin] - [$pad_box xMax]) / 2.0 / $dbu}]
+    }
+    puts [format "placement: launch region of %s %.1f um along the edge from its pad" [get_full_name $pad] $offset]
+
     set name "launch_[$pad_box xMin]_[$pad_box yMin]"
     odb::dbRegion_create $block $name
     set region [$block findRegion $name]

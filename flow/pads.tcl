@@ -69,7 +69,15 @@ set reserve_top [expr {$core_bottom + $reserve_side}]
 set reserve_left [expr {$core_right - $reserve_side}]
 place_edge IO_WEST $pads_west $pads_low $pads_high middle
 place_edge IO_NORTH $pads_north $pads_low $pads_high middle
-place_edge IO_EAST $pads_east [expr {$reserve_top + $reserve_pad_clearance}] $pads_high low $east_pad_pitch
+set east_low [expr {$reserve_top + $reserve_pad_clearance}]
+if {$east_link_pitch eq ""} {
+  place_edge IO_EAST $pads_east $east_low $pads_high low
+} else {
+  set link_count [expr {[lsearch -exact $pads_east u_pad_link_out_valid] + 1}]
+  set link_high [expr {$east_low + $link_count * $east_link_pitch}]
+  place_edge IO_EAST [lrange $pads_east 0 [expr {$link_count - 1}]] $east_low $link_high low $east_link_pitch
+  place_edge IO_EAST [lrange $pads_east $link_count end] $link_high $pads_high middle
+}
 place_edge IO_SOUTH $pads_south $pads_low [expr {$reserve_left - $reserve_pad_clearance}] high
 
 place_corners sg13g2_Corner

@@ -6,7 +6,7 @@ set target_utilization 0.53
 set core_side_frozen 2449.44
 
 # east pads from the reserve's clearance upward, spread evenly to the top
-set east_pad_pitch ""
+set east_link_pitch ""
 
 # gaps of the SRAM columns, um
 set heap_strip 200.0

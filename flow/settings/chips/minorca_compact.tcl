@@ -5,10 +5,11 @@
 set target_utilization 0.65
 set core_side_frozen 2205.12
 
-# East pads stand 90 um apart from the reserve's clearance upward, so that the output
-# link's pads all lie below the heap's level 9 SRAM at the core's east edge and their
-# launch registers can stand in front of them. Evenly spread, the top three faced it.
-set east_pad_pitch 90.0
+# The forwarded clock, the data pads and link_out_valid stand 88 um apart from the
+# reserve's clearance upward, below the heap's level 9 SRAM at the core's east edge,
+# so that their launch registers can stand in front of them. Evenly spread, the top
+# three faced it. The four supply pads spread evenly over the rest of the edge.
+set east_link_pitch 88.0
 
 # gaps of the SRAM columns, um
 set heap_strip 200.0
