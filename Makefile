@@ -231,6 +231,7 @@ $(FLOW_DIR)/final.gds: $(STAMPS)/gds.sha
 include flow/handoff.mk
 include flow/tree_report.mk
 include checks/power_grid.mk
+include checks/link_window.mk
 
 # routed timing, every mode at the slow and fast corners, extracted wires
 CORNERS := slow fast
@@ -349,6 +350,7 @@ MODELS := messages heap_pipeline
 model: $(foreach name,$(MODELS),$(MODEL_DIR)/$(name).pass)
 
 $(MODEL_DIR)/%.pass: model/%.m
+	@command -v rumur >/dev/null || { echo "model: rumur is missing; .ci/install installs it"; exit 2; }
 	@mkdir -p $(MODEL_DIR)
 	@rm -f $@
 	$(MODEL_CHECK) --output $(MODEL_DIR)/$*.c $<
