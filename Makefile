@@ -367,7 +367,7 @@ signoff: finish gds routed-timing handoff check-floorplan check-floorplan-bad mo
 	$(SIGNOFF_RUN) --record --out $(BUILD)/signoff/$(CHIP)
 	$(MAKE) power-storm
 	$(MAKE) check-power-grid check-power-grid-bad drop-pictures POWER_GRID_SIGNOFF=$(BUILD)/signoff/$(CHIP)
-	$(MAKE) tree-report tree-report-bad unit-picture routed-picture
+	$(MAKE) tree-report tree-report-bad link-window link-window-bad unit-picture routed-picture
 
 # the release bars, on the chip that make signoff built and recorded; nothing may
 # be open. The sign-off command compares the figures with the record, which it
