@@ -9,7 +9,9 @@ review, rows R14 to R19 from a second reading of the changed plan, and R20
 and R21 from the testbench after design. R22 comes from a review of the
 signed-off chip, and R23 to R25 from the review of the RTL change that R22
 asked for, by one reviewer who had the requirements, the specification and
-the change.
+the change. R26 to R33 come from the review of the compact derivative's
+floorplan (Floorplan, power and clocking, Compact derivative), by one
+reviewer who had the requirements, the specification and that section.
 Where a fix belongs in the specification, the specification was checked
 for it. The last column names the testbench run (by its plusargs), model or
 flow check that covers the case.
@@ -300,3 +302,83 @@ flow check that covers the case.
        netlist without scan as reference, and a bad twin with the gates'
        test enable tied to ``test_mode``, which it fails.
      - scan capture check (``make check-scan-capture``) and its bad twin
+   * - R26
+     - Derivative. With the east pads 90 um apart, ``link_out_valid`` still
+       faced the halo of heap level 9 (pad 1,651 to 1,731 um, halo from
+       1,647 um), and its launch region slid down past bit 7's region to
+       60 or 121 um from its pad, depending on the order in which the
+       query returned the pads.
+     - minor
+     - The ten link pads stand 88 um apart, the regions are laid out in a
+       fixed order (east from south, then south from east), and the
+       placement log gives each region's offset from its pad.
+       ``link_out_valid``'s region is 45 um below its pad's middle.
+     - placement stage log of the derivative (run record "Compact
+       derivative")
+   * - R27
+     - Derivative. The section quoted the bond pad's distance to the
+       reserve (206 um). The IO cells stand 200.8 um (east) and 200.4 um
+       (south) from it, so the 200 um rule holds by less than 1 um.
+     - minor
+     - The section quotes the IO cells' distances. The floorplan check
+       measures every pad's distance to the reserve on the placed
+       derivative.
+     - floorplan check and its bad twin (a pad in the keep-out)
+   * - R28
+     - Derivative. The SRAM places in the section (level 9 from 1,648 um,
+       the east column 1,008 um above the reserve, 595 um between master
+       times and pending A) seemed one row off against the reviewer's
+       count from the SRAM heights.
+     - minor
+     - None. The macro stage prints level 9 at 1,648.08 um and master
+       times at 1,470.42 um, and the figures follow from those. The
+       section says that they are the macro stage's.
+     - macro stage log of the derivative
+   * - R29
+     - Derivative. The rail and via densities were scaled by 1.24, the
+       ratio of free core areas, but the SRAM area is fixed, so the cells
+       stand 1.32 times denser. The worst rail becomes about 53% of the
+       DC limit, not 49%.
+     - minor
+     - The section scales by 1.32. The figure is measured on the
+       derivative.
+     - supply check of the derivative at three corners
+   * - R30
+     - Derivative. Straps and ring were left out of the density table.
+       Sized by the plan's rule (half the core current on one ring side),
+       126 mA would load a 4.9 um TopMetal1 ring to 86% of its limit.
+     - minor
+     - The section gives the released chip's measured strap and ring
+       densities (at most 11.2%) and the expected figures. The ring takes
+       each pad's current near the pad, so the rule's half-core current
+       does not occur.
+     - supply check of the derivative at three corners
+   * - R31
+     - Derivative. Packing all 14 east pads at 90 um moved the east VDD
+       pad from 79% to 65% up the core, 597 um from the east heap strip
+       that draws most at peak, where the drop was only argued, not
+       measured.
+     - minor
+     - Only the ten link pads are packed. The four supply pads spread
+       over the rest of the edge (VDD at 1,825 um), and the drop is
+       measured on the derivative's own grid.
+     - supply check of the derivative at three corners
+   * - R32
+     - Derivative. The section said that the one-cycle loops keep their
+       geometry, while its table shows their wires changing by -59% to
+       +72%, and it rested the loops' margin on one placement with ideal
+       clocks. It also left the derivative's utilization unstated.
+     - minor
+     - The section says that the logic is placed afresh and points to the
+       routed slack, and states that the die is the derivative's only area
+       limit with a floorplan target of 65%.
+     - routed timing of the derivative (slow and fast, every mode)
+   * - R33
+     - Both chips. The output pads' Liberty limit is 2.63 pF, and the board
+       loads them with 10 pF, about 4.1 ns of pad delay.
+     - minor
+     - None. The pad pins are listed as macro pins in the sign-off
+       configuration with that reason, their delay tables reach 30 pF, and
+       the 4.1 ns of pad delay is inside the timed paths and the measured
+       output window.
+     - sign-off electrical check; output link window (both chips)

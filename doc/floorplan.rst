@@ -573,3 +573,235 @@ lie more than 8 buffers or inverters from its source (the bypass mux of its
 reset synchronizer, or the gate of ``test_mode`` and ``scan_en``). The
 floorplan check holds every placement to this bound. Delay cells that hold
 repair puts ahead of a root are not counted as levels.
+
+Compact derivative
+------------------
+
+The compact derivative (``minorca_compact``) is the same netlist, SRAMs, pad
+order, clocks, modes and targets in a smaller die, for a board that has less
+room. Its outline, pad spacing, SRAM places, grid and placement settings come
+from the same layout scripts, with the chip's own settings (``make
+CHIP=minorca_compact``). The die may take at most 8,330,000 um\ :sup:`2`, a
+square of 2,886 um.
+
+Outline
+~~~~~~~
+
+The pad-to-core spacing stays at 340.32 um a side, so the largest core in
+that die is 2,205.12 um, a whole number of sites. Rows (3.78 um) start on the
+core's south edge and the last 1.4 um at the north edge hold no row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - released chip
+     - derivative
+   * - core side
+     - 2,449.44 um
+     - 2,205.12 um
+   * - die side
+     - 3,130.08 um
+     - 2,885.76 um
+   * - die area
+     - 9,797,401 um\ :sup:`2`
+     - 8,327,611 um\ :sup:`2`
+   * - core less reserve
+     - 5,909,756 um\ :sup:`2`
+     - 4,772,554 um\ :sup:`2`
+   * - utilization with the released chip's routed areas
+     - 52.46%
+     - 64.95%
+   * - room between the SRAM columns
+     - 880.48 um
+     - 636.16 um
+
+The cell area that the derivative routes with is its own and is given with
+its results (Specification, RTL freeze and outline).
+
+Pads
+~~~~
+
+The pads keep their edges and their order, so the board sees the same pinout
+order. Pads are 80 um wide IO cells in rows of 2,245.76 um between the corner
+cells, and IO fillers close every gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pads
+     - placement
+     - pitch, released chip
+     - pitch, derivative
+   * - west
+     - 22
+     - equal gaps
+     - 111.7 um
+     - 101.1 um
+   * - north
+     - 18
+     - equal gaps
+     - 135.3 um
+     - 122.4 um
+   * - east
+     - 14
+     - from 200 um above the reserve, upward
+     - 140.7 um
+     - 88.0 um for the ten link pads, 185.0 um for the four supply pads
+   * - south
+     - 14
+     - from the corner to 200 um short of the reserve
+     - 140.7 um
+     - 123.3 um
+
+On the east edge the forwarded clock, the eight data pads and
+``link_out_valid`` stand 88 um apart from 841 um to 1,713 um, so that all
+but ``link_out_valid`` lie below the halo of the heap's level 9 SRAM, which
+stands at the core's east edge from 1,648 um up. Evenly spread, as in the
+released chip, the top three of them faced that SRAM. The four supply pads
+spread evenly over the rest of the edge, with VDD at 1,825 um and VSS at
+2,010 um, about 500 um below the east heap strip.
+
+The reserve is the 300 um square at the core's south-east corner (2,245 to
+2,545 um in x, 340 to 640 um in y). The lowest east IO cell starts at 841
+um, 200.8 um above the reserve's top edge, and the easternmost south IO cell
+ends at 2,045 um, 200.4 um short of its west edge. The floorplan check
+measures the distance from every pad to the reserve.
+
+SRAMs
+~~~~~
+
+The SRAMs keep their columns, orientations and gaps: the west column flush
+with the core's west edge and the east column with its east edge, stacked
+from the top edge with the heap strip (200 um), the search channel and level
+strip (150 um) and 40 um back gaps, and the pending SRAMs from the bottom
+edge with the wait channel (150 um). The columns come 244 um closer together,
+and the room between master times and pending A, which holds the input link
+and input FIFO, shrinks from 841 to 595 um. The east column ends 1,008 um
+above the reserve. The places are those that the macro stage prints.
+
+Output link
+~~~~~~~~~~~
+
+In the derivative the 17 launch registers of ``link_out_data`` and
+``link_out_valid`` are placed in regions 30 um deep and 30 um wide at the
+core edge in front of their pads. The regions are laid out in a fixed
+order, east from south and then south from east, and a region that meets an
+SRAM's halo or another region moves along the edge to the nearest free
+place. Sixteen of them stand within 4 um of their pad's middle, and the one
+of ``link_out_valid`` 45 um below it, under the halo of level 9. The long
+wires from the output FIFO and serializer then lie on paths between
+``link_clk`` registers (10 ns). The forwarded clock's pad is the lowest east
+pad, so the clock and the east data leave from the same 870 um of edge. The
+measured window at the pins is given in the integration notes (Output link
+timing at the pins).
+
+Power grid
+~~~~~~~~~~
+
+The derivative keeps the released chip's ring, mesh, rails and SRAM straps.
+The total current is that of the released chip, since the netlist and
+workloads are the same. Each net has 36 TopMetal1 and 36 TopMetal2 straps
+instead of 40, and the standard cells stand 1.32 times denser in the area
+that the SRAMs, their halos and the reserve leave free (55% against 41%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - released chip, measured at 1.25 times
+     - derivative, expected from it
+   * - core current, BIST
+     - 126 mA, 21 mA a supply pad
+     - the same
+   * - static drop, BIST
+     - 0.63% (VDD), 0.65% (VSS)
+     - about the same: the current a strap carries grows by the ratio of
+       strap counts (1.11) and the distance it runs shrinks by 0.9
+   * - Metal1 rail
+     - 39.9% of the DC limit (storm)
+     - about 53%: a rail fed every 60 um carries the current of the cells
+       along it
+   * - TopMetal1 and TopMetal2 straps and ring
+     - at most 7.5% and 11.2%
+     - at most about 9% and 13%
+   * - vias
+     - at most 11.2% (TopVia2)
+     - at most about 15%
+   * - pad connections
+     - 10.3%
+     - the same, since each pad carries the same current
+
+Straps of the same width and pitch therefore keep every figure well inside
+the limits, and a denser mesh would take signal tracks that the higher cell
+density needs. The east supply pads stand about 460 um lower than in the
+released chip, further from the east heap strip, so the drop is measured on
+the derivative's own grid rather than taken from this table (Checks, supply).
+Over each SRAM, the Metal5 straps (2 um every 20 um a net) leave about 36 of
+the 48 Metal5 tracks in every 20 um free, and the TopMetal1 straps (4 um
+every 60 um a net) leave about 12 of the 18 TopMetal1 tracks in every 60 um
+free, about 150 across a 784 um SRAM. The stage-7 crossing of the heap
+(about 80 nets over heap levels 7 and 8) needs about half of them.
+
+One-cycle loops
+~~~~~~~~~~~~~~~
+
+The SRAMs that the two one-cycle loops read keep their sizes, column places
+and pin edges, but the logic between them is placed afresh. The marker
+search starts at the registered read data of marker A or B, and each heap
+level's compare and select starts at the registered read data of the level
+below it. ``flow/loop_wires.tcl`` takes the worst path from each SRAM's
+read-data registers on the placed database (slow corner, ideal clocks,
+placement wires) and sums the distance from each pin to the next.
+
+.. list-table:: Worst path from the read-data registers, placed
+   :header-rows: 1
+
+   * - SRAM
+     - released chip, slack and wire
+     - derivative, slack and wire
+   * - heap level 4
+     - 1.090 ns, 2,081 um
+     - 1.222 ns, 1,523 um
+   * - heap level 5
+     - 1.438 ns, 3,098 um
+     - 1.727 ns, 1,901 um
+   * - heap level 6
+     - 1.425 ns, 1,088 um
+     - 1.264 ns, 1,867 um
+   * - heap level 7
+     - 1.705 ns, 1,195 um
+     - 1.283 ns, 1,482 um
+   * - heap level 8
+     - 0.705 ns, 1,971 um
+     - 0.766 ns, 1,677 um
+   * - heap level 9
+     - 1.003 ns, 1,622 um
+     - 1.537 ns, 1,317 um
+   * - marker A
+     - 0.982 ns, 2,288 um
+     - 1.264 ns, 945 um
+   * - marker B
+     - 1.107 ns, 2,218 um
+     - 1.426 ns, 911 um
+
+The placer spreads each level's logic differently in the two chips, so the
+wires differ by more than the 244 um that the middle lost: the marker paths
+and levels 4, 5 and 9 are shorter, levels 6 and 7 longer. The worst of them,
+heap level 8's read data into level 7's forwarded entry, keeps 0.77 ns at
+placement. The routed slack of these paths, with the clock tree, is in the
+derivative's routed results.
+
+Placement settings
+~~~~~~~~~~~~~~~~~~
+
+The derivative's only area limit is its die (at most 8,330,000
+um\ :sup:`2`), and its floorplan targets 65% utilization. The placement
+density stays at 0.62. Standard cells take about 55% of the core area left
+free by the SRAMs, their halos and the reserve, against 41% in the released
+chip, so the placer spreads them less and global routing has fewer free
+tracks to spare. Each SRAM's clock pin joins the tree two
+buffer levels above its nearest read-data register instead of one, so that
+it leads its earliest read-data register at every corner (see SRAM clock
+margins).
