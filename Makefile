@@ -365,7 +365,7 @@ FINAL_CHECKS := check-scan check-scan-capture check-reset-x check-bist-gate
 signoff: finish gds routed-timing handoff check-floorplan check-floorplan-bad model
 	$(MAKE) $(FINAL_CHECKS) $(addsuffix -bad,$(FINAL_CHECKS)) CHECK_NETLIST=$(FLOW_DIR)/final.v BIST_NETLIST=$(FLOW_DIR)/final.v
 	$(SIGNOFF_RUN) --record --out $(BUILD)/signoff/$(CHIP)
-	$(MAKE) power-storm
+	$(MAKE) power-storm power-corners
 	$(MAKE) check-power-grid check-power-grid-bad drop-pictures POWER_GRID_SIGNOFF=$(BUILD)/signoff/$(CHIP)
 	$(MAKE) tree-report tree-report-bad link-window link-window-bad unit-picture routed-picture
 

@@ -6,8 +6,10 @@ import json
 import math
 import re
 import sys
+import tomllib
 
 NETS = ("VDD", "VSS")
+CORNERS = ("slow", "typical", "fast")
 # a cell's or macro's own pins, listed but not judged
 OWN_METAL = ("cell", "macro")
 BIN = 20000
@@ -253,8 +255,41 @@ def density(path, net, units, layers, limits, wires, vias, pads, scale):
     return segments
 
 
-def read_run(label, folder):
+def parse_runs(arguments):
+    # WORKLOAD.CORNER=FOLDER, each workload at every corner
+    runs = []
+    for argument in arguments:
+        found = re.fullmatch(r"(\w+)\.(\w+)=(.+)", argument)
+        if not found or found[2] not in CORNERS:
+            raise CannotRead(f"a run is WORKLOAD.CORNER=FOLDER with a corner of {', '.join(CORNERS)}, not {argument}")
+        runs.append((found[1], found[2], found[3]))
+    labels = [(workload, corner) for workload, corner, _ in runs]
+    for workload in dict.fromkeys(workload for workload, _ in labels):
+        for corner in CORNERS:
+            count = labels.count((workload, corner))
+            if count != 1:
+                raise CannotRead(f"{workload} has {count} runs at the {corner} corner, not one")
+    order = list(dict.fromkeys(workload for workload, _ in labels))
+    return sorted(runs, key=lambda run: (order.index(run[0]), CORNERS.index(run[1])))
+
+
+def read_roles(path):
+    # role of each corner, as the limits file gives it
+    try:
+        entries = tomllib.load(open(path, "rb")).get("corner", [])
+    except OSError as error:
+        raise CannotRead(f"{path}: {error.strerror}")
+    except tomllib.TOMLDecodeError as error:
+        raise CannotRead(f"{path}: {error}")
+    roles = {entry.get("name"): entry.get("role") for entry in entries}
+    if sorted(filter(None, roles.values())) != sorted(CORNERS):
+        raise CannotRead(f"{path}: the corners' roles are not {', '.join(CORNERS)}")
+    return roles
+
+
+def read_run(workload, corner, folder, roles):
     # power figures of a sign-off run with power and ir
+    label = f"{workload}.{corner}"
     path = f"{folder}/report.json"
     try:
         report = json.load(open(path))
@@ -271,9 +306,13 @@ def read_run(label, folder):
         raise CannotRead(f"{path}: {error.strerror}")
     except (ValueError, KeyError, TypeError) as error:
         raise CannotRead(f"{path}: cannot read: {error}")
+    if not databases:
+        raise CannotRead(f"{path}: no database among the inputs")
     found = re.search(r"on the run (\S+), mode (\S+), corner (\S+)", texts[0] if texts else "")
     if not found:
         raise CannotRead(f"{path}: no workload in the power check's total")
+    if roles.get(found[3]) != corner:
+        raise CannotRead(f"{path}: {label} was run at {found[3]}, which is not the {corner} corner")
     window = ""
     for note in checks["power"].get("notes", []):
         counted = re.search(r"counted from (\d+) to (\d+) ns", note)
@@ -282,49 +321,57 @@ def read_run(label, folder):
     core = total - pads
 
     # The solver is given every instance's power but the pads', so its total must be the core supply's.
+    # It holds VDD at the corner's supply.
     for net in NETS:
         log = f"{folder}/ir/{net}.log"
         try:
-            solved = re.search(r"Total power\s*:\s*(\S+) W", open(log).read())
+            output = open(log).read()
         except OSError as error:
             raise CannotRead(f"{log}: {error.strerror}")
+        number = r"\s*:\s*([-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?) "
+        solved = re.search(r"Total power" + number + "W", output)
         if not solved:
             raise CannotRead(f"{log}: no total power")
+        if net == "VDD":
+            held = re.search(r"Supply voltage" + number + "V", output)
+            if not held or not float(held[1]) > 0:
+                raise CannotRead(f"{log}: no supply voltage")
+            supply = float(held[1])
         if abs(1e3 * float(solved[1]) - core) > 0.01 * core:
             raise CannotRead(f"{log}: the solver's {1e3 * float(solved[1]):.1f} mW is not the core supply's "
                              f"{core:.1f} mW ({total:.1f} mW less {pads:.1f} mW in the pads)")
-    return {"label": label, "folder": folder, "workload": found[1], "mode": found[2], "corner": found[3],
-            "window": window, "total": total, "pads": pads, "core": core, "databases": databases}
+    return {"label": label, "name": workload, "role": corner, "folder": folder, "workload": found[1],
+            "mode": found[2], "corner": found[3], "supply": supply, "window": window,
+            "total": total, "pads": pads, "core": core, "databases": databases}
 
 
-def judge(run, options, layers, limits, units, wires, vias, pads, summary):
-    folder, scale = run["folder"], options.scale
-    drops = {net: worst_drop(f"{folder}/ir/{net}.voltage.csv", net, options.supply) for net in NETS}
+def judge(run, options, layers, limits, units, wires, vias, pads):
+    folder, scale, supply = run["folder"], options.scale, run["supply"]
+    drops = {net: worst_drop(f"{folder}/ir/{net}.voltage.csv", net, supply) for net in NETS}
     items = {net: density(f"{folder}/ir/{net}.current.csv", net, units, layers, limits,
                           wires, vias, pads, scale) for net in NETS}
     missed = []
+    result = {"run": run, "drops": {}, "density": None}
 
     print(f"{run['label']}: {run['workload']}{run['window']}, mode {run['mode']}, corner {run['corner']} ({folder})")
     print(f"  power {run['total']:.2f} mW, of which {run['pads']:.2f} mW in the pads; core supply "
-          f"{run['core']:.2f} mW, judged at {scale:g} times: {scale * run['core']:.2f} mW")
+          f"{run['core']:.2f} mW at {supply:g} V, judged at {scale:g} times: {scale * run['core']:.2f} mW")
 
-    allowed = options.drop_pct / 100 * options.supply
-    print(f"  static drop, limit {1e3 * allowed:.1f} mV ({options.drop_pct:g}% of {options.supply:g} V)")
+    allowed = options.drop_pct / 100 * supply
+    print(f"  static drop, limit {1e3 * allowed:.1f} mV ({options.drop_pct:g}% of {supply:g} V)")
     for net, (drop, instance, x, y) in drops.items():
         scaled = drop * scale
         verdict = "pass" if scaled <= allowed else "FAIL"
         if verdict == "FAIL":
             missed.append(f"{run['label']} drop on {net}")
-        print(f"    {verdict} {net}: {1e3 * scaled:.2f} mV ({100 * scaled / options.supply:.3f}%) at {instance} ({x:g}, {y:g})")
-        summary.append((run["label"], net, "drop", f"{1e3 * scaled:.2f} mV ({100 * scaled / options.supply:.3f}%)",
-                        f"at {instance} ({x:.0f}, {y:.0f})"))
+        print(f"    {verdict} {net}: {1e3 * scaled:.2f} mV ({100 * scaled / supply:.3f}%) at {instance} ({x:g}, {y:g})")
+        result["drops"][net] = (scaled, scaled / supply, instance, x, y)
 
     share = options.density_pct / 100
     print(f"  current density, limit {options.density_pct:g}% of DCCURRENTDENSITY"
           " (wires mA/um of width, vias mA per cut, averaged over each array)")
     order = [name for name, _ in layers]
     for net in NETS:
-        by_class = {}
         by_layer = collections.defaultdict(list)
         for item in items[net]:
             by_layer[item[1], item[2]].append(item)
@@ -343,58 +390,71 @@ def judge(run, options, layers, limits, units, wires, vias, pads, summary):
             for ratio, _, _, value, _, size, x, y, owner in entries[:options.worst]:
                 size_text = f"{size} cuts" if isinstance(size, int) else f"{size:g} um wide"
                 print(f"          {100 * ratio:6.1f}%  {value:8.4f} {unit}  {size_text:14} at ({x:.2f}, {y:.2f})  {owner}")
-            # straps and vias by layer, rails, stacks and pad connections each as one class
-            key = (group, layer if group in ("strap", "via") else "")
-            if group not in OWN_METAL and entries[0] > by_class.get(key, (0,)):
-                by_class[key] = entries[0]
-        classes = ("rail", "strap", "via", "stack", "pad")
-        for group, layer in sorted(by_class, key=lambda key: (classes.index(key[0]), order.index(key[1]) if key[1] else 0)):
-            ratio, layer, _, _, _, _, x, y, owner = by_class[group, layer]
-            summary.append((run["label"], net, group, f"{100 * ratio:.1f}% on {layer}", f"at ({x:.0f}, {y:.0f}) {owner}"))
+            if group not in OWN_METAL and (result["density"] is None or entries[0][0] > result["density"][0]):
+                ratio, _, _, _, _, _, x, y, owner = entries[0]
+                result["density"] = (ratio, net, layer, group, x, y, owner)
+    if result["density"] is None:
+        raise CannotRead(f"{folder}: no strap, via or pad connection carries current")
     print()
-    return missed
+    return missed, result
 
 
 def main():
-    parser = argparse.ArgumentParser(description="static drop and supply current density of each workload, "
-                                     "at a margin over its core-supply power")
+    parser = argparse.ArgumentParser(description="static drop and supply current density of each workload at each "
+                                     "corner, at a margin over its core-supply power")
     parser.add_argument("shapes", help="supply shapes written by shapes.tcl")
     parser.add_argument("lef", help="technology LEF")
-    parser.add_argument("runs", nargs="+", metavar="NAME=FOLDER",
-                        help="sign-off output folder of each workload, with report.json and ir/")
+    parser.add_argument("limits", help="limits file, for the role of each corner")
+    parser.add_argument("runs", nargs="+", metavar="WORKLOAD.CORNER=FOLDER",
+                        help="sign-off output folder of each workload at the slow, typical and fast corners, "
+                        "with report.json and ir/")
     parser.add_argument("--scale", type=float, default=1.25)
-    parser.add_argument("--supply", type=float, default=1.2)
     parser.add_argument("--drop-pct", type=float, default=2.0)
     parser.add_argument("--density-pct", type=float, default=70.0)
     parser.add_argument("--worst", type=int, default=3)
     options = parser.parse_args()
 
-    missed, summary = [], []
+    missed, results = [], []
     try:
-        named = [run.split("=", 1) for run in options.runs]
-        if any(len(pair) != 2 or not all(pair) for pair in named):
-            raise CannotRead(f"each run is NAME=FOLDER, not {' '.join(options.runs)}")
-        runs = [read_run(label, folder) for label, folder in named]
+        roles = read_roles(options.limits)
+        runs = [read_run(*named, roles) for named in parse_runs(options.runs)]
         for run in runs[1:]:
             if run["databases"] != runs[0]["databases"]:
                 raise CannotRead(f"{run['folder']} was run on another database than {runs[0]['folder']}; "
-                                 "run both on the same one")
+                                 "run all on the same one")
         layers, limits = read_limits(options.lef)
         units, wires, vias, pads = read_shapes(options.shapes, {name for name, _ in layers})
         for run in runs:
-            missed += judge(run, options, layers, limits, units, wires, vias, pads, summary)
+            found, result = judge(run, options, layers, limits, units, wires, vias, pads)
+            missed += found
+            results.append(result)
     except CannotRead as error:
         print(f"power grid: cannot judge: {error}")
         return 2
 
-    print(f"worst of each workload, rail and class, at {options.scale:g} times")
-    for label, net, group, value, place in summary:
-        print(f"  {label:8} {net:4} {group:6} {value:20} {place}")
+    # one row for each workload and corner
+    print(f"power grid: drop and worst density at {options.scale:g} times the core-supply power")
+    print(f"  {'workload':9} {'corner':8} {'supply':7} {'core':10} {'drop VDD':17} {'drop VSS':17} worst density")
+    for result in results:
+        run, (ratio, net, layer, group, x, y, owner) = result["run"], result["density"]
+        drops = [f"{1e3 * result['drops'][net][0]:.2f} mV ({100 * result['drops'][net][1]:.3f}%)" for net in NETS]
+        print(f"  {run['name']:9} {run['role']:8} {run['supply']:.2f} V  {options.scale * run['core']:7.2f} mW "
+              f"{drops[0]:17} {drops[1]:17} {100 * ratio:.1f}% {net} {layer} {group} at ({x:.0f}, {y:.0f}) {owner}")
+
+    # the drop bar is a share of each corner's own supply
+    deepest, net = max(((result, net) for result in results for net in NETS), key=lambda pair: pair[0]["drops"][pair[1]][1])
+    scaled, share, instance, x, y = deepest["drops"][net]
+    print(f"power grid: worst drop: {deepest['run']['label']} {net}, {1e3 * scaled:.2f} mV "
+          f"({100 * share:.3f}% of {deepest['run']['supply']:g} V) at {instance} ({x:.0f}, {y:.0f})")
+    densest = max(results, key=lambda result: result["density"][0])
+    ratio, net, layer, group, x, y, owner = densest["density"]
+    print(f"power grid: worst density: {densest['run']['label']} {net} {layer} {group}, {100 * ratio:.1f}% "
+          f"of the limit at ({x:.0f}, {y:.0f}) {owner}")
 
     if missed:
-        print("\npower grid: FAIL: " + "; ".join(missed))
+        print("power grid: FAIL: " + "; ".join(missed))
         return 1
-    print("\npower grid: pass")
+    print("power grid: pass")
     return 0
 
 

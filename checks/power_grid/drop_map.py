@@ -8,7 +8,7 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-from check import NETS, VOLTAGE, CannotRead, read_csv, read_run
+from check import NETS, VOLTAGE, CannotRead, parse_runs, read_csv, read_roles, read_run
 
 # light to dark, so that outlines stay visible over the low drop
 COLOURS = [0xffffcc, 0xffeda0, 0xfed976, 0xfeb24c, 0xfd8d3c, 0xfc4e2a, 0xe31a1c, 0xbd0026, 0x800026]
@@ -136,6 +136,7 @@ def draw(net, points, run, outline, options, low_mv, top_mv, path):
     core, reserves, macros, pads = outline
     cx0, cy0, cx1, cy1 = core
     tile = options.tile
+    supply = run["supply"]
 
     # worst pin per tile
     worst = {}
@@ -187,7 +188,7 @@ def draw(net, points, run, outline, options, low_mv, top_mv, path):
                     bar_y + (step + 1) * bar_h / STEPS)
     picture.box(edge, bar_x, bar_y, bar_x + bar_w, bar_y + bar_h)
     picture.write("mV", bar_x, bar_y + bar_h + letters * 1.2, letters)
-    picture.write(f"% of {options.supply:g} V", bar_x + bar_w * 1.6, bar_y + bar_h + letters * 1.2, letters)
+    picture.write(f"% of {supply:g} V", bar_x + bar_w * 1.6, bar_y + bar_h + letters * 1.2, letters)
     tick = 0.5 if span <= 5 else 1 if span <= 10 else 2 if span <= 20 else 5
     for index in range(int(span / tick) + 1):
         value = low_mv + index * tick
@@ -195,7 +196,7 @@ def draw(net, points, run, outline, options, low_mv, top_mv, path):
         picture.box(ink, bar_x + bar_w, y - letters * 0.05, bar_x + bar_w * 1.3, y + letters * 0.05)
         label = f"{value:g}"
         picture.write(label, bar_x - letters * (0.5 + 0.8 * len(label)), y - letters / 2, letters)
-        picture.write(f"{100 * value / 1e3 / options.supply:.2f}", bar_x + bar_w * 1.6, y - letters / 2, letters)
+        picture.write(f"{100 * value / 1e3 / supply:.2f}", bar_x + bar_w * 1.6, y - letters / 2, letters)
 
     # key below the bar
     key_y = bar_y - letters * 3
@@ -210,10 +211,10 @@ def draw(net, points, run, outline, options, low_mv, top_mv, path):
     # title
     scaled = peak[2] * options.scale
     lines = [
-        f"{net} static drop at {options.scale:g} times the core-supply power of the {run['label']} workload"
-        f" ({options.scale * run['core']:.1f} mW)",
+        f"{net} static drop at {options.scale:g} times the core-supply power of the {run['name']} workload"
+        f" ({options.scale * run['core']:.1f} mW) at the {run['role']} corner",
         f"{run['workload']}{run['window']}, mode {run['mode']}, corner {run['corner']}, database {run['databases'][0][:12]}",
-        f"worst {1e3 * scaled:.2f} mV ({100 * scaled / options.supply:.2f}%) at {peak[3]} ({peak[0]:.0f}, {peak[1]:.0f});"
+        f"worst {1e3 * scaled:.2f} mV ({100 * scaled / supply:.2f}%) at {peak[3]} ({peak[0]:.0f}, {peak[1]:.0f});"
         f" each {tile:g} um tile shows its worst cell pin",
     ]
     for row, words in enumerate(lines):
@@ -226,36 +227,43 @@ def draw(net, points, run, outline, options, low_mv, top_mv, path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="pictures of the static drop of each rail at the worse workload")
+    parser = argparse.ArgumentParser(description="pictures of the static drop of each rail at the worst workload and corner")
     parser.add_argument("shapes", help="supply shapes written by shapes.tcl")
     parser.add_argument("out", help="folder for drop-vdd.png and drop-vss.png")
-    parser.add_argument("runs", nargs="+", metavar="NAME=FOLDER")
+    parser.add_argument("limits", help="limits file, for the role of each corner")
+    parser.add_argument("runs", nargs="+", metavar="WORKLOAD.CORNER=FOLDER")
     parser.add_argument("--scale", type=float, default=1.25)
-    parser.add_argument("--supply", type=float, default=1.2)
     parser.add_argument("--tile", type=float, default=10.0, help="um")
     parser.add_argument("--width", type=int, default=1400, help="pixels")
     options = parser.parse_args()
 
     try:
-        named = [run.split("=", 1) for run in options.runs]
-        if any(len(pair) != 2 or not all(pair) for pair in named):
-            raise CannotRead(f"each run is NAME=FOLDER, not {' '.join(options.runs)}")
-        runs = [read_run(label, folder) for label, folder in named]
+        roles = read_roles(options.limits)
+        runs = [read_run(*named, roles) for named in parse_runs(options.runs)]
         outlines = {net: read_outline(options.shapes, net) for net in NETS}
         drops = {}
         for run in runs:
             for net in NETS:
-                points = read_drops(f"{run['folder']}/ir/{net}.voltage.csv", net, options.supply)
+                points = read_drops(f"{run['folder']}/ir/{net}.voltage.csv", net, run["supply"])
                 drops[run["label"], net] = in_logic(points, outlines[net])
     except CannotRead as error:
         print(f"drop pictures: cannot draw: {error}")
         return 2
 
-    # the worse workload is the one with the deeper drop on either rail
+    # The pictures show the worse workload at the typical corner, unless another corner drops deeper.
+    # Drops are compared as shares of each corner's own supply, as the bar is.
     peaks = {run["label"]: max(max(point[2] for point in drops[run["label"], net]) for net in NETS) for run in runs}
-    worse = max(runs, key=lambda run: peaks[run["label"]])
+    shares = {run["label"]: peaks[run["label"]] / run["supply"] for run in runs}
     for run in runs:
-        print(f"{run['label']}: worst drop {1e3 * options.scale * peaks[run['label']]:.2f} mV at {options.scale:g} times")
+        print(f"{run['label']}: worst drop {1e3 * options.scale * peaks[run['label']]:.2f} mV "
+              f"({100 * options.scale * shares[run['label']]:.3f}% of {run['supply']:g} V) at {options.scale:g} times")
+    typical = max((run for run in runs if run["role"] == "typical"), key=lambda run: shares[run["label"]])
+    worse = max(runs, key=lambda run: shares[run["label"]])
+    if shares[worse["label"]] > shares[typical["label"]]:
+        print(f"pictures of {worse['label']}, the deepest drop at any corner")
+    else:
+        worse = typical
+        print(f"pictures of {worse['label']}, the worse workload at the typical corner, which no other corner exceeds")
     # one scale for both rails, from the least drop in the core to the worst
     low_mv = math.floor(1e3 * options.scale * min(min(point[2] for point in drops[worse["label"], net]) for net in NETS))
     top_mv = max(math.ceil(1e3 * options.scale * peaks[worse["label"]]), low_mv + 1)
