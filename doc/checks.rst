@@ -7,7 +7,9 @@ chains one clock domain at a time, the third watches the control outputs
 for unknown values after reset, and the fourth runs the memory BIST to its
 result. Each bench drives ``minorca_chip`` through its pins alone. A fifth
 check judges the supply grid's drop and current density from the sign-off
-command's drop results (Supply check).
+command's drop results (Supply check), and a sixth measures the output
+link's window at the pins (Output link window). Each runs on both chips, the
+released chip and the compact derivative.
 
 Simulation
 ----------
@@ -362,26 +364,53 @@ Every ``-bad`` twin failed its check, as it must, on the placed netlist.
 Supply check
 ------------
 
-``checks/power_grid`` judges both peak workloads: BIST, from the whole
-sign-off run, and the trigger storm, from a power and drop run of its own
-(``make power-storm``). For each it reads the drop and current files
+``checks/power_grid`` judges both peak workloads, BIST and the trigger storm,
+each at the slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V,
+-40 C) corners. The typical BIST results come from the whole sign-off run,
+whose own power and ir checks use the typical corner, and the five others
+from power and drop runs of their own (``make power-storm`` and ``make
+power-corners``), which set the sign-off configuration's ``supply_corner``.
+For each run the check reads the drop and current files
 (``ir/VDD.current.csv``, ``ir/VSS.current.csv`` and the voltage files) and
 the supply shapes of the database, and scales every current and drop by 1.25.
 The solver holds each instance at a fixed current in a resistive grid, so
-this gives the result at 1.25 times the workload's core-supply power, which is
-the sign-off power less the pads' (the IO supply carries the pads). The check
-fails when a rail drops by 2% of 1.2 V or more, or when a strap segment, via
-array or pad connection carries 70% or more of the technology LEF's DC limit
-for its layer (per um of width for wires, per cut for vias, with the cuts of
-an array counted together).
+this gives the result at 1.25 times the workload's core-supply power at that
+corner, which is the sign-off power less the pads' (the IO supply carries the
+pads). The check fails when a rail drops by 2% of the corner's own supply or
+more, or when a strap segment, via array or pad connection carries 70% or
+more of the technology LEF's DC limit for its layer (per um of width for
+wires, per cut for vias, with the cuts of an array counted together). It
+prints one row for each workload and corner and names the worst drop and
+the worst density.
 
-It exits with 2 when a file is missing, a line cannot be read, a layer has no
-limit, the two runs read different databases, or the solver's total power
-differs from the core-supply power by more than 1%. The solver's files carry
-no via names, so each via current is given to the nearest via within 10 um,
-and rows of single cuts are taken as one array. Cell and SRAM pins are listed
-but not judged. ``make check-power-grid-bad`` gives each workload in turn
-currents 20 times the real ones and drops 10 times the real ones, beside the
-other workload's real results, and passes only when all four cases fail.
-``make drop-pictures`` draws the static drop of each rail at the worse
-workload.
+It exits with 2 when a run is missing for any workload and corner, a run was
+made at another corner than its label, a file is missing, a line cannot be
+read, a layer has no limit, the runs read different databases, or the
+solver's total power differs from the core-supply power by more than 1%. The
+solver's files carry no via names, so each via current is given to the
+nearest via within 10 um, and rows of single cuts are taken as one array.
+Cell and SRAM pins are listed but not judged. The solver takes the kit's
+resistances at every corner, so the metal's higher resistance at 125 C is
+left out. ``make check-power-grid-bad`` gives one run at a time currents 20
+times the real ones or drops 10 times the real ones, beside the other five
+runs' real results, in six cases (BIST and storm at the typical corner each
+way, BIST drops at the slow corner and storm currents at the fast corner),
+and passes only when all six fail. ``make drop-pictures`` draws the static
+drop of each rail for the worse workload at the typical corner, or at another
+corner where its drop is a larger share of that corner's supply.
+
+Output link window
+------------------
+
+``checks/link_window.tcl`` measures the window of the output link at the
+pins on the routed chip, one session a corner with that corner's libraries
+and extracted parasitics, the func constraints, propagated clocks, the
+constraints' derates and 10 pF on every pin. For each of the 17 data and
+valid pins it takes the earliest data arrival against the latest arrival of
+``link_out_clk`` at its pin at the fast corner, and the latest data arrival
+against the earliest clock arrival at the slow corner. It fails when a pin
+changes before the clock's rising edge or settles later than the period less
+the 5.0 ns output budget, and exits with 2 when a pin, the clock or an
+arrival is missing. ``make link-window-bad`` delays the forwarded clock's pad
+by 5 ns at the fast corner, and passes only when the check fails. The
+integration notes give the windows of both chips.

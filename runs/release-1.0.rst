@@ -9,7 +9,9 @@ project's own checks on the final netlist and the whole sign-off run with
 pictures were then committed as 8076dc3, which changes nothing that is built,
 and ``make release`` (``signoff run signoff/minorca.toml --release``) judged
 the same build folder from a checkout of 8076dc3 and gave SIGNOFF PASS, with
-nothing open. The tag ``v1.0`` is on 8076dc3.
+nothing open. Release 1.0 is named by these two commits: 9a702dc, from which
+the chip was built, and 8076dc3, which holds its record. The repository
+carries no tag for it.
 
 Durations
 ---------

@@ -21,3 +21,4 @@ scan-enable-timing,2026-12-23,9b24fe7+,detailed route and repair with scan_en ti
 release-1.0,2026-12-23,9a702dc,whole sign-off from an empty build folder: SIGNOFF PASS,0.151,0.000,0.079,72,0,1918481,112397
 compact-pads-90,2026-12-24,a8cdc56,derivative: detailed route and repair with east pads 90 um apart (flow timing),0.06,0.000,0.08,95,0,1926399,112699
 compact-pads-88,2026-12-24,c024406,derivative: detailed route and repair with link pads 88 um apart (flow timing),0.49,0.000,0.09,164,0,1921141,112163
+supply-corners,2026-12-24,a8cdc56,released chip: power and drop of both workloads at three corners,,,,,,,
