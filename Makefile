@@ -51,7 +51,11 @@ $(NETLIST): $(STAMPS)/synth.sha
 # layout stages
 # Each stage reads the database of the one before and writes its own under build/flow.
 # $(call layout_stage,NAME,SCRIPT,INPUTS)
-FLOW_ENV = FLOW_CHIP=$(CHIP) FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+# A layout stage repeats exactly only at a fixed thread count, so each chip pins its own.
+LAYOUT_THREADS_minorca := 8
+LAYOUT_THREADS_minorca_compact := 6
+LAYOUT_THREADS := $(LAYOUT_THREADS_$(CHIP))
+FLOW_ENV = FLOW_CHIP=$(CHIP) FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) THREADS=$(LAYOUT_THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 define layout_stage
 $(eval $(call stamp,$(1),$(2) $(3)))
 $(FLOW_DIR)/$(1).odb: $(STAMPS)/$(1).sha
