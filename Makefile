@@ -55,6 +55,11 @@ $(NETLIST): $(STAMPS)/synth.sha
 LAYOUT_THREADS_minorca := 8
 LAYOUT_THREADS_minorca_compact := 6
 LAYOUT_THREADS := $(LAYOUT_THREADS_$(CHIP))
+
+# the derivative's denser core needs denser Metal2 and GatPoly fill to meet the global minimums
+FILL_DENSE_minorca := 0
+FILL_DENSE_minorca_compact := 1
+FILL_DENSE := $(FILL_DENSE_$(CHIP))
 FLOW_ENV = FLOW_CHIP=$(CHIP) FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) THREADS=$(LAYOUT_THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 define layout_stage
 $(eval $(call stamp,$(1),$(2) $(3)))
@@ -230,7 +235,7 @@ $(FLOW_DIR)/final.gds: $(STAMPS)/gds.sha
 	  $(KIT_LAYOUT_RUN)/sealring.py -rd width=$$side -rd height=$$side -rd input=$(GDS_DIR)/merged.gds \
 	  -rd output=$(GDS_DIR)/sealed.gds > $(GDS_DIR)/sealring.log 2>&1 || { tail -n 30 $(GDS_DIR)/sealring.log; exit 1; }
 	klayout -zz -r flow/gds_fill.py -rd input_file=$(GDS_DIR)/sealed.gds -rd def_file=$(FLOW_DIR)/final.def -rd top=$(TOP) \
-	  -rd threads=$(GDS_THREADS) -rd output=$@ > $(GDS_DIR)/fill.log 2>&1 || { tail -n 30 $(GDS_DIR)/fill.log; exit 1; }
+	  -rd threads=$(GDS_THREADS) -rd dense=$(FILL_DENSE) -rd output=$@ > $(GDS_DIR)/fill.log 2>&1 || { tail -n 30 $(GDS_DIR)/fill.log; exit 1; }
 
 include flow/handoff.mk
 include flow/tree_report.mk

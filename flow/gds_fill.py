@@ -7,14 +7,22 @@ import pya
 um = 1000
 tile_size = 200 * um
 workers = int(globals().get("threads", 4))
+dense = globals().get("dense", "0") == "1"
 
 # fill on datatype 22: keep-out from drawn shapes of the same layer, then (width, height, space)
 # for each pass, the largest first, each in what the passes before it left
 lower = [(3.6, 3.6, 0.9), (1.8, 1.8, 0.6), (1.0, 1.0, 0.6)]
 upper = [(8.0, 8.0, 3.5), (5.0, 5.0, 3.5)]
+metal2 = [(3.8, 3.8, 0.7), (1.8, 1.8, 0.6), (1.0, 3.0, 0.5), (1.0, 1.0, 0.5)]
+# The compact derivative's denser core leaves less room for fill, and its Metal2 and
+# GatPoly reached only 33.5% and 14.7% of the die with these settings, against minimum
+# global densities of 35% and 15%. Its fill packs Metal2 at the filler's minimum space
+# (0.42 um) and gives each Activ square a GatPoly bar of 3.0 um instead of 1.4 um.
+if dense:
+    metal2 = [(3.8, 3.8, 0.42), (1.8, 1.8, 0.42), (1.0, 3.0, 0.42), (1.0, 1.0, 0.42)]
 fills = {
     "Metal1": (8, 0.5, lower),
-    "Metal2": (10, 0.5, [(3.8, 3.8, 0.7), (1.8, 1.8, 0.6), (1.0, 3.0, 0.5), (1.0, 1.0, 0.5)]),
+    "Metal2": (10, 0.5, metal2),
     "Metal3": (30, 0.5, lower),
     "Metal4": (50, 0.5, lower),
     "Metal5": (67, 0.5, lower),
@@ -92,8 +100,12 @@ for region in outlines.values():
     region.merge()
 
 # Activ square and GatPoly bar side by side, so that no GatPoly fill crosses Activ fill
-front_cell = fill_cell("fill_activ_gatpoly", [((1, 22), box_um(0.6, 0.8, 4.0, 4.2)), ((5, 22), box_um(4.4, 0.8, 5.8, 4.2))])
-front_footprint = box_um(0, 0, 6.4, 5.0)
+if dense:
+    front_cell = fill_cell("fill_activ_gatpoly", [((1, 22), box_um(0.6, 0.8, 4.0, 4.2)), ((5, 22), box_um(4.4, 0.6, 7.4, 4.4))])
+    front_footprint = box_um(0, 0, 8.0, 5.0)
+else:
+    front_cell = fill_cell("fill_activ_gatpoly", [((1, 22), box_um(0.6, 0.8, 4.0, 4.2)), ((5, 22), box_um(4.4, 0.8, 5.8, 4.2))])
+    front_footprint = box_um(0, 0, 6.4, 5.0)
 front_keep = round((front_halo - 0.6) * um)
 front_outlines = outlines["all"].sized(front_keep)
 
