@@ -358,6 +358,34 @@ every input must be driven or tied on the board. In operation ``test_mode``
 and ``scan_en`` are tied low, and ``bist_en`` is low unless the memory BIST
 is wanted.
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative has the same pads in the same order on a 2,885.76 um
+die, each with its bond pad 105 um in from the die edge. Its bond pad
+positions, slot by slot in the order of the tables above and in um from the
+die's south-west corner, come from its routed chip in release 1.1. The east
+edge's link pads stand 88 um apart, its smallest pitch.
+
+.. list-table:: Bond pad positions of the compact derivative
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - positions of slots 1 onward
+   * - west
+     - 381, 482, 583, 684, 785, 886, 987, 1088, 1190, 1291, 1392, 1493, 1594,
+       1695, 1796, 1897, 1999, 2100, 2201, 2302, 2403, 2504
+   * - north
+     - 402, 524, 647, 769, 892, 1014, 1136, 1259, 1381, 1504, 1626, 1748,
+       1871, 1993, 2116, 2238, 2360, 2483
+   * - east
+     - 881, 969, 1057, 1145, 1233, 1321, 1409, 1497, 1585, 1673, 1865, 2050,
+       2235, 2420
+   * - south
+     - 403, 526, 649, 772, 896, 1019, 1142, 1265, 1389, 1512, 1635, 1758,
+       1882, 2005
+
 Supplies and bonding
 ~~~~~~~~~~~~~~~~~~~~
 

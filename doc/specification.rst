@@ -570,5 +570,23 @@ estimate was 32,000 cells. The excess is per-channel state of the trigger
 path that the estimate left out and the heap's parallel compares, as the cell-count
 record breaks down by unit.
 
+The compact derivative (``minorca_compact``) is the same RTL, netlist,
+SRAMs, pad order, clocks and modes in a die of at most 8,330,000
+um\ :sup:`2`, its own locked limit in place of the outline's. Its core is
+2,205.12 um and its die 2,885.76 um square (8,327,611 um\ :sup:`2`), and
+its floorplan is derived in the floorplan chapter (Compact derivative).
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - compact derivative
+   * - core less reserve
+     - 4,772,554 um\ :sup:`2`
+   * - routed, release 1.1
+     - 1,921,141 um\ :sup:`2` of standard cells, 112,163 placed cells,
+       utilization 65.05% (94,772 cells after synthesis as sign-off counts
+       them)
+
 The level is flat, so the chip is timed, powered and checked in one
 database, and flat timing across a hierarchy does not arise.
