@@ -257,8 +257,10 @@ shapes inside cells, which the check lists and does not judge, reach 47.8%
 under BIST at a hold buffer beside the west ring.
 
 The pictures show the static drop over the core at 1.25 times the BIST
-power, from ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of the whole
-sign-off run. Each 10 um tile takes the colour of its worst cell pin, and the
+power. This run drew them from ``ir/VDD.voltage.csv`` and
+``ir/VSS.voltage.csv`` of the whole sign-off run at the typical corner. Since
+release 1.1 they are drawn from BIST at the fast corner, the deepest drop at
+any corner (run record "Supply at three corners"). Each 10 um tile takes the colour of its worst cell pin, and the
 SRAMs, whose own nodes are left out, the analog reserve and the net's pads are
 drawn in outline or blue. ``make drop-pictures`` draws both from the worse
 workload, which it finds itself.
