@@ -22,3 +22,6 @@ release-1.0,2026-12-23,9a702dc,whole sign-off from an empty build folder: SIGNOF
 compact-pads-90,2026-12-24,a8cdc56,derivative: detailed route and repair with east pads 90 um apart (flow timing),0.06,0.000,0.08,95,0,1926399,112699
 compact-pads-88,2026-12-24,c024406,derivative: detailed route and repair with link pads 88 um apart (flow timing),0.49,0.000,0.09,164,0,1921141,112163
 supply-corners,2026-12-24,a8cdc56,released chip: power and drop of both workloads at three corners,,,,,,,
+release-1.1-minorca,2026-12-24,74d4d05,released chip: whole sign-off from an empty build folder: SIGNOFF PASS,0.151,0.000,0.079,72,0,1918481,112397
+release-1.1-compact-first,2026-12-24,d489926,derivative: whole sign-off from an empty build folder (28 passed; drc failed on global Metal2 and GatPoly density),0.697,0.000,0.077,164,0,1921141,112163
+compact-fill-drc,2026-12-24,f34dbd4,derivative: denser fill, sign-off drc alone: 3 of 3 passed,,,,,0,,
