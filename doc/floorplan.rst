@@ -738,6 +738,10 @@ the limits, and a denser mesh would take signal tracks that the higher cell
 density needs. The east supply pads stand about 460 um lower than in the
 released chip, further from the east heap strip, so the drop is measured on
 the derivative's own grid rather than taken from this table (Checks, supply).
+Measured on release 1.1 at 1.25 times, the worst drop is 0.657% (VSS, BIST at
+the fast corner) and the worst density 50.3% of the DC limit, on a VSS
+Metal1 rail beside the west ring, against the released chip's 0.676% and
+46.5% at the same corner (run record "Release 1.1").
 Over each SRAM, the Metal5 straps (2 um every 20 um a net) leave about 36 of
 the 48 Metal5 tracks in every 20 um free, and the TopMetal1 straps (4 um
 every 60 um a net) leave about 12 of the 18 TopMetal1 tracks in every 60 um
