@@ -186,7 +186,10 @@ chip's 39.9%. The drop is at most 0.657%, about the released chip's, and the
 worst rail now lies beside the west ring. On the same layout, in an earlier
 checkout, the tree report met the SRAM clock rule at every corner (least
 lead 119 ps, heap level 9, fast corner) and the output link window was
-0.306 ns earliest change and 3.579 ns latest settling.
+0.306 ns earliest change and 3.579 ns latest settling. The placed timing,
+tree report, output link window and pictures in runs/minorca_compact were
+made on the working build folder's copy of that layout, whose DEF equals the
+release build's, and give the same figures.
 
 The second whole sign-off run (``make -j3 signoff CHIP=minorca_compact
 THREADS=8``) started at 09:22 in the same build folder, whose GDS had been
