@@ -16,3 +16,20 @@ minorca,setup_slack_ns,0.151232
 minorca,synth_cells,94772
 minorca,timed_endpoints,168848
 minorca,wire_length_um,7.33611e+06
+minorca_compact,bench_bist_cycles,5182
+minorca_compact,bench_core_cycles_per_segment,4
+minorca_compact,bench_ideal_cycles_per_segment,4
+minorca_compact,cell_area_um2,1.92114e+06
+minorca_compact,core_area_um2,4.85951e+06
+minorca_compact,die_area_um2,8.32761e+06
+minorca_compact,excepted_endpoints,99188
+minorca_compact,exceptions,21
+minorca_compact,hold_slack_ns,0.077041
+minorca_compact,max_delays_ns,238.474
+minorca_compact,multicycles,3
+minorca_compact,period_ns,8.474
+minorca_compact,power_mw,136.686
+minorca_compact,setup_slack_ns,0.696708
+minorca_compact,synth_cells,94772
+minorca_compact,timed_endpoints,168848
+minorca_compact,wire_length_um,7.44155e+06
