@@ -194,8 +194,25 @@ release build's, and give the same figures.
 The second whole sign-off run (``make -j3 signoff CHIP=minorca_compact
 THREADS=8``) started at 09:22 in the same build folder, whose GDS had been
 redrawn with the denser fill at f34dbd4, from the same checkout moved to
-04e1f02. Its result and the derivative's release run are not yet in this
-record.
+04e1f02. It gave SIGNOFF PASS::
+
+    PASS  lock         3 of 3 items passed
+    PASS  slack        78 of 78 items passed, 674 s
+    PASS  drc          3 of 3 items passed, 2483 s
+    PASS  lvs          27 of 27 items passed, 3846 s
+    PASS  goals        2 of 2 items passed, 0 s
+    figures: bench_ideal_cycles_per_segment=4 bench_core_cycles_per_segment=4
+      bench_bist_cycles=5182 synth_cells=94772 die_area_um2=8.3276e+06
+      core_area_um2=4.8595e+06 cell_area_um2=1.9211e+06 wire_length_um=7.4415e+06
+      power_mw=136.69 period_ns=8.474 setup_slack_ns=0.69671 hold_slack_ns=0.077041
+      timed_endpoints=1.6885e+05 exceptions=21 excepted_endpoints=99188
+      max_delays_ns=238.47 multicycles=3
+    SIGNOFF PASS minorca_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures equal the first run's, and d8e33c9 commits them to
+runs/signoff.csv. The release run of the derivative (``make release
+CHIP=minorca_compact`` from d8e33c9 on the same build folder) started at
+10:35 and is not yet in this record.
 
 Not run or not judged
 ---------------------
