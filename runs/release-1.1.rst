@@ -196,7 +196,7 @@ THREADS=8``) started at 09:22 in the same build folder, whose GDS had been
 redrawn with the denser fill at f34dbd4, from the same checkout moved to
 04e1f02. It gave SIGNOFF PASS::
 
-    PASS  lock         3 of 3 items passed
+    PASS  lock         3 of 3 items passed, 0 s
     PASS  slack        78 of 78 items passed, 674 s
     PASS  drc          3 of 3 items passed, 2483 s
     PASS  lvs          27 of 27 items passed, 3846 s
