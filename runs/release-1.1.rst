@@ -212,7 +212,16 @@ redrawn with the denser fill at f34dbd4, from the same checkout moved to
 Its figures equal the first run's, and d8e33c9 commits them to
 runs/signoff.csv. The release run of the derivative (``make release
 CHIP=minorca_compact`` from d8e33c9 on the same build folder) started at
-10:35 and is not yet in this record.
+10:35 and gave SIGNOFF PASS with nothing open::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  lvs          27 of 27 items passed, 3545 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS minorca_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The rest of its make signoff (power runs at three corners, supply check and
+its six bad twins, tree report, output link window and their bad twins)
+passed on the same build with the figures given above.
 
 Not run or not judged
 ---------------------

@@ -26,3 +26,4 @@ release-1.1-minorca,2026-12-24,74d4d05,released chip: whole sign-off from an emp
 release-1.1-compact-first,2026-12-24,d489926,derivative: whole sign-off from an empty build folder (28 passed; drc failed on global Metal2 and GatPoly density),0.697,0.000,0.077,164,0,1921141,112163
 compact-fill-drc,2026-12-24,f34dbd4,derivative: denser fill, sign-off drc alone: 3 of 3 passed,,,,,0,,
 release-1.1-compact,2026-12-24,04e1f02,derivative: whole sign-off with denser fill: SIGNOFF PASS,0.697,0.000,0.077,164,0,1921141,112163
+release-1.1-compact-bars,2026-12-24,d8e33c9,derivative: release bars: SIGNOFF PASS,0.697,0.000,0.077,164,0,1921141,112163
