@@ -1,5 +1,3 @@
-design = "design.json"
-
 # the technology and cell views that the flow reads
 [platform]
 lef = [
@@ -9,11 +7,6 @@ lef = [
 
 [routing]
 top_layer = "TopMetal2"
-
-# The kit's deck as at a release, which leaves out its extra rules over 10,000 cells.
-# They run on one core and take over an hour on this die.
-[decks]
-extra_rules = false
 
 # modes, the main one first
 [[mode]]

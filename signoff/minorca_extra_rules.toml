@@ -1,0 +1,15 @@
+# the kit's extra DRC rules on the release GDS, which the release deck leaves out
+# over 10,000 cells; run alone with --only drc
+include = ["signoff/minorca.limits.toml", "signoff/minorca_common.toml", "signoff/workload_bist.toml"]
+design = "design.json"
+
+[vars]
+supply_corner = "typ_1p20V_25C"
+
+[decks]
+extra_rules = true
+
+[files]
+synth = "build/synth/minorca_chip.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
