@@ -1,7 +1,8 @@
 TOP := minorca_chip
 
-# the chip to build: minorca, the released chip, or minorca_compact, its derivative
-# in a smaller die, each with its own build folder, run records and sign-off
+# the chip to build: minorca, the released chip; minorca_compact, its derivative
+# in a smaller die; or minorca_eco1, revision 2 of the released chip by ECO on its
+# routed database. Each has its own build folder, run records and sign-off.
 CHIP ?= minorca
 ifeq ($(CHIP),minorca)
 BUILD := build
@@ -15,6 +16,16 @@ FLOW_DIR := $(BUILD)/flow
 EQUIV_DIR := $(BUILD)/equiv
 STAMPS := $(BUILD)/stamps
 THREADS ?= 6
+
+# Revision 2 is built from copies of the RTL, model and bench with the patches
+# under eco/ applied, and is laid out with the released chip's settings.
+LAYOUT_CHIP := $(CHIP)
+ifeq ($(CHIP),minorca_eco1)
+ECO_SOURCE := $(BUILD)/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(sort $(wildcard rtl/*.sv)))
+LAYOUT_CHIP := minorca
+endif
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 CONSTRAINT_FILES := $(sort $(wildcard constraints/*.sdc))
@@ -38,6 +49,22 @@ $(STAMPS)/$(1).sha: FORCE $(filter $(BUILD)/%,$(2))
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+# patched sources of revision 2
+ifeq ($(CHIP),minorca_eco1)
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/patched
+
+$(eval $(call stamp,eco_source,$(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/unit/*)) $(ECO_PATCHES)))
+$(ECO_SOURCE)/patched: $(STAMPS)/eco_source.sha
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl model tb $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
+	touch $@
+
+$(RTL_FILES): $(ECO_SOURCE)/patched ;
+endif
+
 # synthesis
 .PHONY: synth
 synth: $(NETLIST)
@@ -54,13 +81,13 @@ $(NETLIST): $(STAMPS)/synth.sha
 # A layout stage repeats exactly only at a fixed thread count, so each chip pins its own.
 LAYOUT_THREADS_minorca := 8
 LAYOUT_THREADS_minorca_compact := 6
-LAYOUT_THREADS := $(LAYOUT_THREADS_$(CHIP))
+LAYOUT_THREADS := $(LAYOUT_THREADS_$(LAYOUT_CHIP))
 
 # the derivative's denser core needs denser Metal2 and GatPoly fill to meet the global minimums
 FILL_DENSE_minorca := 0
 FILL_DENSE_minorca_compact := 1
-FILL_DENSE := $(FILL_DENSE_$(CHIP))
-FLOW_ENV = FLOW_CHIP=$(CHIP) FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) THREADS=$(LAYOUT_THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+FILL_DENSE := $(FILL_DENSE_$(LAYOUT_CHIP))
+FLOW_ENV = FLOW_CHIP=$(LAYOUT_CHIP) FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) THREADS=$(LAYOUT_THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 define layout_stage
 $(eval $(call stamp,$(1),$(2) $(3)))
 $(FLOW_DIR)/$(1).odb: $(STAMPS)/$(1).sha
@@ -68,7 +95,7 @@ $(FLOW_DIR)/$(1).odb: $(STAMPS)/$(1).sha
 	$(FLOW_ENV) $(LAYOUT_RUN) $(2) > $(FLOW_DIR)/$(1).log 2>&1 || { tail -n 30 $(FLOW_DIR)/$(1).log; exit 1; }
 endef
 
-SETTINGS := flow/settings/common.tcl flow/settings/chips/$(CHIP).tcl
+SETTINGS := flow/settings/common.tcl flow/settings/chips/$(LAYOUT_CHIP).tcl
 $(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(SETTINGS) flow/settings/floorplan.tcl $(NETLIST)))
 $(eval $(call layout_stage,2_pads,flow/pads.tcl,$(SETTINGS) flow/settings/floorplan.tcl $(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_macros,flow/macros.tcl,$(SETTINGS) flow/settings/floorplan.tcl flow/settings/macros.tcl $(FLOW_DIR)/2_pads.odb))
