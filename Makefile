@@ -96,6 +96,7 @@ $(FLOW_DIR)/$(1).odb: $(STAMPS)/$(1).sha
 endef
 
 SETTINGS := flow/settings/common.tcl flow/settings/chips/$(LAYOUT_CHIP).tcl
+ifneq ($(CHIP),minorca_eco1)
 $(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(SETTINGS) flow/settings/floorplan.tcl $(NETLIST)))
 $(eval $(call layout_stage,2_pads,flow/pads.tcl,$(SETTINGS) flow/settings/floorplan.tcl $(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_macros,flow/macros.tcl,$(SETTINGS) flow/settings/floorplan.tcl flow/settings/macros.tcl $(FLOW_DIR)/2_pads.odb))
@@ -105,6 +106,7 @@ $(eval $(call layout_stage,6_global,flow/global_place.tcl,$(SETTINGS) flow/setti
 $(eval $(call layout_stage,7_stitch,flow/scan_stitch.tcl,$(SETTINGS) flow/settings/scan.tcl $(FLOW_DIR)/6_global.odb))
 $(eval $(call layout_stage,8_place,flow/detail_place.tcl,$(SETTINGS) flow/settings/place.tcl flow/fanout_trees.tcl flow/settings/trees.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/7_stitch.odb))
 $(FLOW_DIR)/8_place.def $(FLOW_DIR)/8_place.v: $(FLOW_DIR)/8_place.odb ;
+endif
 
 .PHONY: floorplan pads macros scan-swap grid global-place scan-stitch place
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -220,10 +222,44 @@ ci-early: $(FLOW_DIR)/8_place.def
 
 # clock tree, routing and finishing
 ROUTE_SETTINGS := $(SETTINGS) flow/settings/place.tcl flow/modes.tcl
+ifneq ($(CHIP),minorca_eco1)
 $(eval $(call layout_stage,9_cts,flow/cts.tcl,$(ROUTE_SETTINGS) flow/settings/cts.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/8_place.odb))
 $(eval $(call layout_stage,10_groute,flow/global_route.tcl,$(ROUTE_SETTINGS) flow/settings/route.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/9_cts.odb))
 $(eval $(call layout_stage,11_route,flow/route.tcl,$(ROUTE_SETTINGS) flow/settings/route.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/10_groute.odb))
 $(eval $(call layout_stage,12_eco,flow/eco.tcl,$(ROUTE_SETTINGS) tools/hooks/extract_routed.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/finish.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/11_route.odb))
+else
+# Revision 2 starts from the released chip's database before fill, which make
+# brings up to date first.
+BASE_FLOW := build/flow
+FLOW_ENV += ECO_BASE_DIR=$(BASE_FLOW)
+$(BASE_FLOW)/12_eco.odb: FORCE
+	$(MAKE) CHIP=minorca eco
+
+$(eval $(call layout_stage,12_eco,flow/revision2.tcl,$(ROUTE_SETTINGS) flow/settings/cts.tcl flow/settings/route.tcl flow/settings/finish.tcl flow/settings/revision2.tcl $(CONSTRAINT_FILES) $(NETLIST) $(BASE_FLOW)/12_eco.odb $(BASE_FLOW)/scan_chains.txt))
+$(STAMPS)/12_eco.sha: $(BASE_FLOW)/12_eco.odb
+$(FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/start.def: $(FLOW_DIR)/12_eco.odb ;
+
+# The frozen check's exceptions name every cell that the stage removed. The list is
+# committed, since the sign-off configuration includes it, and make signoff fails
+# when the stage's list differs from it.
+ECO_EXCEPT := eco/frozen_except.toml
+.PHONY: eco-except eco-except-check
+eco-except: $(FLOW_DIR)/12_eco.odb flow/frozen_except.tcl
+	tclsh flow/frozen_except.tcl $(FLOW_DIR)/12_eco_removed.txt > $(ECO_EXCEPT)
+
+eco-except-check: $(FLOW_DIR)/12_eco.odb flow/frozen_except.tcl
+	tclsh flow/frozen_except.tcl $(FLOW_DIR)/12_eco_removed.txt > $(FLOW_DIR)/frozen_except.toml
+	@if cmp -s $(FLOW_DIR)/frozen_except.toml $(ECO_EXCEPT); then \
+	  echo "eco-except-check: the committed exceptions match the layout stage's removed cells"; \
+	else \
+	  echo "eco-except-check: $(ECO_EXCEPT) differs from the layout stage's list; run make CHIP=$(CHIP) eco-except"; exit 1; \
+	fi
+
+# the start of the ECO as OpenROAD and sign-off read it
+$(eval $(call stamp,start_db,flow/start_db.tcl $(SETTINGS) $(FLOW_DIR)/start.def))
+$(FLOW_DIR)/start.odb: $(STAMPS)/start_db.sha
+	$(FLOW_ENV) openroad -no_init -threads $(THREADS) -exit flow/start_db.tcl > $(FLOW_DIR)/start_db.log 2>&1 || { tail -n 30 $(FLOW_DIR)/start_db.log; exit 1; }
+endif
 $(eval $(call layout_stage,13_finish,flow/finish.tcl,$(ROUTE_SETTINGS) flow/settings/finish.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/12_eco.odb))
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/13_finish.odb ;
 

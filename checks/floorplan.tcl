@@ -27,7 +27,12 @@ read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
 }
-read_def $build_dir/8_place.def
+# the placed design, or the layout that CHECK_DEF names (an ECO's final DEF)
+set check_def $build_dir/8_place.def
+if {[info exists ::env(CHECK_DEF)] && $::env(CHECK_DEF) ne ""} {
+  set check_def $::env(CHECK_DEF)
+}
+read_def $check_def
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
