@@ -11,7 +11,10 @@ signed-off chip, and R23 to R25 from the review of the RTL change that R22
 asked for, by one reviewer who had the requirements, the specification and
 the change. R26 to R33 come from the review of the compact derivative's
 floorplan (Floorplan, power and clocking, Compact derivative), by one
-reviewer who had the requirements, the specification and that section.
+reviewer who had the requirements, the specification and that section. R34
+to R41 come from the review of revision 2 (ECO chapter), by one reviewer who
+had the requirements, the specification and the interface chapter with
+revision 2 in them, and the plan of the ECO.
 Where a fix belongs in the specification, the specification was checked
 for it. The last column names the testbench run (by its plusargs), model or
 flow check that covers the case.
@@ -382,3 +385,77 @@ flow check that covers the case.
        the 4.1 ns of pad delay is inside the timed paths and the measured
        output window.
      - sign-off electrical check; output link window (both chips)
+   * - R34
+     - Revision 2. The new flops were to follow the nearest scan flop of any
+       kind. The ring side's response flops stand beside the register file,
+       so a ring_clk flop could have been chosen, putting 16 core_clk flops
+       into chain 7 with no lockup latch.
+     - major
+     - The insertion point is a flop clocked from the same ``core_clk``
+       leaves as the new flops, not a synchronizer stage, whose output feeds
+       one scan input. The chosen one is
+       ``u_watermark.taken_time[27]`` on chain 2.
+     - scan shift check on the final netlist of revision 2, and sign-off
+       hold timing in shift
+   * - R35
+     - Revision 2. Each new flop adds a sink to a ``core_clk`` leaf, so the
+       leaf's other sinks see more clock delay, which can take an endpoint
+       with little hold or setup slack negative. Repair holds every start
+       cell and could not mend it.
+     - major
+     - Sign-off timing covers every endpoint at the slow and fast corners on
+       the extracted layout, and the run record gives the change of arrival
+       at the seven touched leaves. Were an endpoint to fail, its data net
+       would be opened to repair.
+     - sign-off slack and clocks checks of revision 2; run record
+       "Revision 2 by ECO"
+   * - R36
+     - Revision 2. The goals of at most 900 cells added and 650 removed
+       seemed tight against 133 synthesis buffers left out of the copy and
+       long wires that repair buffers again.
+     - minor
+     - None to the goals. The stage gave 826 cells added and 531 removed,
+       and the run record splits them by kind.
+     - sign-off goals check of revision 2
+   * - R37
+     - Revision 2. Chain 2 grows from 2,517 to 2,533 flops, which a tester
+       sees, while the chapters said the revisions differ only in the
+       register map.
+     - minor
+     - The specification, interface chapter and integration notes give the
+       chain lengths of each revision.
+     - scan shift check of revision 2 with its chain list
+   * - R38
+     - Revision 2. The plan gave no priority between a loss and a clear, and
+       did not say which cycle is the loss's, so model and testbench could
+       disagree for a clear one cycle after the loss.
+     - minor
+     - The flag's next state is stated (a loss wins), and the interface
+       chapter defines the loss's cycle as the one at whose end the flag is
+       set, two cycles before ``LOCK_LOSSES`` counts it.
+     - testbench run ``+test=lock_lost``; mutants of the patched RTL
+   * - R39
+     - Revision 2. A clear whose answer is lost on the ring and is sent again
+       clears a loss that came between the two, which ``LOCK_LOSSES``
+       counts and ``LOCK_LOST`` never shows.
+     - minor
+     - The interface chapter tells firmware not to send a lost clear again,
+       and to read the register and clear only what it read.
+     - none in the chip; a rule for firmware
+   * - R40
+     - Revision 2. The plan did not name its start database, and release
+       1.1 holds two layouts of revision 1.
+     - minor
+     - The ECO chapter names the released chip (full-size die) as built by
+       make from the repository, and keeps the compact derivative at
+       revision 1.
+     - sign-off frozen check of revision 2 against that start
+   * - R41
+     - Revision 2. The list of changed registers leaves out the flop after
+       the insertion point, whose scan input changes, and the repair's modes
+       were not stated, so the new scan links might get no hold repair.
+     - minor
+     - The functional comparison of sign-off holds ``scan_en`` low, where
+       that flop does not change. Repair fixes hold in scan shift, as in the
+       base flow, and the new scan links are timed there.
+     - sign-off equiv and slack checks of revision 2; scan shift check

@@ -730,6 +730,12 @@ section Results).
 A full load or unload takes 2,517 shift cycles, 100.7 us at the tester's
 40 ns.
 
+Revision 2 has 16,290 scan flops. Its 16 flag flops join chain 2 after
+``u_core.u_trigger_path.u_watermark.taken_time[27]``, so chain 2 holds 2,533
+flops and a full load or unload takes 2,533 shift cycles (101.3 us). The other
+chains are as above. The chain list of revision 2 is written by its layout
+stage (ECO chapter).
+
 The scan flops' enable, the clock gates' test enable, the SRAM disable and
 the select of the scan output multiplexers are one net, ``test_mode`` and
 ``scan_en`` together. ``scan_en`` alone therefore does nothing while

@@ -308,8 +308,8 @@ Registers are 32 bits wide and lie in the core clock domain. Unused bits read
    * - 0x00
      - ``ID``
      - RO
-     - 0x4D540001
-     - chip identifier and version
+     - see below
+     - chip identifier and revision
    * - 0x01
      - ``STATUS``
      - RO
@@ -340,6 +340,12 @@ Registers are 32 bits wide and lie in the core clock domain. Unused bits read
      - RW
      - 0
      - no function
+   * - 0x07
+     - ``LOCK_LOST``
+     - RW1C
+     - 0
+     - bits 15:0, channel lost lock since the bit was last cleared
+       (revision 2 only)
    * - 0x10
      - ``SEGMENTS_OUT``
      - RO
@@ -415,6 +421,33 @@ The two link counters are kept in the link clock domain and reach the
 register file through synchronizers, so a read returns a value at most four
 core cycles old.
 
+Two revisions of the chip exist. They differ in the register map and in the
+length of one scan chain (integration notes, section Scan test).
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``ID``
+     - register map
+   * - 1
+     - 0x4D540001
+     - as above without ``LOCK_LOST``, so 0x07 answers status ``11``
+   * - 2
+     - 0x4D540002
+     - as above
+
+On revision 2, bit c of ``LOCK_LOST`` is set at every loss of lock of
+channel c, for exactly the causes that ``LOCK_LOSSES`` counts (specification,
+section Markers and lock). Firmware that polls ``LOCK_STATUS`` therefore also
+sees a channel that lost lock and locked again between two polls. A write
+clears each bit written as 1 and leaves each bit written as 0. It is answered
+with status ``01`` like a write to any writable register. Core reset clears
+every bit. Unlike a write to any other register, a repeated clear is not
+harmless. A clear whose answer was lost must not be sent again, since it
+would also clear a loss that came after the first one. Firmware reads
+``LOCK_LOST`` again and clears only the bits that it read.
+
 .. list-table:: BIST fail flag order (``HEAP_FLOP_LEVELS`` = 4)
    :header-rows: 1
 
@@ -445,6 +478,14 @@ Where requests meet
      - they leave in either order
    * - a register read in the cycle that its counter increments
      - either value is returned
+   * - a write of 1 to bit c of ``LOCK_LOST`` in the core cycle of a loss of
+       lock of channel c (revision 2), the loss's cycle being the one at
+       whose end the bit is set, two core cycles before ``LOCK_LOSSES``
+       counts it
+     - the bit stays set, so the loss is not missed
+   * - a read of ``LOCK_LOST`` in the core cycle that a bit is set
+       (revision 2)
+     - either value of that bit is returned
    * - a write of ``CHANNEL_ENABLE`` while records of that channel are in
        the core
      - a record decoded in or before the write's core cycle sees the old

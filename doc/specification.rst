@@ -14,6 +14,11 @@ cells, clocked at 118 MHz.
 Pins, records, the register ring and the register map are in the interface
 chapter. This chapter gives the behaviour behind them.
 
+Revision 2 adds one register to revision 1, ``LOCK_LOST``, which holds a flag
+for each channel that lost lock since firmware last cleared it, and reads a
+new ``ID``. It is made by ECO on revision 1's routed layout (ECO chapter).
+Everything else in this chapter holds for both revisions.
+
 Clock domains
 -------------
 
@@ -149,8 +154,9 @@ by at most 1/16 of it (integer division).
 * A locked channel loses lock when its next marker is not ``K + 1``, when the
   interval that the marker closes is not valid, when master marker ``K + 2``
   arrives before the channel's marker ``K + 1``, on a master marker error, or
-  when it is disabled. Each loss counts one ``LOCK_LOSSES``. A marker that
-  ends the lock starts a new acquisition.
+  when it is disabled. Each loss counts one ``LOCK_LOSSES`` and, on revision
+  2, sets the channel's bit of ``LOCK_LOST``. A marker that ends the lock
+  starts a new acquisition.
 
 A master marker out of sequence ends the lock of every locked channel and
 restarts every acquisition. At a loss of lock, every trigger of the channel
@@ -400,7 +406,8 @@ reached through their functional ports.
 
 Scan has eight chains, each in one clock domain, so no lockup latch is
 needed. Chains 0 to 5 are clocked by ``core_clk`` and split its flops
-evenly (2,516 or 2,517 each), chain 6 holds the ``link_clk`` flops (1,053)
+evenly (2,516 or 2,517 each, and 2,533 for chain 2 on revision 2), chain 6
+holds the ``link_clk`` flops (1,053)
 and chain 7 the ``ring_clk`` flops (123). No chain
 ends on a synchronizer's first stage.
 

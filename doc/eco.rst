@@ -1,0 +1,167 @@
+Revision 2 by ECO
+=================
+
+Revision 2 is revision 1 with the register ``LOCK_LOST`` and the ``ID``
+0x4D540002 (interface chapter, section Registers). It is made on the routed
+database of the released chip (``minorca``, the full-size die), before fill,
+so that all other cells, their places, the supply grid and the clock tree's
+cells stay as they were signed off. The compact derivative stays at revision
+1. The frozen RTL, scripts and constraints still build revision 1. Revision 2
+lives in patches and in one layout stage of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - file
+   * - RTL change
+     - ``eco/rtl.patch``
+   * - reference model and testbench
+     - ``eco/model.patch``, ``eco/tb.patch``
+   * - design file for sign-off
+     - ``eco/design.json``
+   * - layout stage
+     - ``flow/revision2.tcl``, settings in ``flow/settings/revision2.tcl``
+   * - sign-off
+     - ``signoff/minorca_eco1.toml``
+
+``make CHIP=minorca_eco1`` copies ``rtl/``, ``model/`` and ``tb/`` to
+``build/minorca_eco1/source`` and applies the patches there, synthesizes the
+patched RTL with the synthesis script of revision 1, brings the released
+chip's database up to date, and runs the layout stage on it. Fill, the GDS,
+extraction, hand-off views and every check then run as for revision 1, in
+``build/minorca_eco1``.
+
+Changed logic
+-------------
+
+The patch adds the flag register to the register file, and carries the
+record decode's registered flush requests, one per channel, out through the
+trigger path and the core to it. A flush request is exactly the event that
+``LOCK_LOSSES`` counts. In the flat netlist the port chain holds no cells, so
+the registers whose next state changes are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - next state
+     - fan-in cone in the patched netlist
+   * - ``u_reg_file.lock_lost[15:0]``, new
+     - ``flush_request[c] | (lock_lost[c] & ~clear[c])``, where ``clear[c]``
+       is a write strobe at 0x07 with data bit c, so a loss wins
+     - 65 cells and 6 buffers, ending at 58 register outputs
+   * - ``u_reg_file.response_data[15:0]``, ``u_reg_file.response_unknown``
+     - the read multiplexer, which gains address 0x07 and the new ``ID``
+       bits
+     - 610 cells and 127 buffers, ending at 594 register outputs
+
+Bits 31:16 of the response read 0 at 0x07 as before, so their cones do not
+change. In scan shift the flop that follows the new flops in their chain also
+takes a new scan input, which the functional comparison of sign-off leaves
+out and the scan shift check covers. The two cones share the address decode, so synthesis of the patched
+RTL gives 661 cells for both, leaving out 133 buffers, and 16 flops. Synthesis
+of the frozen RTL gives 508 cells that feed only the old response bits 15:0
+and the hit flag. These are the cells that the change removes, together with
+the repair buffers and antenna diodes that the database added on their nets.
+
+ECO stage
+---------
+
+The stage reads the patched netlist, finds the changed registers by their
+names, and walks each one's fan-in cone back to register, SRAM and port
+outputs, which keep their names in the database. The cone's cells are
+copied in under new names (prefix ``rev2_``), synthesis buffers left out. The
+old cones of the changed registers lose their loads when the registers take
+the new ones, and every cell that then drives nothing but antenna diodes is
+removed, in turn with the cells that fed only it.
+
+Placement
+~~~~~~~~~
+
+New cells are placed beside the logic they join, every start cell locked.
+Each starts at the mean of the cells that drive it and that it drives, found
+over 20 rounds since most of them are new, and is legalized into free sites
+within 150 um. The register file's response flops stand at x 2,186 to 2,219
+um, y 1,546 to 1,588 um, and the flush request flops at x 1,483 um, y 1,138
+to 1,164 um, so the flag flops fall between the two, near the register file,
+whose read multiplexer reads them. Core utilization is 52%, and the removed
+cells free sites in the same area.
+
+Clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+The flag flops run on the free-running ``core_clk`` and are reset by the core
+reset, like the event counters. Each joins the nearest leaf of the
+``core_clk`` tree with room (leaves take 8 sinks at most); those leaf
+buffers are the clock taps that the frozen check names. The reset pin joins
+the nearest net of the core reset tree with room. Every leaf of the
+scan-enable tree already drives 8 flops, so the scan-enable pins take new
+leaf buffers (``sg13g2_buf_2``), each of which joins the nearest scan-enable
+net with room.
+
+The 16 flops are scan flops (``sg13g2_sdfrbpq_1``). They form one run, in
+order of distance, inserted after the scan flop nearest to them that is
+clocked from the same ``core_clk`` leaves, is not a synchronizer stage, and
+whose output feeds one scan input alone. The chain therefore keeps one clock
+and needs no lockup latch. The stage writes the chain list of revision 2 with
+that chain 16 flops longer, and the integration notes give the lengths.
+
+Each new flop adds a sink to its clock leaf, so the leaf's other sinks see
+a few picoseconds more clock delay. Sign-off times every endpoint at the slow
+and fast corners on the extracted layout, and the run record gives the
+change of arrival at the touched leaves.
+
+Routing and repair
+~~~~~~~~~~~~~~~~~~
+
+Global routing runs incrementally around the edit. The nets routed again are
+the new ones, the register outputs at the cones' edge that gain loads, the
+nets that lose a load, and the clock, reset and scan-enable nets that gain
+sinks. Repair then sizes the new cells and buffers the new and touched nets,
+with every start cell and every untouched net held. As in the base flow,
+setup is repaired in the functional and BIST modes and hold in scan shift,
+which times the new scan links. The changed nets are
+routed in detail, and antennas are checked on the detailed routes and
+repaired there, up to three rounds. Fill, the GDS and extraction follow in the
+stages of revision 1.
+
+Timing of the new wires
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The longest new path runs from a flush request flop to its flag, about 1.1 mm
+by Manhattan distance, through one gate. At the slow corner such a wire with
+repair buffers takes about 1 ns of the 8.47 ns period. The read multiplexer
+keeps its start and end points, the held address and data registers and the
+response registers, and its depth grows by at most one gate.
+
+Own targets
+~~~~~~~~~~~
+
+The sign-off configuration of revision 2 holds these goals, set from the
+figures above. A trial of the stage on an earlier build of the same database,
+made while the script was written, gave 827 cells added, 531 removed and
+1,615 nets routed again, within them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - reason
+   * - ``cells_moved``
+     - 0
+     - every start cell is locked
+   * - ``cells_resized``
+     - 0
+     - repair may size only new cells
+   * - ``cells_added``
+     - at most 900
+     - 661 cells, 16 flops and two leaf buffers, with 30% for repair
+   * - ``cells_removed``
+     - at most 650
+     - 508 cells, with a quarter more for repair buffers and diodes
+   * - ``nets_rerouted``
+     - at most 2,000
+     - about 680 new nets, 611 cone inputs, and the nets that lose or gain
+       a pin
