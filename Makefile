@@ -166,15 +166,20 @@ $(EQUIV_DIR)/place.pass: $(STAMPS)/equiv_place.sha
 	$(EQUIV_RUN) $(FLOW_DIR)/8_place.v $(EQUIV_DIR)/place
 	@touch $@
 
-# floorplan and scan targets on the placed design
+# floorplan and scan targets on the placed design, or on revision 2's final layout
+ifeq ($(CHIP),minorca_eco1)
+FLOORPLAN_DEF := $(FLOW_DIR)/final.def
+else
+FLOORPLAN_DEF := $(FLOW_DIR)/8_place.def
+endif
 .PHONY: check-floorplan check-floorplan-bad
-check-floorplan: $(FLOW_DIR)/8_place.odb
-	$(FLOW_ENV) openroad -no_init -threads $(THREADS) -exit checks/floorplan.tcl
+check-floorplan: $(FLOORPLAN_DEF)
+	$(FLOW_ENV) CHECK_DEF=$(FLOORPLAN_DEF) openroad -no_init -threads $(THREADS) -exit checks/floorplan.tcl
 
 # the check must fail on a placed design with a pad in the keep-out, a turned SRAM, a
 # scan flop enabled past test_mode and a reset flop behind a chain of buffers
-check-floorplan-bad: $(FLOW_DIR)/8_place.odb
-	@if $(FLOW_ENV) CHECK_EDITS=tests/cases/floorplan_bad.tcl \
+check-floorplan-bad: $(FLOORPLAN_DEF)
+	@if $(FLOW_ENV) CHECK_DEF=$(FLOORPLAN_DEF) CHECK_EDITS=tests/cases/floorplan_bad.tcl \
 	    openroad -no_init -threads $(THREADS) -exit checks/floorplan.tcl; then \
 	  echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
 	else \
@@ -206,7 +211,7 @@ ci-flow-bad: $(FLOW_DIR)/8_place.odb
 	done; exit $$status
 
 # continuous integration: every part runs, in this order, and any failure fails the whole
-CI_PARTS := ci-bench ci-flow ci-equiv ci-early check-floorplan
+CI_PARTS := ci-bench ci-flow ci-equiv ci-early check-floorplan ci-lock ci-eco
 SIGNOFF_RUN = signoff run signoff/$(CHIP).toml -j $(THREADS)
 .PHONY: ci $(CI_PARTS)
 ci:
@@ -219,6 +224,14 @@ ci-equiv: $(EQUIV_DIR)/place.pass
 
 ci-early: $(FLOW_DIR)/8_place.def
 	$(SIGNOFF_RUN) --early $(FLOW_DIR)/8_place.def --out $(BUILD)/signoff/ci-early
+
+# the derivative's locked files, and revision 2's sources and bench on its patched RTL
+ci-lock:
+	signoff run signoff/minorca_compact.toml -j $(THREADS) --only lock --out build/minorca_compact/signoff/ci-lock
+
+ci-eco:
+	$(MAKE) CHIP=minorca_eco1 eco-source
+	signoff run signoff/minorca_eco1.toml -j $(THREADS) --only lock,design,bench --out build/minorca_eco1/signoff/ci-bench
 
 # clock tree, routing and finishing
 ROUTE_SETTINGS := $(SETTINGS) flow/settings/place.tcl flow/modes.tcl
@@ -254,6 +267,48 @@ eco-except-check: $(FLOW_DIR)/12_eco.odb flow/frozen_except.tcl
 	else \
 	  echo "eco-except-check: $(ECO_EXCEPT) differs from the layout stage's list; run make CHIP=$(CHIP) eco-except"; exit 1; \
 	fi
+
+# picture of the change: added cells and the places of removed ones
+ECO_DRAWING := $(BUILD)/reports/$(CHIP)-eco.mvg
+.PHONY: eco-picture
+eco-picture: $(RUNS)/$(CHIP)-eco.png
+
+$(eval $(call stamp,eco_picture,flow/eco_picture.tcl $(SETTINGS) $(FLOW_DIR)/final.odb $(FLOW_DIR)/12_eco_added.txt $(FLOW_DIR)/12_eco_removed_places.txt))
+$(ECO_DRAWING): $(STAMPS)/eco_picture.sha
+	@mkdir -p $(dir $@)
+	$(FLOW_ENV) PICTURE_DRAWING=$@ openroad -no_init -threads 1 -exit flow/eco_picture.tcl \
+	  > $(BUILD)/reports/eco_picture.log 2>&1 || { tail -n 30 $(BUILD)/reports/eco_picture.log; exit 1; }
+
+$(RUNS)/$(CHIP)-eco.png: $(ECO_DRAWING)
+	@mkdir -p $(RUNS)
+	magick mvg:$< -define png:exclude-chunks=date,time PNG8:$@
+
+$(FLOW_DIR)/12_eco_added.txt $(FLOW_DIR)/12_eco_removed_places.txt $(FLOW_DIR)/12_eco_removed.txt: $(FLOW_DIR)/12_eco.odb ;
+
+# clock arrival at the sinks of the leaves that the new flops joined, before and after
+LEAF_ARRIVALS := $(RUNS)/leaf-arrivals.txt
+.PHONY: eco-leaf-arrivals
+eco-leaf-arrivals: $(LEAF_ARRIVALS)
+
+$(LEAF_ARRIVALS): flow/leaf_arrivals.tcl $(FLOW_DIR)/12_eco.odb $(FLOW_DIR)/final.spef $(BASE_FLOW)/final.spef
+	@mkdir -p $(BUILD)/reports $(RUNS)
+	for corner in slow fast; do \
+	  for side in base:$(BASE_FLOW) eco:$(FLOW_DIR); do \
+	    FLOW_CHIP=$(LAYOUT_CHIP) FLOW_DIR=$${side#*:} FLOW_NETLIST=$(NETLIST) THREADS=1 CORNER=$$corner \
+	      LEAF_LIST=$(FLOW_DIR)/12_eco_taps.txt LEAF_ARRIVALS=$(BUILD)/reports/leaves_$${side%%:*}_$$corner.txt \
+	      openroad -no_init -threads 1 -exit flow/leaf_arrivals.tcl > $(BUILD)/reports/leaves_$${side%%:*}_$$corner.log 2>&1 \
+	      || { tail -n 30 $(BUILD)/reports/leaves_$${side%%:*}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	{ echo "clock arrival (ns) at the sinks of the core_clk leaves that the new flops joined, func mode"; \
+	  printf '%-7s %-58s %8s %8s %8s\n' corner pin base eco change_ps; \
+	  for corner in slow fast; do \
+	    awk -v corner=$$corner 'NR == FNR {base[$$2] = $$3; next} \
+	      {if ($$2 in base) printf "%-7s %-58s %8.4f %8.4f %8.1f\n", corner, $$2, base[$$2], $$3, 1000 * ($$3 - base[$$2]); \
+	       else printf "%-7s %-58s %8s %8.4f %8s\n", corner, $$2, "new", $$3, "-"}' \
+	      $(BUILD)/reports/leaves_base_$$corner.txt $(BUILD)/reports/leaves_eco_$$corner.txt; \
+	  done; } > $@
+	@tail -n 3 $@
 
 # the start of the ECO as OpenROAD and sign-off read it
 $(eval $(call stamp,start_db,flow/start_db.tcl $(SETTINGS) $(FLOW_DIR)/start.def))
@@ -434,12 +489,16 @@ $(MODEL_DIR)/%.pass: model/%.m
 # the whole chip to GDS, the sign-off command and the project's own checks
 .PHONY: signoff
 FINAL_CHECKS := check-scan check-scan-capture check-reset-x check-bist-gate
-signoff: finish gds routed-timing handoff check-floorplan check-floorplan-bad model
+SIGNOFF_EXTRAS_minorca_eco1 := eco-except-check eco-picture eco-leaf-arrivals
+signoff: finish gds routed-timing handoff check-floorplan check-floorplan-bad model $(SIGNOFF_EXTRAS_$(CHIP))
 	$(MAKE) $(FINAL_CHECKS) $(addsuffix -bad,$(FINAL_CHECKS)) CHECK_NETLIST=$(FLOW_DIR)/final.v BIST_NETLIST=$(FLOW_DIR)/final.v
 	$(SIGNOFF_RUN) --record --out $(BUILD)/signoff/$(CHIP)
 	$(MAKE) power-storm power-corners
 	$(MAKE) check-power-grid check-power-grid-bad drop-pictures POWER_GRID_SIGNOFF=$(BUILD)/signoff/$(CHIP)
 	$(MAKE) tree-report tree-report-bad link-window link-window-bad unit-picture routed-picture
+ifeq ($(CHIP),minorca)
+	$(MAKE) CHIP=minorca_eco1 signoff
+endif
 
 # the release bars, on the chip that make signoff built and recorded; nothing may
 # be open. The sign-off command compares the figures with the record, which it

@@ -403,10 +403,11 @@ flow check that covers the case.
        with little hold or setup slack negative. Repair holds every start
        cell and could not mend it.
      - major
-     - Sign-off timing covers every endpoint at the slow and fast corners on
-       the extracted layout, and the run record gives the change of arrival
-       at the seven touched leaves. Were an endpoint to fail, its data net
-       would be opened to repair.
+     - Measured at the 31 start sinks of the seven touched leaves: 28 to 59
+       ps later at the slow corner and 11 to 24 ps at the fast one.
+       Sign-off timing covers every endpoint at both corners on the
+       extracted layout. Were an endpoint to fail, its data net would be
+       opened to repair.
      - sign-off slack and clocks checks of revision 2; run record
        "Revision 2 by ECO"
    * - R36

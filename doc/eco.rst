@@ -107,10 +107,11 @@ whose output feeds one scan input alone. The chain therefore keeps one clock
 and needs no lockup latch. The stage writes the chain list of revision 2 with
 that chain 16 flops longer, and the integration notes give the lengths.
 
-Each new flop adds a sink to its clock leaf, so the leaf's other sinks see
-a few picoseconds more clock delay. Sign-off times every endpoint at the slow
-and fast corners on the extracted layout, and the run record gives the
-change of arrival at the touched leaves.
+Each new flop adds a sink to its clock leaf, and the leaf's wire is routed
+again, so the leaf's other sinks see more clock delay. ``make CHIP=minorca_eco1
+eco-leaf-arrivals`` measures it at every sink of the touched leaves
+(``runs/minorca_eco1/leaf-arrivals.txt``). Sign-off times every endpoint at
+the slow and fast corners on the extracted layout.
 
 Routing and repair
 ~~~~~~~~~~~~~~~~~~

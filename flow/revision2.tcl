@@ -207,6 +207,11 @@ foreach cell $changed_cells {
   $d connect [dict get $net_map [trace_net [dict get $cell_pins $cell D]]]
 }
 
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 # dead logic
 # A cell whose outputs drive nothing but antenna diodes is removed, and so in
 # turn are the cells that fed only it.
@@ -220,6 +225,7 @@ proc net_loads {net} {
   return $loads
 }
 set removed {}
+set removed_places {}
 set removed_nets 0
 set lost_pin [dict create]
 foreach net $touched_nets {
@@ -252,10 +258,12 @@ while {[llength $stack] > 0} {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq $antenna_cell} {
       lappend removed [$inst getName]
+      lappend removed_places [$inst getName] [inst_centre $inst]
       odb::dbInst_destroy $inst
     }
   }
   lappend removed [$driver getName]
+  lappend removed_places [$driver getName] [inst_centre $driver]
   odb::dbInst_destroy $driver
   odb::dbNet_destroy $net
   incr removed_nets
@@ -279,10 +287,6 @@ global_connect
 # Each new cell starts at the mean of the cells that drive its inputs and of
 # those that its output drives, found over a few rounds since most of them are
 # new too. Cells not yet placed start at the changed registers' centre.
-proc inst_centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 set sum_x 0
 set sum_y 0
 set count 0
@@ -750,16 +754,20 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # figures and the lists that sign-off's frozen check names
-set final_names [dict create]
-foreach inst [$block getInsts] {
-  dict set final_names [$inst getName] 1
-}
 set cells_added 0
-dict for {name value} $final_names {
-  if {![dict exists $start_status $name]} {
+set fd [open $build_dir/12_eco_added.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $start_status [$inst getName]]} {
     incr cells_added
+    puts $fd "[$inst getName] [[$inst getMaster] getName] [inst_centre $inst]"
   }
 }
+close $fd
+set fd [open $build_dir/12_eco_removed_places.txt w]
+foreach {name place} $removed_places {
+  puts $fd "$name $place"
+}
+close $fd
 set fd [open $build_dir/12_eco_removed.txt w]
 foreach name [lsort $removed] {
   puts $fd $name
