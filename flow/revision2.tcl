@@ -446,15 +446,21 @@ proc net_driver_xy {net} {
   error "revision 2: net [$net getName] has no driver"
 }
 set join_candidates [dict create]
+set new_tree_nets [dict create]
 set tree_buffer_index 0
 proc join_nearest {inst pin key nets {branch 0}} {
   if {![dict exists $::join_candidates $key]} {
     dict set ::join_candidates $key $nets
+    dict set ::new_tree_nets $key {}
   }
   lassign [inst_centre $inst] x y
   set best ""
   set best_distance 0
-  foreach net [dict get $::join_candidates $key] {
+  set candidates [dict get $::join_candidates $key]
+  if {$branch} {
+    set candidates [concat $candidates [dict get $::new_tree_nets $key]]
+  }
+  foreach net $candidates {
     if {[llength [net_loads $net]] >= $::tap_fanout_limit} {
       continue
     }
@@ -466,7 +472,7 @@ proc join_nearest {inst pin key nets {branch 0}} {
     }
   }
   # A tree with no room near the flop gets a new leaf buffer beside it, which
-  # joins the tree in turn.
+  # joins a start net of the tree in turn, so new buffers never chain.
   if {$branch && ($best eq "" || $best_distance > $::tap_distance * $::dbu)} {
     set index [incr ::tree_buffer_index]
     set buffer [odb::dbInst_create $::block [$::db findMaster $::tree_buffer] ${::change_prefix}tree_buffer_$index]
@@ -476,7 +482,7 @@ proc join_nearest {inst pin key nets {branch 0}} {
     set best [odb::dbNet_create $::block ${::change_prefix}tree_$index]
     [$buffer findITerm X] connect $best
     join_nearest $buffer A $key {}
-    dict lappend ::join_candidates $key $best
+    dict lappend ::new_tree_nets $key $best
   }
   if {$best eq ""} {
     error "revision 2: no net with room for [$inst getName]/$pin"

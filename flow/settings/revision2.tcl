@@ -16,7 +16,7 @@ set change_prefix rev2_
 # a full tree gets a leaf buffer of its own kind
 set tap_fanout_limit 8
 set tree_buffer sg13g2_buf_2
-set tap_distance 100
+set tap_distance 150
 
 # synchronizer stages, which no scan run may follow
 set synchronizer_stages {*.first_q* *.second_q*}
