@@ -97,8 +97,10 @@ reset, like the event counters. Each joins the nearest leaf of the
 buffers are the clock taps that the frozen check names. The reset pin joins
 the nearest net of the core reset tree with room. Every leaf of the
 scan-enable tree already drives 8 flops, so the scan-enable pins take new
-leaf buffers (``sg13g2_buf_2``), each of which joins the nearest scan-enable
-net with room.
+leaf buffers (``sg13g2_buf_2``), each of which joins the nearest start net of
+the tree with room. A reset or scan-enable pin whose nearest net with room
+lies over 150 um away takes such a buffer too, so the new flops share two
+reset and two scan-enable buffers, which repair may buffer again.
 
 The 16 flops are scan flops (``sg13g2_sdfrbpq_1``). They form one run, in
 order of distance, inserted after the scan flop nearest to them that is

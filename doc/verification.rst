@@ -313,6 +313,16 @@ simulates in under 20 s in Verilator.
        frames during a core reset.
      - Interface, Register ring and Registers
      - none
+   * - ``lock_lost`` (revision 2 only)
+     - ``LOCK_LOST`` against the model for every loss cause that the other
+       runs make (an unpairable marker, master marker K+2 first, channel
+       marker K+2, a short interval, a master marker out of range, a
+       disable, a master error with a channel disabled), clears with bits
+       written 0, ring and link resets alone, a core reset in mid-traffic
+       with a flag set, the first frame after it, the new ``ID``, and loss
+       records swept across a clear's last bit.
+     - Interface, Registers and Where requests meet
+     - R38
    * - all runs
      - Timestamps cross the 40-bit wrap.
      - Modular time
@@ -498,6 +508,18 @@ stands in for the pads and kit cells. The model self-test is the top
 ``minorca_model_tb`` with the model and its own file, and prints
 ``MODEL PASS``. The plusargs ``+trace_link`` and ``+trace_output`` print
 every sampled input beat with the receiver state, and every output beat.
+
+Revision 2's bench is this bench with ``eco/tb.patch`` and its model with
+``eco/model.patch``, built by ``make CHIP=minorca_eco1 eco-source``. Its runs
+are those of ``eco/design.json``, which adds ``lock_lost``. The patch changes
+four lines of revision 1's bench, each made wrong by revision 2: the
+expected ``ID``, and address 0x07 in the ``ring`` run's list of unmapped
+addresses and in its unmapped write, both now 0x08, with 0x07 checked to
+answer status ``01``. A clear and a loss in one core cycle cannot be placed
+from the pins, since a write takes effect within 8 ``ring_clk`` cycles of
+its last bit. The run sweeps loss records across the clear in 10 ns steps
+instead, with the channel's bit written 0 and 1, and the rule itself rests
+on the RTL's next-state function and its mutants.
 
 Not checked
 -----------
