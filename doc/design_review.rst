@@ -403,8 +403,8 @@ flow check that covers the case.
        with little hold or setup slack negative. Repair holds every start
        cell and could not mend it.
      - major
-     - Measured at the 31 start sinks of the seven touched leaves: 28 to 59
-       ps later at the slow corner and 11 to 24 ps at the fast one.
+     - Measured at the 31 start sinks of the seven touched leaves: 30 to 58
+       ps later at the slow corner and 12 to 24 ps at the fast one.
        Sign-off timing covers every endpoint at both corners on the
        extracted layout. Were an endpoint to fail, its data net would be
        opened to repair.
