@@ -248,7 +248,22 @@ FLOW_ENV += ECO_BASE_DIR=$(BASE_FLOW)
 $(BASE_FLOW)/12_eco.odb: FORCE
 	$(MAKE) CHIP=minorca eco
 
-$(eval $(call layout_stage,12_eco,flow/revision2.tcl,$(ROUTE_SETTINGS) flow/settings/cts.tcl flow/settings/route.tcl flow/settings/finish.tcl flow/settings/revision2.tcl $(CONSTRAINT_FILES) $(NETLIST) $(BASE_FLOW)/12_eco.odb $(BASE_FLOW)/scan_chains.txt))
+# nets of the patched netlist whose function a start net already computes,
+# found by simulating both synthesized netlists; every address of the register
+# file is run through, since the change is in its decode
+BASE_NETLIST := build/synth/$(TOP).v
+ECO_TWINS := $(FLOW_DIR)/twins.txt
+FLOW_ENV += ECO_TWINS=$(ECO_TWINS)
+$(BASE_NETLIST): $(BASE_FLOW)/12_eco.odb ;
+$(eval $(call stamp,eco_twins,flow/eco_match.py $(NETLIST) $(BASE_NETLIST)))
+$(STAMPS)/eco_twins.sha: $(BASE_NETLIST)
+$(ECO_TWINS): $(STAMPS)/eco_twins.sha
+	@mkdir -p $(FLOW_DIR)
+	python3 flow/eco_match.py $(NETLIST) $(BASE_NETLIST) \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --enumerate u_core.u_reg_file.held_address > $@
+
+$(eval $(call layout_stage,12_eco,flow/revision2.tcl,$(ROUTE_SETTINGS) flow/settings/cts.tcl flow/settings/route.tcl flow/settings/finish.tcl flow/settings/revision2.tcl $(CONSTRAINT_FILES) $(NETLIST) $(ECO_TWINS) $(BASE_FLOW)/12_eco.odb $(BASE_FLOW)/scan_chains.txt))
 $(STAMPS)/12_eco.sha: $(BASE_FLOW)/12_eco.odb
 $(FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/start.def: $(FLOW_DIR)/12_eco.odb ;
 

@@ -127,9 +127,20 @@ foreach cell $changed_cells {
 }
 note "new flops: [llength $new_flops]"
 
+# nets of the patched netlist with a twin of equal function in the start netlist,
+# whose nets the database keeps
+set twins [dict create]
+set fd [open $::env(ECO_TWINS) r]
+while {[gets $fd line] >= 0} {
+  dict set twins {*}[split $line " "]
+}
+close $fd
+
 # fan-in cones of the changed registers
 # A cone ends at registers, SRAMs and ports, whose outputs keep their names in
-# the database. Buffers of synthesis are left out and repair buffers again.
+# the database, and at nets whose twin the database still holds, so that the
+# start logic that the change leaves as it was stays in place. Buffers of
+# synthesis are left out and repair buffers again.
 set cone_cells {}
 set cone_nets {}
 proc trace_net {net} {
@@ -147,6 +158,7 @@ foreach cell $changed_cells {
   lappend stack [trace_net [dict get $cell_pins $cell D]]
 }
 set visited [dict create]
+set reused 0
 while {[llength $stack] > 0} {
   set net [lindex $stack end]
   set stack [lrange $stack 0 end-1]
@@ -156,6 +168,14 @@ while {[llength $stack] > 0} {
   dict set visited $net 1
   if {[dict exists $net_map $net]} {
     continue
+  }
+  if {[dict exists $twins $net]} {
+    set twin [$block findNet [db_name [dict get $twins $net]]]
+    if {$twin ne "NULL" && ![$twin isSpecial]} {
+      dict set net_map $net $twin
+      incr reused
+      continue
+    }
   }
   if {![dict exists $net_driver $net]} {
     error "revision 2: the cone reaches $net, which no cell drives"
@@ -177,7 +197,7 @@ while {[llength $stack] > 0} {
     }
   }
 }
-note "cone: [llength $cone_cells] cells, [expr {[dict size $net_map] - [llength $new_flops]}] register outputs at its edge"
+note "cone: [llength $cone_cells] cells, [expr {[dict size $net_map] - [llength $new_flops] - $reused}] register outputs and $reused start nets at its edge"
 
 # copy the cones
 set added {}
