@@ -415,8 +415,10 @@ flow check that covers the case.
        seemed tight against 133 synthesis buffers left out of the copy and
        long wires that repair buffers again.
      - minor
-     - None to the goals. The stage gave 826 cells added and 531 removed,
-       and the run record splits them by kind.
+     - None to the goals. The stage that copied whole cones gave 826 cells
+       added and 531 removed, within them, but 2,392 nets routed again. It
+       now keeps the old multiplexer's unchanged logic: 300 cells added, 159
+       removed, 907 nets.
      - sign-off goals check of revision 2
    * - R37
      - Revision 2. Chain 2 grows from 2,517 to 2,533 flops, which a tester

@@ -62,19 +62,40 @@ takes a new scan input, which the functional comparison of sign-off leaves
 out and the scan shift check covers. The two cones share the address decode, so synthesis of the patched
 RTL gives 661 cells for both, leaving out 133 buffers, and 16 flops. Synthesis
 of the frozen RTL gives 508 cells that feed only the old response bits 15:0
-and the hit flag. These are the cells that the change removes, together with
-the repair buffers and antenna diodes that the database added on their nets.
+and the hit flag.
+
+Most of the new cones compute, net for net, what the old read multiplexer
+already computes, since only the terms of 0x00 and 0x07 change. The stage
+therefore copies only the logic that the change alters, 222 cells ending at
+101 register outputs and 134 nets of the old multiplexer, and keeps the rest
+in place.
 
 ECO stage
 ---------
 
+Before the stage, ``flow/eco_match.py`` simulates the patched and the frozen
+synthesized netlists on the same 16,384 patterns. Registers, SRAM outputs
+and ports take random values seeded by their names, and the held address of
+the register file runs through all 256 values 64 times, since an address
+decode under random patterns is 0 almost everywhere. Each net of the patched
+netlist whose values equal those of a frozen net gets that net as its twin.
+Values with fewer than 256 ones or zeros are not matched, because a rare
+condition, such as the decode of one address, looks like any other. With
+1,024 patterns, each address four times, four response bits took a twin that
+differed at 0x07 alone, and sign-off's equivalence check failed on them. The
+database keeps the frozen netlist's net names on the drivers' side, so a
+twin is found by name.
+
 The stage reads the patched netlist, finds the changed registers by their
 names, and walks each one's fan-in cone back to register, SRAM and port
-outputs, which keep their names in the database. The cone's cells are
-copied in under new names (prefix ``rev2_``), synthesis buffers left out. The
-old cones of the changed registers lose their loads when the registers take
-the new ones, and every cell that then drives nothing but antenna diodes is
-removed, in turn with the cells that fed only it.
+outputs, which keep their names in the database, and to nets whose twin the
+database holds. The cone's cells are copied in under new names (prefix
+``rev2_``), synthesis buffers left out. The old cones of the changed registers
+lose their loads when the registers take the new ones, and every cell that
+then drives nothing but antenna diodes is removed, in turn with the cells
+that fed only it. A wrong twin would show in sign-off's equivalence check,
+which proves the final netlist equal to the patched one register by
+register.
 
 Placement
 ~~~~~~~~~
@@ -142,9 +163,12 @@ Own targets
 ~~~~~~~~~~~
 
 The sign-off configuration of revision 2 holds these goals, set from the
-figures above. A trial of the stage on an earlier build of the same database,
-made while the script was written, gave 827 cells added, 531 removed and
-1,615 nets routed again, within them.
+figures above while the stage still copied the whole cones. A trial of that
+stage on an earlier build of the same database, made while the script was
+written, gave 827 cells added and 531 removed. Its first run on the database
+that ``make`` builds routed 2,392 nets again by sign-off's count, which also
+counts the nets of removed cells, and missed the last goal. The stage that
+keeps the unchanged logic meets all five (run record "Revision 2 by ECO").
 
 .. list-table::
    :header-rows: 1

@@ -3,6 +3,10 @@
 include = ["signoff/minorca_compact.limits.toml", "signoff/minorca_common.toml", "signoff/workload_bist.toml"]
 design = "design.json"
 
+# The extra rules run flat on one core: on the derivative they had not ended
+# after 180 minutes at the default time-outs.
+patience = 10
+
 [vars]
 supply_corner = "typ_1p20V_25C"
 
