@@ -225,9 +225,10 @@ ci-equiv: $(EQUIV_DIR)/place.pass
 ci-early: $(FLOW_DIR)/8_place.def
 	$(SIGNOFF_RUN) --early $(FLOW_DIR)/8_place.def --out $(BUILD)/signoff/ci-early
 
-# the derivative's locked files, and revision 2's sources and bench on its patched RTL
+# the derivative's locked files and design file (with no lock to compare, a lock check
+# alone judges nothing and fails), and revision 2's sources and bench on its patched RTL
 ci-lock:
-	signoff run signoff/minorca_compact.toml -j $(THREADS) --only lock --out build/minorca_compact/signoff/ci-lock
+	signoff run signoff/minorca_compact.toml -j $(THREADS) --only lock,design --out build/minorca_compact/signoff/ci-lock
 
 ci-eco:
 	$(MAKE) CHIP=minorca_eco1 eco-source
