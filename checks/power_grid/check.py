@@ -418,9 +418,12 @@ def main():
     try:
         roles = read_roles(options.limits)
         runs = [read_run(*named, roles) for named in parse_runs(options.runs)]
-        for run in runs[1:]:
-            if run["databases"] != runs[0]["databases"]:
-                raise CannotRead(f"{run['folder']} was run on another database than {runs[0]['folder']}; "
+        # An ECO's whole sign-off run also reads its frozen start database, so every
+        # run's databases must be among those of the run that reads the most.
+        widest = max(runs, key=lambda run: len(run["databases"]))
+        for run in runs:
+            if not set(run["databases"]) <= set(widest["databases"]):
+                raise CannotRead(f"{run['folder']} was run on another database than {widest['folder']}; "
                                  "run all on the same one")
         layers, limits = read_limits(options.lef)
         units, wires, vias, pads = read_shapes(options.shapes, {name for name, _ in layers})
