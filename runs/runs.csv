@@ -27,6 +27,6 @@ release-1.1-compact-first,2026-12-24,d489926,derivative: whole sign-off from an 
 compact-fill-drc,2026-12-24,f34dbd4,derivative: denser fill, sign-off drc alone: 3 of 3 passed,,,,,0,,
 release-1.1-compact,2026-12-24,04e1f02,derivative: whole sign-off with denser fill: SIGNOFF PASS,0.697,0.000,0.077,164,0,1921141,112163
 release-1.1-compact-bars,2026-12-24,d8e33c9,derivative: release bars: SIGNOFF PASS,0.697,0.000,0.077,164,0,1921141,112163
-eco1-whole-cones,2026-12-24,268d0b3,revision 2: ECO stage copying whole cones; sign-off without function and decks: goal nets_rerouted 2392 over 2000,0.150,0.000,0.079,,0,,112664
-eco1-twins-1024,2026-12-24,b5fc243-,revision 2: twins from 1024 patterns; sign-off equiv failed on 4 response bits,,,,,,,112491
+eco1-whole-cones,2026-12-24,268d0b3,revision 2: ECO stage copying whole cones; sign-off without function and decks: goal nets_rerouted 2392 over 2000,0.150,0.000,0.079,,0,1921491,112692
+eco1-twins-1024,2026-12-24,b5fc243-,revision 2: twins from 1024 patterns; sign-off equiv failed on 4 response bits,,,,,,,112547
 revision2-signoff,2026-12-24,b5fc243,revision 2: whole sign-off in the working build: SIGNOFF PASS,0.151,0.000,0.079,,0,1920546,112538
