@@ -523,6 +523,13 @@ endif
 release:
 	$(SIGNOFF_RUN) --release --out $(BUILD)/signoff/release
 
+# the kit's extra DRC rules on the GDS that make gds built, which the release
+# deck leaves out over 10,000 cells: a run of its own, on one core as the rules
+# run flat, with its own output folder
+.PHONY: drc-extra
+drc-extra:
+	signoff run signoff/$(CHIP)_extra_rules.toml -j 1 --only drc --out $(BUILD)/signoff/extra-rules
+
 # small picture for the README
 $(RUNS)/$(CHIP)-small.png: $(RUNS)/$(CHIP)-routed.png
 	convert $< -resize 320x320 $@

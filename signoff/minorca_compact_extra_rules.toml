@@ -1,5 +1,5 @@
 # the kit's extra DRC rules on the release GDS, which the release deck leaves out
-# over 10,000 cells; run alone with --only drc
+# over 10,000 cells; run alone with --only drc (make drc-extra)
 include = ["signoff/minorca_compact.limits.toml", "signoff/minorca_common.toml", "signoff/workload_bist.toml"]
 design = "design.json"
 
