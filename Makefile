@@ -256,6 +256,11 @@ BASE_NETLIST := build/synth/$(TOP).v
 ECO_TWINS := $(FLOW_DIR)/twins.txt
 FLOW_ENV += ECO_TWINS=$(ECO_TWINS)
 $(BASE_NETLIST): $(BASE_FLOW)/12_eco.odb ;
+# the stage reads the released chip's scan chains, and the leaf arrivals its
+# extracted wires, which make brings up to date in the released chip's build too
+$(BASE_FLOW)/scan_chains.txt: $(BASE_FLOW)/12_eco.odb ;
+$(BASE_FLOW)/final.spef: FORCE
+	$(MAKE) CHIP=minorca $@
 $(eval $(call stamp,eco_twins,flow/eco_match.py $(NETLIST) $(BASE_NETLIST)))
 $(STAMPS)/eco_twins.sha: $(BASE_NETLIST)
 $(ECO_TWINS): $(STAMPS)/eco_twins.sha
@@ -505,7 +510,8 @@ $(MODEL_DIR)/%.pass: model/%.m
 # the whole chip to GDS, the sign-off command and the project's own checks
 .PHONY: signoff
 FINAL_CHECKS := check-scan check-scan-capture check-reset-x check-bist-gate
-SIGNOFF_EXTRAS_minorca_eco1 := eco-except-check eco-picture eco-leaf-arrivals
+# revision 2's run also reads its frozen start database
+SIGNOFF_EXTRAS_minorca_eco1 := eco-except-check eco-picture eco-leaf-arrivals $(FLOW_DIR)/start.odb
 signoff: finish gds routed-timing handoff check-floorplan check-floorplan-bad model $(SIGNOFF_EXTRAS_$(CHIP))
 	$(MAKE) $(FINAL_CHECKS) $(addsuffix -bad,$(FINAL_CHECKS)) CHECK_NETLIST=$(FLOW_DIR)/final.v BIST_NETLIST=$(FLOW_DIR)/final.v
 	$(SIGNOFF_RUN) --record --out $(BUILD)/signoff/$(CHIP)
