@@ -30,3 +30,6 @@ release-1.1-compact-bars,2026-12-24,d8e33c9,derivative: release bars: SIGNOFF PA
 eco1-whole-cones,2026-12-24,268d0b3,revision 2: ECO stage copying whole cones; sign-off without function and decks: goal nets_rerouted 2392 over 2000,0.150,0.000,0.079,,0,1921491,112692
 eco1-twins-1024,2026-12-24,b5fc243-,revision 2: twins from 1024 patterns; sign-off equiv failed on 4 response bits,,,,,,,112547
 revision2-signoff,2026-12-24,b5fc243,revision 2: whole sign-off in the working build: SIGNOFF PASS,0.151,0.000,0.079,,0,1920546,112538
+release-1.2a-minorca,2026-12-24,2101223,released chip: make signoff from a fresh clone (lock compared): SIGNOFF PASS,0.151,0.000,0.079,72,0,1918481,112397
+release-1.2a-compact,2026-12-24,2101223,derivative: make signoff from a fresh clone: SIGNOFF PASS,0.697,0.000,0.077,164,0,1921141,112163
+release-1.2a-eco1,2026-12-25,2101223,revision 2: make signoff in the released chip's clone: SIGNOFF FAIL (frozen and goals could not run: start database not built; 28 passed),0.151,0.000,0.079,,0,1920546,112538
