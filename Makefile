@@ -259,7 +259,9 @@ $(BASE_NETLIST): $(BASE_FLOW)/12_eco.odb ;
 # the stage reads the released chip's scan chains, and the leaf arrivals its
 # extracted wires, which make brings up to date in the released chip's build too
 $(BASE_FLOW)/scan_chains.txt: $(BASE_FLOW)/12_eco.odb ;
-$(BASE_FLOW)/final.spef: FORCE
+# after the base's own stage, since two calls into its build at once race on
+# its stamp files under -j
+$(BASE_FLOW)/final.spef: $(BASE_FLOW)/12_eco.odb FORCE
 	$(MAKE) CHIP=minorca $@
 $(eval $(call stamp,eco_twins,flow/eco_match.py $(NETLIST) $(BASE_NETLIST)))
 $(STAMPS)/eco_twins.sha: $(BASE_NETLIST)
