@@ -33,3 +33,7 @@ revision2-signoff,2026-12-24,b5fc243,revision 2: whole sign-off in the working b
 release-1.2a-minorca,2026-12-24,2101223,released chip: make signoff from a fresh clone (lock compared): SIGNOFF PASS,0.151,0.000,0.079,72,0,1918481,112397
 release-1.2a-compact,2026-12-24,2101223,derivative: make signoff from a fresh clone: SIGNOFF PASS,0.697,0.000,0.077,164,0,1921141,112163
 release-1.2a-eco1,2026-12-25,2101223,revision 2: make signoff in the released chip's clone: SIGNOFF FAIL (frozen and goals could not run: start database not built; 28 passed),0.151,0.000,0.079,,0,1920546,112538
+release-1.2-minorca,2026-12-25,924b567,released chip: make signoff from a fresh clone (lock compared; power runs again after a full disk): SIGNOFF PASS 29 passed,0.151,0.000,0.079,72,0,1918481,112397
+release-1.2-compact,2026-12-25,924b567,derivative: make signoff from a fresh clone (whole run again after a full disk): SIGNOFF PASS 29 passed,0.697,0.000,0.077,164,0,1921141,112163
+release-1.2-eco1,2026-12-25,924b567,revision 2: make signoff in the released chip's clone (serially): SIGNOFF PASS 30 passed with frozen and goals,0.151,0.000,0.079,,0,1920546,112538
+release-1.2-eco1-extra,2026-12-25,924b567,revision 2: drc with the kit's extra rules on its release GDS: PASS 3 of 3,,,,,0,,
