@@ -251,9 +251,25 @@ Release bars
 The release bars run one at a time, each in the clone whose make signoff
 built and recorded the level, once that make has ended and no other whole
 run is going. ``make release CHIP=minorca_compact THREADS=8`` in clone
-``r14c`` started at 07:33, when revision 2's whole run had ended. Revision
-2's (``make release CHIP=minorca_eco1`` in clone ``r14a``) and the released
-chip's (``make release`` there) follow it and have not run yet.
+``r14c`` ran from 07:33, when revision 2's whole run had ended, to 08:18,
+and gave SIGNOFF PASS with nothing open; it compared the 19 recorded
+figures with the clone's runs/signoff.csv, which holds the committed rows::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  equiv        6 of 6 items passed, 215 s
+    PASS  bench        16 of 16 items passed, 285 s
+    PASS  slack        78 of 78 items passed, 414 s
+    PASS  ir           2 of 2 items passed, 2215 s
+    PASS  drc          3 of 3 items passed, 2305 s
+    PASS  mutants      2 of 2 items passed, 2448 s
+    PASS  rtl          7 of 7 items passed, 2693 s
+    PASS  lvs          27 of 27 items passed, 2714 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS minorca_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Revision 2's (``make release CHIP=minorca_eco1`` in clone ``r14a``) and the
+released chip's (``make release`` there) follow once revision 2's make has
+ended, and had not run when this record was written.
 
 Extra DRC rules
 ---------------
