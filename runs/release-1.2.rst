@@ -116,8 +116,8 @@ every prerequisite of its make signoff
 ``make signoff CHIP=minorca_eco1 THREADS=8``,  06:38   3 min
 from 06:35: own checks and their twins
 whole sign-off run (``--record``)              07:32   54 min
-power runs, supply check, tree report, link            running
-window, pictures
+power runs, supply check, tree report, link    08:52   80 min, the power
+window, pictures                                       runs one at a time
 =============================================  ======  ===================
 
 The prerequisites are the patched copy, synthesis, the ECO stage, the
@@ -186,10 +186,19 @@ netlist::
     reset unknowns: PASS, 1 s
     memory BIST: PASS, 3 s
     (each bad twin of these failed, as it must)
+    power grid: worst drop: bist.fast VSS, 8.93 mV (0.676% of 1.32 V) at FILLER_75_3104 (1830, 627)
+    power grid: worst density: bist.fast VDD Metal1 rail, 46.6% of the limit at (2795, 2385) followpin
+    power grid: pass
+    (six bad twins of the supply check failed, as they must)
+    pass earliest change 0.304 ns at link_out_data[2], at least 0
+    pass latest settling 3.754 ns at link_out_data[11], at most 5.000
+    link-window-bad: the check failed on a forwarded clock 5 ns late, as it must
+    tree-report-bad: the report failed, as it must
 
-The rest of revision 2's make (power runs, supply check, tree report,
-output link window, pictures) was still going when this record was
-written.
+The make ended at 08:52 with ``git status`` empty in the clone, so the
+leaf-arrival table, the ECO picture, the tree report (the master-times SRAM
+5 ps late at the fast corner, as on the released chip), the link window and
+the pictures under runs/minorca_eco1 equal the committed files.
 
 Compact derivative
 ------------------
@@ -267,9 +276,10 @@ figures with the clone's runs/signoff.csv, which holds the committed rows::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS minorca_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Revision 2's (``make release CHIP=minorca_eco1`` in clone ``r14a``) and the
-released chip's (``make release`` there) follow once revision 2's make has
-ended, and had not run when this record was written.
+Revision 2's (``make release CHIP=minorca_eco1`` in clone ``r14a``)
+started at 08:52, when its make had ended, and the released chip's
+(``make release`` there) follows it; neither had ended when this record
+was written.
 
 Extra DRC rules
 ---------------
