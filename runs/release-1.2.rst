@@ -301,7 +301,7 @@ revision 2         clone ``r12a``      2 h 10 min  PASS, 3 of 3 items
                    (2101223), the
                    same objects as
                    ``r14a``'s
-derivative         clone ``r14c``      running     started at 07:15
+derivative         clone ``r14c``      1 h 36 min  PASS, 3 of 3 items
 released chip      clone ``r12a``      not ended   full deck 0 markers;
                    (2101223), the                  the run was stopped
                    same objects as                 by the session's end
@@ -324,6 +324,14 @@ it read was built by the first attempt's clone: ``strmcmp`` finds it equal,
 object by object, to the one that clone ``r14a`` built from 924b567, and
 finds the released chip's GDS different from it.
 
+The derivative's run (07:15 to 08:51, on its own release GDS) gave::
+
+    PASS  drc          3 of 3 items passed, 5755 s
+            note: not counted: 911 markers inside black boxes, where a bond pad meets its I/O cell
+              (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+with the same 863 rules, the full deck's 292 at 0 markers in its six parts.
+
 The released chip's extra-rule run on the first attempt's GDS (the same
 objects as ``r14a``'s, by ``strmcmp``) ran the kit's full deck on one core
 from 21:45 to 02:09 on 2026-12-24: 292 rules, 0 markers, 15,828 s and 13.7
@@ -332,7 +340,8 @@ deck had no marker, and its back-end table was still going when the
 session's end stopped the run at 02:42, so the command gave no verdict.
 The back-end table is the one that every whole sign-off run of the
 released chip passes. A full run of the released chip's with the extra
-rules has not been made.
+rules, on clone ``r14a``'s GDS, started at 08:51 after the derivative's and
+had not ended when this record was written.
 
 First attempt, from 2101223
 ---------------------------
@@ -362,8 +371,8 @@ commit. The derivative's release bars on the 2101223 build (SIGNOFF PASS,
 Not run or not judged
 ---------------------
 
-The release bars of revision 2 and the released chip, the derivative's
-extra-rule run, and a complete extra-rule run of the released chip (above).
+The release bars of revision 2 and the released chip, and a complete
+extra-rule run of the released chip (above).
 The stricter antenna deck was run only on the release 1.0 GDS. Crosstalk,
 simultaneous switching of the output pads, dynamic drop and the pads' own
 current are not analysed.
