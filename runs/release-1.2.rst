@@ -276,10 +276,28 @@ figures with the clone's runs/signoff.csv, which holds the committed rows::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS minorca_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Revision 2's (``make release CHIP=minorca_eco1`` in clone ``r14a``)
-started at 08:52, when its make had ended, and the released chip's
-(``make release`` there) follows it; neither had ended when this record
-was written.
+Revision 2's, ``make release CHIP=minorca_eco1 THREADS=8`` in clone
+``r14a``, ran from 08:52, when its make had ended, to 09:51, and gave
+SIGNOFF PASS with nothing open, its frozen table and ECO goals included::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 254 s
+    PASS  bench        17 of 17 items passed, 270 s
+    PASS  frozen       7 of 7 items passed, 402 s
+    PASS  slack        78 of 78 items passed, 408 s
+    PASS  coverage     3 of 3 items passed, 527 s
+    PASS  ir           2 of 2 items passed, 1346 s
+    PASS  drc          3 of 3 items passed, 2430 s
+    PASS  gatesim      24 of 24 items passed, 2527 s
+    PASS  mutants      2 of 2 items passed, 2816 s
+    PASS  rtl          7 of 7 items passed, 3032 s
+    PASS  lvs          27 of 27 items passed, 3530 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS minorca_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+The released chip's, ``make release THREADS=8`` in the same clone, started
+at 09:51 and had not ended when this record was written.
 
 Extra DRC rules
 ---------------
@@ -371,8 +389,8 @@ commit. The derivative's release bars on the 2101223 build (SIGNOFF PASS,
 Not run or not judged
 ---------------------
 
-The release bars of revision 2 and the released chip, and a complete
-extra-rule run of the released chip (above).
+The released chip's release bars and a complete extra-rule run of the
+released chip (above).
 The stricter antenna deck was run only on the release 1.0 GDS. Crosstalk,
 simultaneous switching of the output pads, dynamic drop and the pads' own
 current are not analysed.
