@@ -296,8 +296,22 @@ SIGNOFF PASS with nothing open, its frozen table and ECO goals included::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS minorca_eco1: 31 passed; not applicable: rebuilt, levels, faults
 
-The released chip's, ``make release THREADS=8`` in the same clone, started
-at 09:51 and had not ended when this record was written.
+The released chip's, ``make release THREADS=8`` in the same clone, ran
+from 09:51 to 10:50 and gave SIGNOFF PASS with nothing open::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  equiv        6 of 6 items passed, 296 s
+    PASS  slack        78 of 78 items passed, 566 s
+    PASS  ir           2 of 2 items passed, 1842 s
+    PASS  gatesim      22 of 22 items passed, 2051 s
+    PASS  drc          3 of 3 items passed, 2300 s
+    PASS  mutants      2 of 2 items passed, 2312 s
+    PASS  rtl          7 of 7 items passed, 2448 s
+    PASS  lvs          27 of 27 items passed, 3523 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS minorca: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 
 Extra DRC rules
 ---------------
@@ -389,8 +403,7 @@ commit. The derivative's release bars on the 2101223 build (SIGNOFF PASS,
 Not run or not judged
 ---------------------
 
-The released chip's release bars and a complete extra-rule run of the
-released chip (above).
+A complete extra-rule run of the released chip (above).
 The stricter antenna deck was run only on the release 1.0 GDS. Crosstalk,
 simultaneous switching of the output pads, dynamic drop and the pads' own
 current are not analysed.

@@ -40,3 +40,4 @@ release-1.2-eco1-extra,2026-12-25,924b567,revision 2: drc with the kit's extra r
 release-1.2-compact-bars,2026-12-25,924b567,derivative: make release in its clone: SIGNOFF PASS 30 passed (record 19 of 19),0.697,0.000,0.077,164,0,1921141,112163
 release-1.2-compact-extra,2026-12-25,924b567,derivative: drc with the kit's extra rules on its release GDS: PASS 3 of 3,,,,,0,,
 release-1.2-eco1-bars,2026-12-25,924b567,revision 2: make release CHIP=minorca_eco1 in the released chip's clone: SIGNOFF PASS 31 passed (frozen and goals; record 19 of 19),0.151,0.000,0.079,,0,1920546,112538
+release-1.2-minorca-bars,2026-12-25,924b567,released chip: make release in its clone: SIGNOFF PASS 30 passed (record compared),0.151,0.000,0.079,72,0,1918481,112397
