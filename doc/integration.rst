@@ -601,7 +601,8 @@ specification, section Resets.
      - 500 ns
      - the input link is accepted after a cycle with ``link_in_valid`` low,
        sampled at or after the third rising ``link_clk`` edge after release
-       and after the core is ready (specification, section Input framing)
+       and at or after the third after ``STATUS`` bit 0 is set
+       (specification, section Input framing)
    * - ``ring_rst_n``
      - 500 ns
      - frames whose start bit is sampled at or after the third rising

@@ -197,7 +197,12 @@ Input records
 
 A channel's triggers are sent in local-time order. A trigger may follow
 markers of its channel with later counts by at most one marker interval (the
-lateness bound), but never a later trigger of its channel.
+lateness bound), but never a later trigger of its channel. A trigger is
+never sent ahead of a marker of its channel with an earlier local time.
+Master time advances by at most 2\ :sup:`38` ticks per microsecond. While a
+trigger waits in the pending pool, fewer than 64 later markers of its channel
+and fewer than 256 later master markers arrive, the depths of the marker and
+master-time tables. At the 100 kHz marker rate both always hold.
 
 Type ``00`` is reserved. A record of type ``00`` is dropped and counted in
 ``FRAMING_ERRORS``. The pulse number is the marker pulse count modulo 4,
@@ -286,7 +291,8 @@ frames at least 64 ``ring_clk`` cycles apart. A start bit within 61 cycles of
 the previous one is taken as part of that frame. A
 write to a read-only register is ignored and answered with status ``01``. A
 write takes effect in the core within 8 ``ring_clk`` cycles of the frame's
-last bit, before the frame leaves.
+last bit, before the frame leaves. A read returns the value that the register
+held in a core cycle within 8 ``ring_clk`` cycles of the frame's last bit.
 
 Registers
 ---------

@@ -89,14 +89,16 @@ Input framing
   link reset, while the core is in reset or not ready, while ``bist_en`` is
   high, and after a framing error. It leaves it after a cycle in which
   ``link_in_valid`` is low, sampled at or after the third rising ``link_clk``
-  edge after ``link_rst_n`` rises and after the core is ready.
+  edge after ``link_rst_n`` rises and at or after the third after ``STATUS``
+  bit 0 is set.
 * In step: three consecutive valid beats form a record. A cycle with valid
   low after one or two beats of a record drops the partial record and counts
   one framing error. The gap itself puts the receiver in step again. A 25th
   consecutive valid beat (a ninth record without a gap) counts one framing
   error and puts the receiver out of step.
 
-A complete record of type ``00`` counts one framing error and is dropped. A
+A complete record of type ``00`` counts one framing error and is dropped,
+and the receiver stays in step. A
 trigger finding 14 or more entries in the input FIFO, as seen from the link
 side, is dropped and counted in ``DROP_OVERFLOW``, so the last two entries
 are kept for markers. A marker finding the FIFO full is dropped and counted
@@ -143,10 +145,12 @@ lie in [256, 2\ :sup:`24`), ``M[k+1] - M[k] < 4 (L[k+1] - L[k])``, and, for
 a locked channel, the local length differs from that of the interval before
 by at most 1/16 of it (integer division).
 
-* Acquisition starts at core reset release, on enable, and at each loss of
-  lock. The first marker ``k0`` received starts it. Marker ``k0 + 1`` closes
-  interval ``k0``. During acquisition a channel marker other than ``k0 + 1``
-  starts the acquisition again as its marker ``k0``. The channel locks when
+* Acquisition starts at core reset release, on enable (its
+  ``CHANNEL_ENABLE`` bit going from 0 to 1), and at each loss of lock. The
+  first marker ``k0`` received starts it. Marker ``k0 + 1`` closes interval
+  ``k0``. During acquisition a channel marker other than the first marker
+  ``k0 + 1``, a repeated ``k0 + 1`` included, starts the acquisition again as
+  its marker ``k0``. The channel locks when
   interval ``k0`` is valid and
   ``M[k0]`` is not below the watermark, at the decode of whichever of
   channel marker ``k0 + 1`` and master marker ``k0 + 1`` comes later. If the
@@ -156,7 +160,9 @@ by at most 1/16 of it (integer division).
   arrives before the channel's marker ``K + 1``, on a master marker error, or
   when it is disabled. Each loss counts one ``LOCK_LOSSES`` and, on revision
   2, sets the channel's bit of ``LOCK_LOST``. A marker that ends the lock
-  starts a new acquisition.
+  starts a new acquisition. When master marker ``K`` fails an interval that
+  channel marker ``K`` closed ahead of it, channel marker ``K`` starts the new
+  acquisition as its marker ``k0``.
 
 A master marker out of sequence ends the lock of every locked channel and
 restarts every acquisition. At a loss of lock, every trigger of the channel
@@ -327,8 +333,9 @@ the logic behind it is in reset.
      - all core logic, registers and counters (but the two link counters),
        lock state, pool and heap, the core sides of both FIFOs and of the
        ring handshake. Records in both FIFOs are lost. The input link
-       discards beats, the output link idles, and ring frames for the chip
-       are refused.
+       discards beats, the output link finishes the record it is sending,
+       may start one more within three ``link_clk`` cycles of the assertion,
+       and then idles. Ring frames for the chip are refused.
      - 500 ns
      - ``STATUS`` ready after 520 core cycles (reset synchronizer and the
        512-cycle initialization)
@@ -460,8 +467,9 @@ and the per-SRAM ``BIST_FAIL_FLAGS``, and starts the initialization.
 ``bist_done`` rises in the ring domain when the synchronized done flag rises,
 and ``bist_fail`` is sampled at that moment. Both stay until the next core or
 ring reset, and after a ring reset alone they are sampled again. Raising
-``bist_en`` without a core reset has no effect. The input link is accepted
-only once ``bist_en`` is low again.
+``bist_en`` without a core reset starts no BIST, and the input link is
+ignored while it is high. The input link is accepted only once ``bist_en``
+is low again.
 
 Units and memories
 ------------------

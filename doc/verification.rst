@@ -491,10 +491,6 @@ Readings of the specification
   ``M[k0]`` from the other channels' records of interval ``k0``.
 * The first channel to lock after a core reset is not held back by the
   watermark.
-* When a master marker ends a lock whose channel marker came first, the
-  new acquisition may start from that channel marker or from the next one.
-  The bench sends no trigger of the channel for two intervals afterwards,
-  so both readings give the same counts.
 * ``bist_done`` is checked to fall within 3 us of a core reset release.
 
 Running

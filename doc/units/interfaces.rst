@@ -133,7 +133,7 @@ the other domain's reset synchronizer releases.
      - cleared
      - input FIFO write side full and cleared, ``link_rx`` out of step (core
        not ready), output FIFO read side empty and cleared, ``link_tx``
-       idles
+       finishes its record, may start one more and then idles
      - request toggle cleared, frames for the chip refused, ``bist_done``
        and ``bist_fail`` fall
    * - ``link_rst_n``
