@@ -276,7 +276,7 @@ exactly 60 ``ring_clk`` cycles after its start bit was sampled on
      - unchanged
    * - status ``00``, hop not 0
      - hop decremented by 1, the rest unchanged
-   * - status ``00``, hop 0, core logic in reset
+   * - status ``00``, hop 0, core logic in reset or ``core_clk`` stopped
      - status ``10``, the rest unchanged, nothing written
    * - status ``00``, hop 0, address not in the register map
      - status ``11``, data 0 for a read, nothing written
@@ -286,7 +286,13 @@ exactly 60 ``ring_clk`` cycles after its start bit was sampled on
      - status ``01``, data unchanged, the register written
 
 A frame whose access the core has not answered when it is due to leave is
-sent with status ``10`` and nothing is written. The ring master must start
+sent with status ``10`` and nothing is written. Later frames for the chip are
+refused as well until the core has seen that refusal, which it does within a
+few core cycles once ``core_clk`` runs, so every frame whose start bit is
+sampled after the clock has started again is served. If ``core_clk`` stops
+within the last two core cycles before an access, the access is made when the
+clock starts again, although the frame may already have left with status
+``10``. The ring master must start
 frames at least 64 ``ring_clk`` cycles apart. A start bit within 61 cycles of
 the previous one is taken as part of that frame. A
 write to a read-only register is ignored and answered with status ``01``. A

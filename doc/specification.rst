@@ -359,7 +359,16 @@ joined by a core reset.
 
 The minimum of 500 ns covers five ``ring_clk`` cycles, the slowest clock
 that any handshake crosses, so every synchronizer of every domain has
-cleared. Resets may be asserted together or in any order.
+cleared. Resets may be asserted together or in any order. A core or ring
+reset in the middle of a ring request leaves both sides of the handshake
+idle, and the request is never carried out after the reset.
+
+``core_clk`` may stop and start again while the chip runs, without a reset.
+While it is stopped, frames for the chip are refused with status ``10`` and
+never carried out, frames for other chips pass as usual, and the input FIFO
+fills and drops records as Input framing gives. When the clock runs again, the
+core goes on from where it stopped, and frames for the chip are served again
+(Interface, Register ring).
 
 Initialization
 ~~~~~~~~~~~~~~

@@ -74,6 +74,7 @@ module minorca_core #(
 
   // register ring
   logic        request_toggle;
+  logic        request_open;
   logic        request_write;
   logic [7:0]  request_address;
   logic [31:0] request_data;
@@ -279,6 +280,7 @@ module minorca_core #(
     .ring_out           (ring_out),
     .core_rst_n         (core_reset_n),
     .request_toggle     (request_toggle),
+    .request_open       (request_open),
     .request_write      (request_write),
     .request_address    (request_address),
     .request_data       (request_data),
@@ -297,6 +299,7 @@ module minorca_core #(
     .shift_mode                 (shift_mode),
     .ring_rst_n                 (ring_reset_n),
     .request_toggle             (request_toggle),
+    .request_open               (request_open),
     .request_write              (request_write),
     .request_address            (request_address),
     .request_data               (request_data),

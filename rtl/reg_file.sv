@@ -6,6 +6,7 @@ module reg_file #(
   input  logic                  shift_mode,
   input  logic                  ring_rst_n,
   input  logic                  request_toggle,
+  input  logic                  request_open,
   input  logic                  request_write,
   input  logic [7:0]            request_address,
   input  logic [31:0]           request_data,
@@ -51,6 +52,7 @@ module reg_file #(
   logic                  ring_alive;
   logic                  request_sync;
   logic                  request_late;
+  logic                  request_live;
   logic                  pending;
   logic                  access;
   logic                  in_reset;
@@ -101,7 +103,16 @@ module reg_file #(
     end
   end
 
-  // handshake: capture the held frame, then access and acknowledge
+  // open flag, one stage shorter than the request, so the flag seen with a
+  // request is never older than the request
+  sync_bit u_request_open_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (request_open),
+    .q     (request_live)
+  );
+
+  // handshake: capture the held fields, then access and acknowledge
   assign pending = ring_alive & (request_late != acknowledge_toggle) & ~access;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -151,8 +162,9 @@ module reg_file #(
     end
   end
 
-  // configuration registers
-  assign write_strobe = access & held_write;
+  // configuration registers, not written for a request that the ring has
+  // closed unanswered, because its frame has already left refused
+  assign write_strobe = access & held_write & request_live;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin

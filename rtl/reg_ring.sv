@@ -5,6 +5,7 @@ module reg_ring (
   output logic        ring_out,
   input  logic        core_rst_n,
   output logic        request_toggle,
+  output logic        request_open,
   output logic        request_write,
   output logic [7:0]  request_address,
   output logic [31:0] request_data,
@@ -19,6 +20,7 @@ module reg_ring (
 
   localparam logic [5:0] LAST_BIT = 6'd50;
   localparam logic [5:0] DECIDE = 6'd51;
+  localparam logic [5:0] TIMEOUT = 6'd58;
   localparam logic [5:0] SEND = 6'd59;
   localparam logic [1:0] STATUS_NOT_SERVED = 2'b00;
   localparam logic [1:0] STATUS_DONE = 2'b01;
@@ -28,18 +30,19 @@ module reg_ring (
   logic        core_alive;
   logic        acknowledge_sync;
   logic        acknowledge_late;
+  logic        acknowledged;
   logic        done_sync;
 
   logic        active;
   logic [5:0]  timer;
   logic [50:0] frame;
-  logic        open;
   logic [51:0] shift_out;
 
   logic [7:0]  hop;
   logic        write;
   logic [1:0]  status;
   logic        target;
+  logic        request_start;
 
   // frame fields, {hop, write, address, data, status}
   assign hop = frame[50:43];
@@ -47,10 +50,10 @@ module reg_ring (
   assign status = frame[1:0];
   assign target = (status == STATUS_NOT_SERVED) & (hop == 8'd0);
 
-  // held for the core while the request is open
-  assign request_write = frame[42];
-  assign request_address = frame[41:34];
-  assign request_data = frame[33:2];
+  // a frame for the chip is refused until the core has acknowledged the last
+  // request, even one that timed out, so the held fields never change under it
+  assign acknowledged = acknowledge_late == request_toggle;
+  assign request_start = active & (timer == DECIDE) & target & core_alive & acknowledged;
 
   // core reset state, kept through a ring reset
   sync_bit u_core_reset_sync (
@@ -91,34 +94,44 @@ module reg_ring (
     end
   end
 
-  // receive, serve and answer
+  // request, open until answered or timed out
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_toggle <= 1'b0;
-      open <= 1'b0;
+      request_open <= 1'b0;
     end else if (!core_alive) begin
       request_toggle <= 1'b0;
-      open <= 1'b0;
-    end else if (active & (timer == DECIDE) & target) begin
+      request_open <= 1'b0;
+    end else if (request_start) begin
       request_toggle <= ~request_toggle;
-      open <= 1'b1;
-    end else if (open & ((acknowledge_late == request_toggle) | (timer == SEND))) begin
-      open <= 1'b0;
+      request_open <= 1'b1;
+    end else if (request_open & (acknowledged | (timer == TIMEOUT))) begin
+      request_open <= 1'b0;
     end
   end
 
+  // request fields, held until acknowledged
+  always_ff @(posedge clk) begin
+    if (request_start) begin
+      request_write <= frame[42];
+      request_address <= frame[41:34];
+      request_data <= frame[33:2];
+    end
+  end
+
+  // receive, serve and answer
   always_ff @(posedge clk) begin
     if (active & (timer <= LAST_BIT)) begin
       frame <= {frame[49:0], ring_in};
     end else if (active & (timer == DECIDE) & (status == STATUS_NOT_SERVED)) begin
       if (hop != 8'd0) begin
         frame[50:43] <= hop - 1'b1;
-      end else if (!core_alive) begin
+      end else if (!core_alive | !acknowledged) begin
         frame[1:0] <= STATUS_REFUSED;
       end
-    end else if (open & !core_alive) begin
+    end else if (request_open & (!core_alive | (!acknowledged & (timer == TIMEOUT)))) begin
       frame[1:0] <= STATUS_REFUSED;
-    end else if (open & (acknowledge_late == request_toggle)) begin
+    end else if (request_open & acknowledged) begin
       frame[1:0] <= response_unknown ? STATUS_UNKNOWN : STATUS_DONE;
       if (!write) begin
         frame[33:2] <= response_data;
@@ -131,7 +144,7 @@ module reg_ring (
     if (!rst_n) begin
       shift_out <= '0;
     end else if (active & (timer == SEND)) begin
-      shift_out <= {1'b1, frame[50:2], open ? STATUS_REFUSED : frame[1:0]};
+      shift_out <= {1'b1, frame};
     end else begin
       shift_out <= {shift_out[50:0], 1'b0};
     end

@@ -78,6 +78,7 @@ reason = "FIFO pointers and link counters are Gray coded, so one bit changes at 
 scheme = "synchroniser"
 from = [
   "u_core.u_reg_ring.request_toggle",
+  "u_core.u_reg_ring.request_open",
   "u_core.u_reg_file.acknowledge_toggle",
   "u_core.u_core_control.ready",
   "u_core.u_mbist.done",
@@ -115,7 +116,9 @@ reason = "FIFO words are read only behind the synchronized write pointer"
 [[crossing]]
 scheme = "qualified"
 from = [
-  "u_core.u_reg_ring.frame",
+  "u_core.u_reg_ring.request_write",
+  "u_core.u_reg_ring.request_address",
+  "u_core.u_reg_ring.request_data",
   "u_core.u_reg_file.response_data",
   "u_core.u_reg_file.response_unknown",
   "u_core.u_mbist.fail",

@@ -84,10 +84,14 @@ data that is held while a synchronized qualifier says it is valid.
    * - ring request toggle
      - ring to core
      - ``sync_bit``, then one more register
+   * - ring request open flag
+     - ring to core
+     - ``sync_bit``, read at the access
    * - request fields (write, address, data)
      - ring to core
-     - 41 bits of the ring's frame register, held while the request is open,
-       captured when the synchronized toggle differs from the acknowledge
+     - 41-bit request register in ``reg_ring``, held from the toggle to the
+       acknowledge, captured when the synchronized toggle differs from the
+       acknowledge
    * - acknowledge toggle
      - core to ring
      - ``sync_bit``, then one more register
@@ -134,8 +138,8 @@ the other domain's reset synchronizer releases.
      - input FIFO write side full and cleared, ``link_rx`` out of step (core
        not ready), output FIFO read side empty and cleared, ``link_tx``
        finishes its record, may start one more and then idles
-     - request toggle cleared, frames for the chip refused, ``bist_done``
-       and ``bist_fail`` fall
+     - request toggle and open flag cleared, frames for the chip refused,
+       ``bist_done`` and ``bist_fail`` fall
    * - ``link_rst_n``
      - input FIFO read side empty and cleared, output FIFO write side full
        and cleared, so the heap holds its records
@@ -268,10 +272,14 @@ receiver is idle. All times below count rising ``ring_clk`` edges from ``S``.
    * - ``S+52``
      - decision: a served frame is left alone, a frame with hop not 0 has its
        hop decremented, a frame for this chip is refused if the core is in
-       reset, otherwise the request toggle flips
+       reset or has not acknowledged the previous request, otherwise the
+       request register is loaded, the request toggle flips and the open flag
+       is set
    * - ``S+56`` or ``S+57``
      - answer written into the frame register: status ``01`` or ``11``, and
-       the read data for a read
+       the read data for a read. The open flag is cleared
+   * - ``S+59``
+     - a request still open is closed: status ``10``, open flag cleared
    * - ``S+60``
      - frame loaded into the output shift register, start bit on
        ``ring_out``
@@ -287,15 +295,21 @@ The core answers within six core cycles of the toggle (two or three to
 synchronize, one register, one capture, one access), about 51 ns, so the
 acknowledge is seen by ``S+56`` or ``S+57`` and the answer is in place three
 cycles before the frame is sent. A write takes effect in the access cycle,
-within one ring cycle of the decision. A request still open at ``S+59``,
-which happens only when the core's clock stops or its reset interrupts the
-request, is answered with status ``10``.
+within one ring cycle of the decision. A request is still open at ``S+59``
+only when the core's clock has stopped. A core reset closes it as soon as the
+ring sees the reset.
 
-The request fields are the frame register itself, which does not shift
-between the decision and the next start bit, so they are held for the whole
-request. The frame register has no reset. The frame timer, the request
-toggle and the output shift register do, so ``ring_out`` is 0 from the reset
-until a frame is sent.
+A request closed unanswered stays pending in the core until its clock runs
+again. The core then acknowledges it without writing, because the open flag
+that it reads at the access is low. Until that acknowledge arrives, the
+decision refuses every frame for the chip, so the request register and the
+toggle stay as they are. The request register has its own 41 bits because the
+core can capture the fields long after the frame register has taken in the
+next frame.
+
+The frame register and the request register have no reset. The frame timer,
+the request toggle, the open flag and the output shift register do, so
+``ring_out`` is 0 from the reset until a frame is sent.
 
 Register file
 -------------
@@ -305,7 +319,10 @@ toggle differs from the acknowledge toggle (pending): the request fields are
 captured. The next cycle (access): the register is read into the response
 register or written, and the acknowledge toggle flips. The response data is
 0 and ``response_unknown`` is set for an address outside the map, and a
-write there changes nothing.
+write there changes nothing. A write is made only while the synchronized open
+flag is high. The flag passes one stage less than the request toggle, which
+the ring changes in the same cycle, so the flag read with a request is never
+older than the request.
 
 The captured fields, the response and the writable registers run on a clock
 gate whose enable is pending or access. The gate is also held open during
@@ -455,8 +472,10 @@ Choices where the specification is open
   edge sees the start bit 61 edges after the one at which it was sampled on
   ``ring_in``.
 * A frame still waiting for the core's answer when it must be sent is
-  answered with status ``10``. It can only happen when a core reset or a
-  stopped core clock interrupts the request.
+  answered with status ``10``, and its request is withdrawn rather than served
+  late. The open flag read at the access was sampled two core cycles earlier,
+  so a clock that stops within those two cycles lets the access through when
+  it starts again.
 * A start bit that arrives less than 61 cycles after the previous one is
   taken as part of the previous frame.
 * Records completing within three link cycles of a core reset's assertion,

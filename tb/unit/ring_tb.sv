@@ -17,6 +17,7 @@ module ring_tb;
   logic         ring_out;
 
   logic         request_toggle;
+  logic         request_open;
   logic         request_write;
   logic [7:0]   request_address;
   logic [31:0]  request_data;
@@ -61,6 +62,7 @@ module ring_tb;
     .ring_out           (ring_out),
     .core_rst_n         (core_rst_n),
     .request_toggle     (request_toggle),
+    .request_open       (request_open),
     .request_write      (request_write),
     .request_address    (request_address),
     .request_data       (request_data),
@@ -79,6 +81,7 @@ module ring_tb;
     .shift_mode                 (1'b0),
     .ring_rst_n                 (ring_rst_n),
     .request_toggle             (request_toggle),
+    .request_open               (request_open),
     .request_write              (request_write),
     .request_address            (request_address),
     .request_data               (request_data),
