@@ -18,7 +18,7 @@ module marker_lock (
   input  logic          master_write,
   input  logic [15:0]   master_write_index,
   input  logic [39:0]   master_write_time,
-  output logic [15:0]   channel_busy,
+  output logic [15:0]   queue_full,
   output logic [15:0]   late_ready,
   output logic [127:0]  resolved_index,
   output logic [15:0]   resolved_valid,
@@ -37,21 +37,25 @@ module marker_lock (
   output logic [3:0]    drop_channel
 );
 
-  // dividers
-  logic [15:0] divider_busy;
-  logic [15:0] divider_done;
+  // dividers and their queues
+  logic [15:0] job_busy;
+  logic [15:0] job_ready;
+  logic [15:0] job_fail;
+  logic [15:0] job_taken;
+  logic [7:0]  job_interval [16];
+  logic [39:0] job_count [16];
+  logic [23:0] job_length [16];
   logic [23:0] divider_slope [16];
 
-  // slope and failure writes
-  logic [15:0] write_pending;
-  logic [15:0] write_fail;
+  // resolution
   logic [7:0]  resolved [16];
   logic [15:0] resolved_slope;
+  logic [15:0] outstanding;
 
   // write stage of each table, 0 for A and 1 for B
   logic        stage_valid [2];
   logic [2:0]  stage_channel [2];
-  logic [5:0]  stage_address [2];
+  logic [7:0]  stage_interval [2];
   logic [63:0] stage_word [2];
   logic [23:0] stage_length [2];
   logic [63:0] stage_data [2];
@@ -105,15 +109,24 @@ module marker_lock (
   generate
     for (g = 0; g < 16; g++) begin : g_divider
       slope_div u_slope_div (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .shift_mode   (shift_mode),
-        .start        (divider_start[g]),
-        .master_delta (master_delta),
-        .local_delta  (length_of[g]),
-        .busy         (divider_busy[g]),
-        .done         (divider_done[g]),
-        .slope        (divider_slope[g])
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .shift_mode      (shift_mode),
+        .start           (divider_start[g]),
+        .fail            (fail_request[g]),
+        .master_delta    (master_delta),
+        .local_delta     (length_of[g]),
+        .end_count       (count_of[g]),
+        .interval        (index_of[g][7:0] - 8'd1),
+        .taken           (job_taken[g]),
+        .busy            (job_busy[g]),
+        .full            (queue_full[g]),
+        .ready           (job_ready[g]),
+        .result_fail     (job_fail[g]),
+        .result_interval (job_interval[g]),
+        .result_count    (job_count[g]),
+        .result_length   (job_length[g]),
+        .slope           (divider_slope[g])
       );
     end
   endgenerate
@@ -124,7 +137,7 @@ module marker_lock (
       select_valid[t] = 1'b0;
       select_channel[t] = '0;
       for (int c = 7; c >= 0; c--) begin
-        if (write_pending[8*t + c]) begin
+        if (job_ready[8*t + c]) begin
           select_valid[t] = 1'b1;
           select_channel[t] = c[2:0];
         end
@@ -154,17 +167,28 @@ module marker_lock (
     end
   end
 
-  // interval k is written as {slope, L[k]}, and L[k] is rebuilt at the
-  // write from the latest count and length, which the decode holds until
-  // the write is done
+  // interval k is written as {slope, L[k]}, with L[k] rebuilt from L[k+1]
+  // and the divisor. A failed interval has no division, so its count is
+  // meaningless, and the check never uses it.
   always_ff @(posedge clk) begin
     for (int t = 0; t < 2; t++) begin
       if (stage_write[t] || !stage_valid[t]) begin
         stage_channel[t] <= select_channel[t];
-        stage_address[t] <= index_of[select_full[t]][5:0] - 6'd1;
-        stage_word[t][39:0] <= count_of[select_full[t]];
-        stage_word[t][63:40] <= write_fail[select_full[t]] ? 24'd0 : divider_slope[select_full[t]];
-        stage_length[t] <= length_of[select_full[t]];
+        stage_interval[t] <= job_interval[select_full[t]];
+        stage_word[t][39:0] <= job_count[select_full[t]];
+        stage_word[t][63:40] <= job_fail[select_full[t]] ? 24'd0 : divider_slope[select_full[t]];
+        stage_length[t] <= job_length[select_full[t]];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      job_taken[c] = 1'b0;
+      for (int t = 0; t < 2; t++) begin
+        if ((stage_write[t] || !stage_valid[t]) && select_valid[t] && (select_full[t] == c[3:0])) begin
+          job_taken[c] = 1'b1;
+        end
       end
     end
   end
@@ -176,10 +200,17 @@ module marker_lock (
   end
 
   // resolution of each channel's latest closed interval
+  // An interval queued while the channel has nothing outstanding moves the
+  // resolved index to the interval before it, so that an index left from an
+  // earlier lock, however old, never passes triggers of the new one.
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      outstanding[c] = job_busy[c] | (stage_valid[c / 8] & (stage_channel[c / 8] == c[2:0]));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pending <= '0;
-      write_fail <= '0;
       resolved_valid <= '0;
       resolved_slope <= '0;
       resolved_event <= '0;
@@ -189,18 +220,13 @@ module marker_lock (
     end else begin
       resolved_event <= '0;
       for (int c = 0; c < 16; c++) begin
-        if (divider_done[c] || fail_request[c]) begin
-          write_pending[c] <= 1'b1;
-          write_fail[c] <= fail_request[c];
-        end else if ((stage_write[0] || !stage_valid[0]) && select_valid[0] && (select_full[0] == c[3:0])) begin
-          write_pending[c] <= 1'b0;
-        end else if ((stage_write[1] || !stage_valid[1]) && select_valid[1] && (select_full[1] == c[3:0])) begin
-          write_pending[c] <= 1'b0;
+        if ((divider_start[c] || fail_request[c]) && !outstanding[c]) begin
+          resolved[c] <= index_of[c][7:0] - 8'd2;
         end
       end
       for (int t = 0; t < 2; t++) begin
         if (stage_write[t]) begin
-          resolved[{t[0], stage_channel[t]}] <= index_of[{t[0], stage_channel[t]}][7:0] - 8'd1;
+          resolved[{t[0], stage_channel[t]}] <= stage_interval[t];
           resolved_valid[{t[0], stage_channel[t]}] <= 1'b1;
           resolved_slope[{t[0], stage_channel[t]}] <= stage_word[t][63:40] != '0;
           resolved_event[{t[0], stage_channel[t]}] <= 1'b1;
@@ -209,13 +235,11 @@ module marker_lock (
     end
   end
 
-  // a channel is busy from the divider start until its word is in the table
+  // the resolved index is moved a cycle after a queued interval, which a
+  // trigger decoded in that cycle must not see as resolved
   always_comb begin
     for (int c = 0; c < 16; c++) begin
-      channel_busy[c] = divider_start[c] | divider_busy[c] | divider_done[c]
-                      | fail_request[c] | write_pending[c]
-                      | (stage_valid[c / 8] & (stage_channel[c / 8] == c[2:0]));
-      late_ready[c] = resolved_valid[c] & resolved_slope[c]
+      late_ready[c] = resolved_valid[c] & resolved_slope[c] & ~divider_start[c] & ~fail_request[c]
                     & (resolved[c] == index_of[c][7:0] - 8'd1);
       resolved_index[8*c +: 8] = resolved[c];
     end
@@ -229,7 +253,7 @@ module marker_lock (
         table_address[t] = {read_channel[2:0], read_index[5:0]};
       end else begin
         table_enable[t] = stage_valid[t];
-        table_address[t] = {stage_channel[t], stage_address[t]};
+        table_address[t] = {stage_channel[t], stage_interval[t][5:0]};
       end
     end
   end

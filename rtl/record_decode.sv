@@ -29,7 +29,7 @@ module record_decode (
   output logic [3:0]    direct_channel,
   output logic [39:0]   direct_time,
   output logic [7:0]    direct_index,
-  input  logic [15:0]   channel_busy,
+  input  logic [15:0]   queue_full,
   input  logic [15:0]   late_ready,
   output logic [15:0]   divider_start,
   output logic [23:0]   master_delta,
@@ -219,20 +219,24 @@ module record_decode (
   assign trigger_locked = channel_enable[channel] & (state[channel] == LOCKED);
 
   // hold the record while a unit it needs is busy
+  // A marker that may start or fail an interval waits only while that
+  // channel's divider queue is taken. Only a pending channel can have its
+  // interval started or failed by a master marker.
   always_comb begin
     logic [15:0] master_affected;
     for (int c = 0; c < 16; c++) begin
-      master_affected[c] = state[c] != IDLE;
+      master_affected[c] = pending[c];
     end
     hold = 1'b0;
     if (is_trigger) begin
       hold = pool_hold;
     end
     if (is_channel_marker) begin
-      hold = ~check_step[1] | pool_busy | drain_busy[channel] | channel_busy[channel];
+      hold = ~check_step[1] | pool_busy | drain_busy[channel]
+           | (queue_full[channel] & (master_has_index | pending[channel]));
     end
     if (is_master_marker) begin
-      hold = ~check_step[1] | pool_busy | ((channel_busy & master_affected) != '0);
+      hold = ~check_step[1] | pool_busy | ((queue_full & master_affected) != '0);
     end
   end
 
@@ -276,7 +280,7 @@ module record_decode (
   end
 
   // a locked channel whose close is still open for the master gives up its
-  // interval first and sees the marker again once the failure is written
+  // interval first and sees the marker again after its two check cycles
   assign retry = is_channel_marker & ~hold & channel_enable[channel]
                & (state[channel] == LOCKED) & pending[channel];
   assign take = record_valid & ~hold & ~retry;

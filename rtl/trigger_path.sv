@@ -93,7 +93,7 @@ module trigger_path (
   logic [31:0]  marker_pulse;
 
   // marker history status
-  logic [15:0]  channel_busy;
+  logic [15:0]  queue_full;
   logic [15:0]  late_ready;
   logic [127:0] resolved_index;
   logic [15:0]  resolved_valid;
@@ -183,7 +183,7 @@ module trigger_path (
     .direct_channel      (direct_channel),
     .direct_time         (direct_time),
     .direct_index        (direct_index),
-    .channel_busy        (channel_busy),
+    .queue_full          (queue_full),
     .late_ready          (late_ready),
     .divider_start       (divider_start),
     .master_delta        (master_delta),
@@ -284,7 +284,7 @@ module trigger_path (
     .master_write       (master_write),
     .master_write_index (master_write_index),
     .master_write_time  (master_write_time),
-    .channel_busy       (channel_busy),
+    .queue_full         (queue_full),
     .late_ready         (late_ready),
     .resolved_index     (resolved_index),
     .resolved_valid     (resolved_valid),

@@ -108,15 +108,23 @@ register only for these reasons:
        was appended to a list without a spare, or the free cache is short
        while a refill is possible
    * - channel marker
-     - its first two cycles, the channel's divider or slope write is busy,
-       a drain read of the channel is in flight, or the pool is relinking
-       or flushing
+     - its first two cycles, a drain read of the channel is in flight, the
+       pool is relinking or flushing, or the channel's divider queue is
+       taken while the marker may start or fail an interval (its pulse
+       number is that of ``Km``, or the channel's close waits for the
+       master marker)
    * - master marker
-     - its first two cycles, a divider or slope write of a channel that is
-       not idle is busy, or the pool is relinking or flushing
+     - its first two cycles, the divider queue of a channel whose close
+       waits for this marker is taken, or the pool is relinking or flushing
 
-With conforming input a divider is never busy when a marker of its channel
-arrives, and the other holds last a few cycles. The drain goes on while
+With conforming input no marker waits for a divider (see `Slope dividers`_),
+and the longest stop that remains is the flush after a master marker out of
+sequence. The marker takes its three cycles, and the pool then splices one
+list a cycle for each channel that lost lock, about 20 cycles in all. At
+the link's peak rate of one record in 3.7 core cycles, at most six records
+arrive meanwhile, while the 14 entries that the input FIFO keeps for
+triggers last about 50 cycles. A marker cluster costs three cycles a
+marker, less than the link needs to send one. The drain goes on while
 markers wait, so a marker cluster does not stop the heap's supply. A
 trigger never waits for the pool to drain. When 1,024 triggers wait, it is
 dropped and counted in ``DROP_POOL``.
@@ -151,11 +159,42 @@ same cycle. A locked channel whose marker comes ahead of the master keeps its
 lock until then: the open list is moved onto the closed list at once, the
 local checks are kept in a flag, and the master marker decides on the whole
 interval. A master marker out of sequence returns every channel to idle,
-and each locked one counts a loss of lock. A successful close starts the
-channel's divider with the master length and the local length. When the divider is done, the word
-``{slope, L[K-1]}`` is written into the marker table, ``L[K-1]`` being
-rebuilt as ``L[K]`` less the stored length. The channel's resolved index then
-moves to ``K - 1``.
+and each locked one counts a loss of lock. A successful close queues
+interval ``K - 1`` for the channel's divider, and a failed one queues it
+for a word with a slope of 0.
+
+Slope dividers
+~~~~~~~~~~~~~~
+
+Each channel has a serial divider (``slope_div``) with room for one
+interval in front of it. A queued interval takes its master length, local
+length, ``L[k+1]`` and index ``k`` with it, so the decode can go on to the
+channel's next markers at once. The divider starts on the interval when the
+word before it has gone to the table write, and after 24 steps the word
+``{slope, L[k]}`` is written into the marker table, ``L[k]`` being rebuilt
+as ``L[k+1]`` less the divisor. The channel's resolved index then moves to
+``k``. With the divider free, the word is written about 30 cycles after the
+close. The words of one channel are written in the order of their
+intervals, failed ones included.
+
+With conforming input a channel starts at most two divisions within one
+divider time: that of a marker arriving up to one interval after its master
+marker, and that of the channel's next marker, decided at the next master
+marker or on arrival after it. A third start needs a further master marker,
+an interval later, so the queue is never taken when a marker needs it. A
+sender outside these rules can make a marker wait for one division at most.
+
+A disable can fail a waiting close in any cycle. If the queue is taken
+then, the failure is kept as a flag and queued behind the interval ahead of
+it, which for a locked channel is always the one before.
+
+An interval queued while the channel has nothing in its queue, divider or
+table write moves the resolved index to ``k - 1`` at once. An index left
+from an earlier lock therefore never marks an interval of the new lock as
+resolved, however many intervals the channel spent without lock, and the
+triggers of older intervals that still wait are resolved already. A trigger
+decoded in the cycle in which the index moves is not sent on the direct
+path.
 
 Marker prediction and check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -422,8 +461,9 @@ Behaviour the specification leaves open
    * - channel marker while a locked channel's close waits for the master
      - loss of lock and the waiting interval fails as above; the marker then
        starts a new acquisition
-   * - a channel marker of a channel whose divider is still busy
-     - the marker waits at decode until the slope is written
+   * - a marker that would queue a third interval of its channel within
+       one division
+     - the marker waits at decode until the divider passes its word on
    * - ``DEAD_TIME`` written while a trigger waits in the pool
      - the value in force at the dead-time check is used
    * - trigger older than ``L[K-1]`` while the closed list is not empty
