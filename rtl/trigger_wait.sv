@@ -106,6 +106,8 @@ module trigger_wait (
 
   // drain choice
   logic [15:0] drain_ready_list;
+  logic [15:0] drain_queued;
+  logic [15:0] drain_started;
   logic [15:0] drain_waiting;
   logic [15:0] drain_leaving;
   logic [1:0]  rank [16];
@@ -394,18 +396,23 @@ module trigger_wait (
   // A bound moves only when the heap takes the channel's record, so a channel
   // with two records on the way to the heap goes after all others, and of two
   // equal bounds the one with none on the way goes first. The pick is formed
-  // over two cycles and read only while it is still ready.
+  // over two cycles and read only while it is still ready. A channel whose
+  // read is in the first stage still enters the first round, ranked with
+  // those that have two records on the way, so that a channel draining alone
+  // is read again as soon as its next head is known.
   always_comb begin
     for (int c = 0; c < 16; c++) begin
       drain_busy[c] = (drain_first && (read_channel_1 == c[3:0]))
                     || (drain_second && (read_channel_2 == c[3:0]));
       drain_ready_list[c] = (count[16 + c] != '0) && !blocked[c] && !drain_busy[c]
                           && !(marker_present && (marker_channel == c[3:0]));
-      drain_waiting[c] = (count[16 + c] != '0) && !blocked[c]
-                       && !(drain_first && (read_channel_1 == c[3:0]))
-                       && !(marker_present && (marker_channel == c[3:0]));
+      drain_queued[c] = (count[16 + c] != '0) && !blocked[c]
+                      && !(marker_present && (marker_channel == c[3:0]));
+      drain_started[c] = drain_first && (read_channel_1 == c[3:0]);
+      drain_waiting[c] = drain_queued[c] && !drain_started[c];
       drain_leaving[c] = drain_busy[c] || (drain_enter && (drain_enter_channel == c[3:0]));
-      rank[c] = {flight_two[c] || (flight_one[c] && drain_leaving[c]), flight_one[c] || drain_leaving[c]};
+      rank[c] = {flight_two[c] || (flight_one[c] && drain_leaving[c]) || drain_started[c],
+                 flight_one[c] || drain_leaving[c]};
       bound_of[c] = channel_bound[40*c +: 40];
     end
   end
@@ -414,9 +421,9 @@ module trigger_wait (
   always_comb begin
     for (int g = 0; g < 4; g++) begin
       for (int p = 0; p < 2; p++) begin
-        pair_valid[g][p] = drain_waiting[4*g + 2*p] || drain_waiting[4*g + 2*p + 1];
-        if (drain_waiting[4*g + 2*p]
-            && (!drain_waiting[4*g + 2*p + 1]
+        pair_valid[g][p] = drain_queued[4*g + 2*p] || drain_queued[4*g + 2*p + 1];
+        if (drain_queued[4*g + 2*p]
+            && (!drain_queued[4*g + 2*p + 1]
                 || !later(rank[4*g + 2*p], bound_of[4*g + 2*p],
                           rank[4*g + 2*p + 1], bound_of[4*g + 2*p + 1]))) begin
           pair_channel[g][p] = 4'(4*g + 2*p);

@@ -324,7 +324,11 @@ both macros at once.
        The choice is a registered tournament in two rounds (the best of
        four in each group, then the six pairs of group winners), formed
        twice, with and without the channel read in the current cycle, so
-       the pick lags the bounds by about two cycles. The channel is read
+       the pick lags the bounds by about two cycles. A channel whose read
+       is in its first stage takes part in the first round, ranked with the
+       channels that have two records in flight, so a channel that drains
+       alone is read every third cycle and makes up the cycles lost to
+       refills, spills and writes to its macro. The channel is read
        only if it is still ready. If the word's interval is
        resolved (``k`` not after the channel's resolved index), the trigger
        goes to the two-entry drain buffer, the head moves on and the entry
