@@ -252,7 +252,14 @@ simulates in under 20 s in Verilator.
        list still drains (36 triggers, then 10); late triggers that reach
        a closed list holding one entry and no spare (see `Relink at the
        last entry`_). Each channel's triggers keep their local-time order.
-     - Triggers; Order within a channel; Interface, Where requests meet
+       Last, channels 1 to 6 are disabled for 130 to 230 master intervals
+       while channel 0 keeps its lock, which puts 128 to 255 intervals
+       (modulo 256) between a channel's last slope and its next. Each is
+       then enabled, locks on markers ``k0`` and ``k0 + 1`` and sends at once
+       two late triggers of interval ``k0``, which must leave with the slope
+       of ``k0``, in order, within 5 us of the link going quiet.
+     - Triggers; Order within a channel; Markers and lock; Interface, Where
+       requests meet
      - R2, R18
    * - ``lock``
      - Channel markers before the first master marker and on either side of
@@ -294,8 +301,12 @@ simulates in under 20 s in Verilator.
        records of the interval are held in the heap (``HEAP_OCCUPANCY``
        420, since its open list holds the watermark at ``M[K]``), so that
        its 80 records enter as replaces that come to rest part of the way
-       down.
-     - Triggers; Merge heap and release; Counting
+       down. Last, with the other channels disabled, one channel sends 360
+       triggers in each of eight intervals at the full input rate, so that
+       its closed list holds a backlog throughout. ``core_cycles_per_segment``
+       over the middle half of that section's output must be at most 4.0
+       (printed, but not as the figure).
+     - Triggers; Merge heap and release; Counting; Rate and latency
      - R1, R3, R5, R14
    * - ``dead_time``
      - Dead times from 0 to 2\ :sup:`24` - 1 on dense traffic; a
@@ -310,7 +321,12 @@ simulates in under 20 s in Verilator.
      - Reset values, read-write bit masks, writes to read-only registers,
        seven unmapped addresses, frames with hop 3 and 255, frames already
        served, counters and ``SCRATCH`` read and written during a storm,
-       frames during a core reset.
+       frames during a core reset. Then ``core_clk`` is stopped at its pin
+       twice: for a write of ``SCRATCH``, and for a write of ``SCRATCH``
+       followed by a write of 0 to ``CHANNEL_ENABLE`` with hop 1. Each write
+       for the chip must come back with status ``10`` and the frame for the
+       next chip with hop 0 and status ``00``, and 3 us after the clock runs
+       again neither register may have changed.
      - Interface, Register ring and Registers
      - none
    * - ``lock_lost`` (revision 2 only)

@@ -95,12 +95,16 @@ module minorca_tb;
   realtime ring_phase;
   bit clocks_ready = 0;
   bit link_clock_stopped = 0;
+  bit core_clock_stopped = 0;
 
   initial begin
     core_clk = 0;
     wait (clocks_ready);
     #(core_phase);
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2.0);
+      if (!core_clock_stopped || core_clk) core_clk = ~core_clk;
+    end
   end
 
   initial begin
@@ -1925,6 +1929,7 @@ module minorca_tb;
     end
     drain(next);
     check_counters("late triggers at the last entry of a list without a spare");
+    relock_after_long_gap(next + 2);
   endtask
 
   task automatic run_lock();
@@ -2295,6 +2300,7 @@ module minorca_tb;
     drain(next);
     next += 2;
     check_counters("records entering a full heap part of the way down");
+    one_channel_storm(next);
   endtask
 
   task automatic run_dead_time();
@@ -2497,6 +2503,133 @@ module minorca_tb;
     expect_register(ADDRESS_TRIGGERS_IN, 0, "TRIGGERS_IN after a core reset");
     wait_core_ready();
     expect_register(ADDRESS_STATUS, 1, "STATUS after a core reset");
+    ring_with_core_clock_stopped();
+  endtask
+
+  // One channel alone at the full input rate, 360 triggers an interval, so that the pool holds a
+  // backlog of a single channel throughout. The other channels are disabled, because their bound
+  // would otherwise keep a whole interval releasable in the heap and hide a slow drain for several
+  // intervals. The rate is measured as in workload, over the middle half of this section's output.
+  task automatic one_channel_storm(longint next);
+    int busy_channel;
+    int first_output;
+    longint times[$];
+    longint section_cycles[$];
+    real rate;
+    time_limit += 400000.0;
+    busy_channel = int'(random.range(0, 15));
+    wait_link_idle();
+    write_between_records(ADDRESS_CHANNEL_ENABLE, 32'(16'(1) << busy_channel), ~(16'(1) << busy_channel));
+    first_output = output_cycles.size();
+    for (int k = next; k < next + 8; k++) begin
+      send(master_record(k, frame.master_at(k)));
+      send(marker_record(busy_channel, k, frame.local_at(busy_channel, k)));
+      frame.triggers(busy_channel, k, 360, times);
+      foreach (times[i]) send(trigger_record(busy_channel, times[i]));
+    end
+    next += 8;
+    drain(next);
+    for (int i = first_output; i < output_cycles.size(); i++) section_cycles.push_back(output_cycles[i]);
+    rate = slope_of(section_cycles, 0.25, 0.75);
+    $display("storm on channel %0d alone: %0.3f core cycles per segment", busy_channel, rate);
+    if (rate > 4.0 || rate == 0.0) begin
+      fail($sformatf("storm on channel %0d alone: %0.3f core cycles per segment, above 4.0", busy_channel, rate));
+    end
+    check_counters("storm on one channel");
+
+    // the others acquire again from the next marker
+    write_between_records(ADDRESS_CHANNEL_ENABLE, 32'h0000FFFF, ~(16'(1) << busy_channel));
+  endtask
+
+  // Channels 1 to 6 are disabled for 130 to 230 master intervals while channel 0 keeps its lock,
+  // so that 131 to 231 intervals pass between a channel's last slope and its next. Each is then
+  // enabled, locks on markers k0 and k0 + 1, and sends at once two late triggers of interval k0,
+  // which wait for the slope of k0 and must leave with it, in order.
+  task automatic relock_after_long_gap(longint next);
+    localparam realtime PACE = 600.0;
+    longint first_relock[7];
+    realtime start;
+    bit [15:0] enabled;
+    longint index;
+    time_limit += 400000.0;
+    wait_link_idle();
+    enabled = 16'h0001;
+    write_between_records(ADDRESS_CHANNEL_ENABLE, 32'(enabled), 16'hFFFE);
+    for (int c = 1; c <= 6; c++) first_relock[c] = next + 130 + 20 * (c - 1);
+
+    // One interval every 600 ns lets the dividers finish between clusters and leaves room for
+    // an enable write, 11.4 us, in the 20 intervals between two relocks.
+    start = $realtime + 1000.0;
+    for (int i = 0; i <= 233; i++) begin
+      index = next + i;
+      send(master_record(index, frame.master_at(index)), start + i * PACE);
+      for (int c = 1; c <= 6; c++) begin
+        if (index >= first_relock[c]) send(marker_record(c, index, frame.local_at(c, index)));
+        if (index == first_relock[c] + 1) begin
+          send(trigger_record(c, frame.local_inside(c, index - 1, 300000)));
+          send(trigger_record(c, frame.local_inside(c, index - 1, 700000)));
+        end
+      end
+      send(marker_record(0, index, frame.local_at(0, index)));
+    end
+
+    // each enable lands well before the channel's first marker
+    for (int c = 1; c <= 6; c++) begin
+      wait_until(start + (first_relock[c] - next - 15) * PACE);
+      enabled[c] = 1;
+      write_between_records(ADDRESS_CHANNEL_ENABLE, 32'(enabled), 16'(1) << c);
+    end
+
+    // the markers that followed have moved every bound past these triggers
+    wait_link_idle();
+    #5000.0;
+    commit(0.0);
+    for (int c = 1; c <= 6; c++) begin
+      if (board.pending[c].size() > 0) begin
+        fail($sformatf("channel %0d relocked after %0d intervals without lock: %0d late triggers of interval %0d not sent",
+                       c, first_relock[c] - next + 1, board.pending[c].size(), first_relock[c]));
+      end
+    end
+    next += 234;
+    drain(next);
+    check_counters("late triggers after a long time without lock");
+  endtask
+
+  // A write for this chip while core_clk is stopped is refused, and must have no effect once the
+  // clock runs again, neither with its own fields nor with those of a frame for the next chip
+  // that passed through afterwards.
+  task automatic ring_with_core_clock_stopped();
+    bit [51:0] frame_back;
+    bit returned;
+    write_register(ADDRESS_SCRATCH, 32'h00001111);
+    write_register(ADDRESS_CHANNEL_ENABLE, 32'h0000FFFF);
+
+    // a refused write alone
+    core_clock_stopped = 1;
+    ring_transfer(ring_frame(0, 1, ADDRESS_SCRATCH, 32'h0000BAD0, 2'b00), frame_back, returned);
+    if (!returned || frame_back != ring_frame(0, 1, ADDRESS_SCRATCH, 32'h0000BAD0, 2'b10)) begin
+      fail($sformatf("write with core_clk stopped came back as %013h, not refused", frame_back));
+    end
+    core_clock_stopped = 0;
+    #3000.0;
+    expect_register(ADDRESS_SCRATCH, 32'h00001111, "SCRATCH after a write refused with core_clk stopped");
+
+    // a refused write, then a write for the next chip
+    write_register(ADDRESS_SCRATCH, 32'h00001111);
+    core_clock_stopped = 1;
+    ring_transfer(ring_frame(0, 1, ADDRESS_SCRATCH, 32'h0000BAD1, 2'b00), frame_back, returned);
+    if (!returned || frame_back != ring_frame(0, 1, ADDRESS_SCRATCH, 32'h0000BAD1, 2'b10)) begin
+      fail($sformatf("write with core_clk stopped came back as %013h, not refused", frame_back));
+    end
+    ring_transfer(ring_frame(1, 1, ADDRESS_CHANNEL_ENABLE, 32'h00000000, 2'b00), frame_back, returned);
+    if (!returned || frame_back != ring_frame(0, 1, ADDRESS_CHANNEL_ENABLE, 32'h00000000, 2'b00)) begin
+      fail($sformatf("write for the next chip with core_clk stopped came back as %013h", frame_back));
+    end
+    core_clock_stopped = 0;
+    #3000.0;
+    expect_register(ADDRESS_CHANNEL_ENABLE, 32'h0000FFFF,
+                    "CHANNEL_ENABLE after a write for the next chip passed with core_clk stopped");
+    expect_register(ADDRESS_SCRATCH, 32'h00001111, "SCRATCH after a second write refused with core_clk stopped");
   endtask
 
 endmodule
