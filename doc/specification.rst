@@ -75,7 +75,8 @@ Modular time
 Every comparison of two timestamps, master times or marker indices uses the
 sign of their difference in the field's width: ``a`` is before ``b`` when bit
 39 of ``(a - b) mod 2^40`` is set. Every live value lies within
-2\ :sup:`39` ticks of the watermark, so the rule holds across the wrap of the
+2\ :sup:`39` ticks of the watermark, but briefly after a pause of the markers
+(Merge heap and release), so the rule holds across the wrap of the
 counters, which happens every 18.3 minutes at 1 GS/s. The dead-time check is
 the one comparison with a stored value that can grow old, and it is guarded
 by a flag (see Dead time).
@@ -150,10 +151,12 @@ by at most 1/16 of it (integer division).
   first marker ``k0`` received starts it. Marker ``k0 + 1`` closes interval
   ``k0``. During acquisition a channel marker other than the first marker
   ``k0 + 1``, a repeated ``k0 + 1`` included, starts the acquisition again as
-  its marker ``k0``. The channel locks when
-  interval ``k0`` is valid and
-  ``M[k0]`` is not below the watermark, at the decode of whichever of
-  channel marker ``k0 + 1`` and master marker ``k0 + 1`` comes later. If the
+  its marker ``k0``. The channel locks when interval ``k0`` is valid, at the
+  decode of whichever of channel marker ``k0 + 1`` and master marker
+  ``k0 + 1`` comes later. If ``M[k0]`` is then before the watermark, the
+  channel locks without a late interval. Until its next marker, a trigger
+  before ``L[K]`` is then dropped and counted in ``DROP_LATE``, and its bound
+  takes ``M[K]`` in place of ``M[K-1]`` (Merge heap and release). If the
   interval fails, marker ``k0 + 1`` starts the acquisition again.
 * A locked channel loses lock when its next marker is not ``K + 1``, when the
   interval that the marker closes is not valid, when master marker ``K + 2``
@@ -250,7 +253,10 @@ channel's latest marker ``K`` if the channel is locked, its open list holds a
 trigger and master marker ``K`` has arrived, because every later trigger of
 the channel follows that one in local time, and ``K - 1`` otherwise. ``W`` is
 the least of ``W[c]`` over the channels that are enabled and locked, or that
-still have triggers waiting in a closed list or in flight.
+still have triggers waiting in a closed list or in flight. A channel that
+locked without a late interval (Lock) takes ``K`` in place of ``K - 1`` until
+its next marker, and its triggers before ``L[K]``, which are dropped, do not
+count as waiting.
 It never moves back. While no channel counts, nothing waits anywhere, and
 ``W`` follows ``M[Km-1]`` so that it stays within the comparison window of
 the channels that lock again. After core reset nothing is released until
@@ -258,6 +264,19 @@ the first channel locks. Because
 ``last[c]`` rises with every record that the heap takes, and the pool serves
 the channel with the earliest bound, ``W`` rises record by record while the
 pool drains, and a replace finds a releasable root in nearly every slot.
+
+A change of one channel's bound, or of ``M[Km-1]`` while no channel counts,
+reaches the watermark that a lock check compares with within 50 core cycles.
+The change is counted from the cycle in which the decode takes the record
+that makes it, or in which the heap takes a record. A lock check sees the
+change when its marker leaves the input FIFO 50 or more core cycles after
+it, and also 50 or more core cycles after the decode of the last other
+marker that can lock a channel (a channel marker of an acquiring channel, or
+a master marker that a waiting check needs). A check made sooner may or may
+not see it, and whether the channel keeps its late interval is then free.
+One case takes longer: once a channel's marker has closed an interval while
+triggers of an earlier interval still wait, its bound rises only with the
+records that the heap takes until none of those triggers waits.
 
 The root is releasable when its master time is before ``W`` and the output
 FIFO has room. In each slot:
@@ -282,6 +301,19 @@ with equal master times leave in either order.
 
 Released records go to the 16-entry output FIFO and are sent on the output
 link in release order. ``SEGMENTS_OUT`` counts releases.
+
+After a pause of the markers of 2\ :sup:`39` ticks or more, the master times
+that follow read as before ``W``. No bound is after the latest master time
+when it is formed, so once a master marker has been decoded since ``W`` last
+moved, ``W`` takes the least bound, or ``M[Km-1]``, even when it reads as
+before ``W``. A record from before the pause that is still in the heap
+after this step lies outside the comparison window. No interval over the
+pause is valid, so every such record is earlier than the last master marker
+before the pause, and ``W`` passes them all once no channel counts after the
+first master marker after the pause. The heap then releases them one every
+four core cycles, and they must all have left before the second master
+marker after the pause is decoded (4,092 core cycles, 35 us, for a full
+heap).
 
 Counting
 ~~~~~~~~

@@ -71,10 +71,13 @@ module record_decode (
   logic [39:0] bound [16];
 
   logic        steady [16];
+  logic        late_closed [16];
 
   logic [1:0]  state_next [16];
   logic        pending_next [16];
   logic        steady_next [16];
+  logic        late_closed_next [16];
+  logic [15:0] bound_raise;
 
   // master history
   logic        master_seen;
@@ -144,6 +147,8 @@ module record_decode (
   // trigger judgement
   logic        trigger_open;
   logic        trigger_locked;
+  logic        trigger_closed_late;
+  logic [39:0] trigger_time;
 
   // decisions
   logic        hold;
@@ -164,6 +169,7 @@ module record_decode (
   logic        drop_unlocked_next;
   logic        drop_pool_next;
   logic        gated_clk;
+  logic        marker_enable;
   logic [4:0]  loss_total;
   logic [15:0] locked_previous;
 
@@ -217,6 +223,12 @@ module record_decode (
   // trigger judgement
   assign trigger_open = ~local_length[39];
   assign trigger_locked = channel_enable[channel] & (state[channel] == LOCKED);
+
+  // a trigger before L[K] of a channel locked without a late interval is
+  // sent on with L[K] - 2^39 as its time, so that the check at cycle 4 finds
+  // it older than L[K-1] and counts it in DROP_LATE
+  assign trigger_closed_late = late_closed[channel] & ~trigger_open;
+  assign trigger_time = trigger_closed_late ? {~count[channel][39], count[channel][38:0]} : stamp;
 
   // hold the record while a unit it needs is busy
   // A marker that may start or fail an interval waits only while that
@@ -296,17 +308,24 @@ module record_decode (
     update_index = paired_index;
     update_count = stamp;
     update_length = length[channel];
-    update_bound = master_has_index ? master_time_previous : master_time;
+    // M[K] for a lock without a late interval, and for an acquiring channel,
+    // whose bound counts only from its lock
+    update_bound = is_master_marker ? stamp
+                 : (master_has_index & (check_bound_now | (state[channel] != ACQUIRE))) ? master_time_previous
+                 : master_time;
     concat_next = 1'b0;
     append_next = 1'b0;
     direct_next = 1'b0;
     drop_unlocked_next = 1'b0;
     drop_pool_next = 1'b0;
 
+    bound_raise = '0;
+
     for (int c = 0; c < 16; c++) begin
       state_next[c] = state[c];
       pending_next[c] = pending[c];
       steady_next[c] = steady[c];
+      late_closed_next[c] = late_closed[c];
     end
 
     // master marker
@@ -337,9 +356,11 @@ module record_decode (
           pending_next[c] = 1'b0;
         end else if ((state[c] == ACQUIRE) & pending[c]) begin
           pending_next[c] = 1'b0;
-          if (check_master_range & check_master_fits[c] & check_bound_new) begin
+          if (check_master_range & check_master_fits[c]) begin
             start_next[c] = 1'b1;
             state_next[c] = LOCKED;
+            late_closed_next[c] = ~check_bound_new;
+            bound_raise[c] = ~check_bound_new;
           end
         end
       end
@@ -358,14 +379,16 @@ module record_decode (
               update_length = check_local_length;
               if (~master_has_index) begin
                 pending_next[channel] = 1'b1;
-              end else if (check_master_now_ok & check_bound_now) begin
+              end else if (check_master_now_ok) begin
                 start_next[channel] = 1'b1;
                 state_next[channel] = LOCKED;
+                late_closed_next[channel] = ~check_bound_now;
               end
             end
           end
         end
         LOCKED: begin
+          late_closed_next[channel] = 1'b0;
           if (pending[channel]) begin
             loss[channel] = 1'b1;
             fail_next[channel] = 1'b1;
@@ -423,6 +446,9 @@ module record_decode (
         state_next[c] = IDLE;
         pending_next[c] = 1'b0;
       end
+      if (state_next[c] != LOCKED) begin
+        late_closed_next[c] = 1'b0;
+      end
     end
   end
 
@@ -435,20 +461,25 @@ module record_decode (
         state[c] <= IDLE;
         pending[c] <= 1'b0;
         steady[c] <= 1'b0;
+        late_closed[c] <= 1'b0;
       end
     end else begin
       for (int c = 0; c < 16; c++) begin
         state[c] <= state_next[c];
         pending[c] <= pending_next[c];
         steady[c] <= steady_next[c];
+        late_closed[c] <= late_closed_next[c];
       end
     end
   end
 
-  // marker history of each channel, clocked only at channel markers
+  // marker history of each channel, clocked only at channel markers and at
+  // a master marker that locks channels without a late interval
+  assign marker_enable = update_channel | (bound_raise != '0);
+
   clock_gate u_marker_gate (
     .clk         (clk),
-    .enable      (update_channel),
+    .enable      (marker_enable),
     .test_enable (shift_mode),
     .gated_clk   (gated_clk)
   );
@@ -459,6 +490,8 @@ module record_decode (
         index[c] <= update_index;
         count[c] <= update_count;
         length[c] <= update_length;
+      end
+      if ((update_channel && (channel == c[3:0])) || bound_raise[c]) begin
         bound[c] <= update_bound;
       end
     end
@@ -506,7 +539,7 @@ module record_decode (
       fail_request <= fail_next;
       master_write <= is_master_marker & take;
       for (int c = 0; c < 16; c++) begin
-        bound_update[c] <= update_channel & (channel == c[3:0]);
+        bound_update[c] <= (update_channel & (channel == c[3:0])) | bound_raise[c];
       end
     end
   end
@@ -514,11 +547,11 @@ module record_decode (
   always_ff @(posedge clk) begin
     append_closed <= ~trigger_open;
     append_channel <= channel;
-    append_time <= stamp;
+    append_time <= trigger_time;
     append_index <= trigger_open ? index[channel][7:0] : index[channel][7:0] - 8'd1;
     concat_channel <= channel;
     direct_channel <= channel;
-    direct_time <= stamp;
+    direct_time <= trigger_time;
     direct_index <= index[channel][7:0] - 8'd1;
     master_delta <= master_delta_next;
     master_write_index <= master_index_next;

@@ -77,6 +77,8 @@ module watermark (
   logic        result_valid;
   logic        result_idle;
   logic [39:0] advance;
+  logic        result_take;
+  logic        master_since;
 
   // records in flight per channel, from leaving the pool or the decode to
   // the heap or a drop
@@ -187,6 +189,13 @@ module watermark (
     end
   end
 
+  // no result is after M[Km] of its own scan, and master_previous already
+  // holds the master marker whose write comes with pick_last, so after a
+  // later master write a result that looks before the watermark lies 2^39
+  // ticks or more after it and is taken
+  assign result_take = (result_valid | result_idle) & ~lock_event & ~marker_wait
+                     & (~watermark_valid | ~advance[39] | master_since);
+
   // a channel that locks during a scan may already have been passed, so
   // that scan is discarded
   always_ff @(posedge clk or negedge rst_n) begin
@@ -199,6 +208,7 @@ module watermark (
       least_valid <= 1'b0;
       result_valid <= 1'b0;
       result_idle <= 1'b0;
+      master_since <= 1'b0;
       watermark <= '0;
       watermark_valid <= 1'b0;
     end else begin
@@ -215,8 +225,8 @@ module watermark (
       result_valid <= pick_last & least_next_valid & scan_clean & ~lock_event;
       result_idle <= pick_last & ~least_next_valid & scan_clean & ~lock_event
                    & master_previous_valid & watermark_valid;
-      if ((result_valid || result_idle) && !lock_event && !marker_wait
-          && (!watermark_valid || !advance[39])) begin
+      master_since <= master_write | (master_since & ~result_take);
+      if (result_take) begin
         watermark <= result;
         watermark_valid <= 1'b1;
       end

@@ -132,11 +132,14 @@ dropped and counted in ``DROP_POOL``.
 Decode and lock
 ---------------
 
-The decode keeps, for each channel, the lock state, a pending flag, the
-latest marker index ``K`` (16 bits), ``L[K]``, the length of the latest
-closed interval and the bound ``M[K-1]``. These registers change only at a
-channel marker and sit behind one clock gate. It also keeps the master index
-``Km`` and the master times of ``Km`` and ``Km - 1``.
+The decode keeps, for each channel, the lock state, a pending flag, a flag
+for a lock without a late interval, the latest marker index ``K`` (16 bits),
+``L[K]``, the length of the latest closed interval and the bound ``M[K-1]``,
+which is ``M[K]`` while that flag is set and is not used before the channel
+locks. The last four change only at a channel marker, and the bound also at
+a master marker that locks a channel without a late interval. They sit
+behind one clock gate. It also keeps the master index ``Km`` and the master
+times of ``Km`` and ``Km - 1``.
 
 .. list-table:: Channel states
    :header-rows: 1
@@ -207,7 +210,9 @@ is found exactly at cycle 1 by the sign of ``t - L[K]``:
 * before ``L[K]``: interval ``K - 1``. The trigger goes direct when the slope
   of ``K - 1`` is stored, the channel's closed list, drain reads and drain
   buffer hold none of its triggers and a credit is free, and is appended to
-  the closed list otherwise.
+  the closed list otherwise. For a channel locked without a late interval it
+  carries ``L[K] - 2^39`` in place of its time, so that the check at cycle 4
+  drops it and counts it in ``DROP_LATE``.
 
 At cycle 4 the subtraction ``t - L[k]`` with the word read from the table
 checks the lower bound. A negative result means the trigger is older than
@@ -390,11 +395,11 @@ the heap or a drop) is not empty.
 
 Each channel has a bound, the later of the master time of its last record
 taken by the heap and ``M[k]``, with ``k`` as in the specification. The
-unit holds ``M[K-1]`` of the decode and one flag a channel for the older
-case:
+unit holds the decode's bound (``M[K-1]``, or ``M[K]`` after a lock without a
+late interval) and one flag a channel for the older case:
 
-* A close (the decode's update of the channel's marker history) that finds
-  the channel busy sets the flag, because its waiting triggers belong to an
+* A close (the decode's update of the channel's bound) that finds the
+  channel busy sets the flag, because its waiting triggers belong to an
   interval before the new ``K - 1``. The flag is cleared when the channel is
   no longer busy.
 * A record taken by the heap becomes the bound one cycle after the take. It
@@ -406,8 +411,8 @@ case:
   arrived is raised to ``M[K]`` instead, taken from the last two master
   times by the channel's pulse number.
 * A close that finds the channel idle, and every cycle in which the channel
-  does not count, set the bound to ``M[K-1]``. This also starts the bound
-  afresh when the channel locks.
+  does not count, set the bound to the decode's bound. This also starts the
+  bound afresh when the channel locks.
 
 While the flag is set the bound is the last record's master time or the
 ``M[k]`` that was in force at the close, whichever is later, which is the
@@ -419,14 +424,16 @@ the specification's, which never lets a record through early.
 The least over the counting channels is formed by a scan of one channel a
 cycle (the bound is picked in one cycle and compared in the next), and the
 watermark takes the scan's result every 16 cycles, in the cycle after the
-scan, when it is not before the current value. ``watermark_valid`` rises
-with the first result. Each channel's bound only grows while it counts, and
-a record that appears after its channel was scanned is not below the bound
-read, so the result of a scan is still a lower bound when it is taken. A
-channel that locks during a scan, or before its result is taken, may be
-missing from it, so that result is discarded. A scan in which no channel
-counts gives ``M[Km-1]``, which the watermark takes under the same rule
-once it is valid.
+scan, when it is not before the current value, or when a master marker has
+been written since the scan of the current value, which is how it follows a
+pause of the markers (Specification, Merge heap and release).
+``watermark_valid`` rises with the first result. Each channel's bound only
+grows while it counts, and a record that appears after its channel was
+scanned is not below the bound read, so the result of a scan is still a
+lower bound when it is taken. A channel that locks during a scan, or before
+its result is taken, may be missing from it, so that result is discarded. A
+scan in which no channel counts gives ``M[Km-1]``, which the watermark takes
+under the same rule once it is valid.
 
 The decode signals a new lock from its registered lock state. No result is
 taken while a marker that may lock a channel (a channel marker of an
