@@ -86,20 +86,29 @@ segment records (channel and master time) and the counts of
 and the lock state of each channel. It follows the specification's rules
 for master marker indices, pairing by pulse number, acquisition and lock,
 the trigger table, the open and closed lists and dead time. Master times
-are kept unwrapped, so that the dead-time test uses the exact difference.
+are kept unwrapped, each master marker moving the master time on by its
+40-bit difference to the one before, so that the dead-time test uses the
+exact difference and a pause of 2\ :sup:`39` ticks or more stays a pause.
 A ``DEAD_TIME`` value applies to every trigger that the model checks after
 the write.
 
 The model has no clock. It cannot tell when the heap releases a record or
-when the pool drains, so it bounds the watermark from above. A channel's
-bound can be no higher than the greater of ``M[K-1]`` and the master time
-of the channel's last accepted trigger, because the heap can only have
-taken records that the model has accepted, and the least of these over
-the locked, enabled channels bounds ``W``. A channel that relocks with
-``M[k0]`` at or above that bound is sure to lock. Where a result would
-depend on timing (a channel that relocks below that bound, a pending pool
-within 400 entries of full, a trigger that may be lost at a reset and could
-also be dropped for another reason), the model reports the stimulus as
+when the pool drains, so it bounds the watermark from above and below. A
+channel's bound can be no higher than the greater of ``M[K-1]`` and the
+master time of the channel's last accepted trigger, or ``M[K]`` when its
+open list holds a trigger or its lock may have closed the late interval,
+because the heap can only have taken records that the model has accepted.
+The least of these over the locked, enabled channels bounds ``W`` from
+above. The bench tells the model when the core has caught up with every
+record so far (see `Readings of the specification`_), and the model then
+takes the specification's ``W`` as the lower bound. A channel that relocks
+with ``M[k0]`` not before either bound keeps its late interval, and one
+with ``M[k0]`` before both locks without it. Between the two the outcome
+is open, and a trigger of that channel in its late interval before its next
+marker is outside what the model predicts. Where a result would depend on
+timing (such a trigger, a pending pool within 400 entries of full, a
+trigger that may be lost at a reset and could also be dropped for another
+reason), the model reports the stimulus as
 outside what it predicts, and the run fails. It does the same for a trigger
 that would enter the pool or the heap earlier in local time than the
 previous such trigger of its channel, which a conforming sender never
@@ -194,8 +203,9 @@ simulates in under 20 s in Verilator.
        step is counted once in ``TRIGGERS_IN`` or ``DROP_OVERFLOW``, that no
        marker is lost (no lock loss, all channels locked) and the stream
        order. Prints the same figure. Then, with channel 0 alone enabled,
-       bursts of marker pairs that each wait for the divider stop the core's
-       reads, so the input FIFO drops triggers (``DROP_OVERFLOW`` above 0,
+       bursts of five marker pairs, which close more intervals within one
+       division than a divider and its queue hold, stop the core's reads,
+       so the input FIFO drops triggers (``DROP_OVERFLOW`` above 0,
        ``TRIGGERS_IN`` plus ``DROP_OVERFLOW`` equal to the triggers sent)
        and never a marker; a core reset clears ``TRIGGERS_IN`` and leaves
        ``DROP_OVERFLOW``, and a link reset clears ``DROP_OVERFLOW``.
@@ -273,16 +283,34 @@ simulates in under 20 s in Verilator.
        interval is out of range, with triggers of the open interval before
        them and late and open triggers between, so that every channel
        loses lock when the master marker arrives and all those triggers are
-       flushed. At the end, while every channel acquires again: an interval
+       flushed. Then, with channels 0 to 2 alone enabled, channel 0 sends
+       each marker 0.3 us after the master marker followed by 20 triggers of
+       its open interval, and channel 1 must lock at its second marker, sent
+       2 us after the master marker (``LOCK_STATUS`` 0x0003). Channel 2 locks
+       7 us after the master marker, once a late record of channel 1 has
+       surely raised the watermark above its ``M[k0]``. It has no late
+       interval, so its late trigger is counted in ``DROP_LATE``, and its
+       bound of ``M[K]`` lets channel 1's late record leave before the next
+       marker. Every marker then pauses for 2\ :sup:`39` + 2\ :sup:`36`
+       master ticks, once with records of the last interval in the heap and
+       once after master marker K + 2 has ended every lock. Every channel
+       must lock again at the second pulse after the pause and release the
+       interval it locked on without a further marker. At the end, while
+       every channel acquires again: an interval
        out of range with channel markers ahead of and behind it, missed
        markers, and an interval of 100 local ticks, with ``LOCK_STATUS``
        after each, then relock and a storm with the counters checked.
-     - Markers and lock
+     - Markers and lock; Merge heap and release
      - R4, R15
    * - ``rates``
      - One channel with 100 triggers in an interval; the sustained rate on
        four channels only; 300 triggers of one channel in each of three
        intervals, so that consecutive replaces run down the same spine;
+       channels 0 to 3 sending marker K just before master marker K + 1,
+       each followed at once by its marker K + 1, so that each channel
+       closes two intervals within one division, ahead of 24 triggers at one
+       record every three or five link cycles (and with two such channels),
+       with ``DROP_OVERFLOW`` read as 0 after each;
        three times about 1,100 triggers waiting for one closing marker, at
        different link phases (those beyond 1,024 counted in
        ``DROP_POOL``); 1,018 triggers waiting for one closing marker and
@@ -306,7 +334,8 @@ simulates in under 20 s in Verilator.
        its closed list holds a backlog throughout. ``core_cycles_per_segment``
        over the middle half of that section's output must be at most 4.0
        (printed, but not as the figure).
-     - Triggers; Merge heap and release; Counting; Rate and latency
+     - Input framing; Triggers; Merge heap and release; Counting; Rate and
+       latency
      - R1, R3, R5, R14
    * - ``dead_time``
      - Dead times from 0 to 2\ :sup:`24` - 1 on dense traffic; a
@@ -502,9 +531,13 @@ Readings of the specification
   marker of the channel that does pair.
 * After a master marker out of sequence, every channel starts its
   acquisition from its next channel marker.
-* A channel that relocks in a storm sends its marker first in the cluster
-  that locks it, because the watermark may otherwise already lie above
-  ``M[k0]`` from the other channels' records of interval ``k0``.
+* A lock check decoded within 50 core cycles of a change of a channel's
+  bound may see the watermark before or after the change (Specification,
+  Merge heap and release). The bench takes the core as caught up with a
+  record 200 core cycles after its last beat and after the drain horizon
+  above, which covers those 50 cycles, the wait of a marker at decode and
+  the read from the input FIFO. The model leaves the late interval of an earlier check
+  open.
 * The first channel to lock after a core reset is not held back by the
   watermark.
 * ``bist_done`` is checked to fall within 3 us of a core reset release.

@@ -50,6 +50,11 @@ package minorca_model_pkg;
     longint last_local;
     longint checks;
 
+    // after a lock with M[k0] before the watermark, no late interval until the next marker
+    bit late_closed;
+    // the lock check may have seen the watermark on either side of M[k0]
+    bit late_unknown;
+
     function new();
       clear();
       last_valid = 0;
@@ -70,6 +75,8 @@ package minorca_model_pkg;
       open_list.delete();
       closed_list.delete();
       closed_index = 0;
+      late_closed = 0;
+      late_unknown = 0;
     endfunction
   endclass
 
@@ -86,6 +93,10 @@ package minorca_model_pkg;
     bit watermark_valid;
     longint watermark;
     int pool_margin;
+
+    // lower bound, from the last point at which the core had caught up with every record
+    bit floor_valid;
+    longint watermark_floor;
 
     // counters
     longint triggers_in;
@@ -126,6 +137,8 @@ package minorca_model_pkg;
       master_time.delete();
       watermark_valid = 0;
       watermark = 0;
+      floor_valid = 0;
+      watermark_floor = 0;
       triggers_in = 0;
       optional_in = 0;
       accepted = 0;
@@ -216,6 +229,20 @@ package minorca_model_pkg;
       entry.local_time = local_time;
       entry.optional = optional;
       latest = state.latest_index;
+
+      // no late interval
+      if (state.late_closed && time_before(local_time, state.local_marker[latest])) begin
+        if (optional) begin
+          doubt($sformatf("optional trigger on channel %0d is dropped late", c));
+        end
+        drop_late++;
+        return;
+      end
+      if (state.late_unknown && time_before(local_time, state.local_marker[latest])
+          && !time_before(local_time, state.local_marker[latest - 1])) begin
+        doubt($sformatf("channel %0d trigger at %010h falls in a late interval that its lock may have closed", c,
+                        local_time));
+      end
 
       // each channel's triggers in local-time order
       if (state.order_valid && time_before(local_time, state.last_local)
@@ -308,6 +335,8 @@ package minorca_model_pkg;
       state.closed_list.delete();
       state.locked = 0;
       state.acquiring = 0;
+      state.late_closed = 0;
+      state.late_unknown = 0;
     endfunction
 
     function void flush_one(int c, trigger_t entry);
@@ -376,6 +405,8 @@ package minorca_model_pkg;
           return;
         end
         state.local_marker[index] = local_time;
+        state.late_closed = 0;
+        state.late_unknown = 0;
         foreach (state.open_list[i]) begin
           state.closed_list.push_back(state.open_list[i]);
         end
@@ -409,6 +440,7 @@ package minorca_model_pkg;
     function void try_lock(int c);
       minorca_channel state;
       longint first;
+      int order;
       state = channel[c];
       first = state.first_index;
       if (!state.local_marker.exists(first + 1)) return;
@@ -418,17 +450,34 @@ package minorca_model_pkg;
         start_acquisition(c, first + 1, state.local_marker[first + 1]);
         return;
       end
-      if (watermark_valid && master_time[first] < watermark) begin
-        doubt($sformatf("channel %0d relocks on marker %0d, which may lie below the watermark", c, first));
-        start_acquisition(c, first + 1, state.local_marker[first + 1]);
-        return;
-      end
       store_slope(c, first);
       state.locked = 1;
       state.acquiring = 0;
       state.latest_index = first + 1;
       state.open_list.delete();
       state.closed_list.delete();
+
+      // the first channel to lock after a core reset is not held back
+      state.late_closed = 0;
+      state.late_unknown = 0;
+      if (watermark_valid) begin
+        order = order_at_check(master_time[first]);
+        state.late_closed = order == 1;
+        state.late_unknown = order < 0;
+      end
+    endfunction
+
+    // Whether a time is before the watermark that a lock check sees, which lies between the floor and
+    // the upper bound: 1 or 0 when both give the same 40-bit order, -1 when the order depends on timing.
+    // Differences fall in bands of 2^39 ticks, and the odd bands are before.
+    function int order_at_check(longint value);
+      longint nearest;
+      longint farthest;
+      if (!floor_valid) return -1;
+      nearest = (value - watermark) >>> 39;
+      farthest = (value - watermark_floor) >>> 39;
+      if (nearest != farthest) return -1;
+      return int'(nearest & 1);
     endfunction
 
     // a locked channel's interval closed by both markers
@@ -466,7 +515,9 @@ package minorca_model_pkg;
         steps = (pulse - int'(master_index & 3)) & 3;
         if (steps == 0) steps = 4;
         index = master_index + steps;
-        master = master_time[master_index] + time_difference(value, master_time[master_index] & TIME_MASK);
+
+        // master time only moves on, so a pause of more than 2^39 ticks stays a pause
+        master = master_time[master_index] + ((value - master_time[master_index]) & TIME_MASK);
         if (steps != 1) begin
           master_errors++;
           for (int c = 0; c < 16; c++) begin
@@ -491,17 +542,20 @@ package minorca_model_pkg;
       end
     endfunction
 
-    // a channel's bound is at most the greater of its last accepted master time and M[K-1],
-    // because the heap can only have taken records that the model has accepted
+    // A channel's bound is at most the greater of its last accepted master time and M[K-1], or M[K]
+    // when its open list holds a trigger or its lock may have closed the late interval, because the
+    // heap can only have taken records that the model has accepted.
     function void update_watermark();
       bit any;
       longint least;
       longint bound;
+      bit first;
       any = 0;
       least = 0;
+      first = !watermark_valid;
       for (int c = 0; c < 16; c++) begin
         if (enable[c] && channel[c].locked) begin
-          bound = master_time[channel[c].latest_index - 1];
+          bound = channel_bound(c, 1);
           if (channel[c].last_valid && channel[c].last_master > bound) begin
             bound = channel[c].last_master;
           end
@@ -525,6 +579,60 @@ package minorca_model_pkg;
       if (any && (!watermark_valid || least > watermark)) begin
         watermark = least;
         watermark_valid = 1;
+      end
+
+      // the watermark starts at or above the first channel's M[k0]
+      if (first && watermark_valid) begin
+        watermark_floor = watermark;
+        floor_valid = 1;
+      end
+    endfunction
+
+    // M[k] of a locked channel with nothing in a closed list or in flight, at the most or the least
+    function longint channel_bound(int c, bit most);
+      minorca_channel state;
+      longint latest;
+      state = channel[c];
+      latest = state.latest_index;
+      if (master_time.exists(latest)
+          && (state.open_list.size() != 0 || state.late_closed || (most && state.late_unknown))) begin
+        return master_time[latest];
+      end
+      return master_time[latest - 1];
+    endfunction
+
+    // Called when the core has caught up with every record so far, drains and the watermark's lag
+    // included: the watermark is then the least bound over the locked channels, or M[Km-1].
+    function void settle();
+      bit any;
+      longint least;
+      longint bound;
+      if (!watermark_valid) return;
+      any = 0;
+      least = 0;
+      for (int c = 0; c < 16; c++) begin
+        if (enable[c] && channel[c].locked) begin
+          bound = channel_bound(c, 0);
+          if (channel[c].last_valid && channel[c].last_master > bound) begin
+            bound = channel[c].last_master;
+          end
+          if (!any || bound < least) begin
+            least = bound;
+          end
+          any = 1;
+        end
+      end
+
+      // an idle watermark follows M[Km-1] in whatever order, so the floor may go down
+      if (!any) begin
+        if (!master_time.exists(master_index - 1)) return;
+        watermark_floor = master_time[master_index - 1];
+        floor_valid = 1;
+        return;
+      end
+      if (!floor_valid || least > watermark_floor) begin
+        watermark_floor = least;
+        floor_valid = 1;
       end
     endfunction
 

@@ -225,9 +225,8 @@ module minorca_model_tb;
     expect_segment(3, 9015000);
     expect_value("bound from the accepted record", model.watermark, 9015000);
     model.record(marker(4, 2, 10000));
-    expect_value("late channel relocks below the bound", model.lock_mask(), 16'h0008);
-    expect_value("relock doubt", model.doubts.size(), 1);
-    model.doubts.delete();
+    expect_value("late channel locks below the bound", model.lock_mask(), 16'h0018);
+    expect_value("no doubt at a lock below the bound", model.doubts.size(), 0);
 
     // dead time after a quiet time of 2^40 + 50 ticks, reached in four jumps
     model.reset();

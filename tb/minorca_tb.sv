@@ -374,6 +374,11 @@ module minorca_tb;
     return total;
   endfunction
 
+  // A lock check sees the bounds that an earlier record gave once the core has read that record,
+  // drained the triggers it checked and let the watermark follow, all within this many cycles.
+  localparam int SETTLE_CYCLES = 200;
+  realtime settle_time = 0;
+
   // core cycle from which each accepted segment could leave, and its master time
   localparam int READY_CYCLES_MINIMUM = 13;
   longint ready_cycles[$];
@@ -386,6 +391,7 @@ module minorca_tb;
     longint checks;
     while (rx_pending.size() > 0 && rx_pending[0].done <= $realtime - age) begin
       entry = rx_pending.pop_front();
+      if (entry.done >= settle_time) model.settle();
       checks = model_checks();
       model.record(entry.value, entry.optional);
       checks = model_checks() - checks;
@@ -395,6 +401,7 @@ module minorca_tb;
         end
         drain_horizon += checks * DRAIN_CYCLES * core_period;
       end
+      settle_time = (drain_horizon > entry.done ? drain_horizon : entry.done) + SETTLE_CYCLES * core_period;
       while (model.segments.size() > 0) begin
         segment = model.segments.pop_front();
         if (!segment.optional) begin
@@ -1936,7 +1943,7 @@ module minorca_tb;
     longint next;
     realtime start;
     int counts[16];
-    time_limit = 1500000.0;
+    time_limit = 2200000.0;
     bring_up(0);
     wait_core_ready();
     wait_link_open();
@@ -2067,6 +2074,8 @@ module minorca_tb;
     drain(next);
     check_counters("master marker after its channel markers, out of range");
     next += 2;
+    lock_behind_busy_channel(next);
+    relock_after_pause(next);
     acquire_faults(next);
   endtask
 
@@ -2115,6 +2124,168 @@ module minorca_tb;
     check_counters("failed acquisitions");
   endtask
 
+  // Channels 0 to 3 send marker K just before master marker K + 1, each followed at once by its
+  // marker K + 1, and 24 triggers of the other channels follow at up to the full link rate. The
+  // second marker of each pair waits at decode for the divider that the first one started, and the
+  // input FIFO must still take every trigger.
+  task automatic marker_pairs_at_decode(inout longint next);
+    int late_channels[3] = '{4, 4, 2};
+    int idle_cycles[3] = '{0, 2, 0};
+    int counts[16];
+    timed_record_t pool[$];
+    bit [31:0] overflow;
+    longint dropped;
+    dropped = expected_overflow;
+    for (int round = 0; round < 3; round++) begin
+      send(master_record(next, frame.master_at(next)));
+      for (int c = late_channels[round]; c < 16; c++) send(marker_record(c, next, frame.local_at(c, next)));
+      wait_link_idle();
+      #1000.0;
+
+      for (int c = 0; c < late_channels[round]; c++) begin
+        send(marker_record(c, next, frame.local_at(c, next)));
+        send(marker_record(c, next + 1, frame.local_at(c, next + 1)));
+      end
+      for (int c = 0; c < 16; c++) counts[c] = c < 4 ? 0 : 2;
+      trigger_pool(next, counts, 0, 1000000, pool);
+      foreach (pool[i]) begin
+        send(pool[i].value);
+        if (idle_cycles[round] > 0) send_idle(idle_cycles[round]);
+      end
+      wait_link_idle();
+      #1000.0;
+      read_register(ADDRESS_DROP_OVERFLOW, overflow);
+      if (overflow != dropped) begin
+        fail($sformatf("%0d of 24 triggers dropped at the input FIFO behind %0d marker pairs, one every %0d link cycles",
+                       overflow - dropped, late_channels[round], 3 + idle_cycles[round]));
+      end
+      dropped = overflow;
+
+      send(master_record(next + 1, frame.master_at(next + 1)));
+      for (int c = late_channels[round]; c < 16; c++) send(marker_record(c, next + 1, frame.local_at(c, next + 1)));
+      next += 2;
+    end
+    drain(next);
+    next += 2;
+    check_counters("marker pairs waiting at decode");
+  endtask
+
+  // Channel 0 sends each marker 0.3 us after the master marker, with 20 triggers of its open interval,
+  // so the watermark is past M[K-1] when channel 1's marker comes 2 us after the master marker.
+  // Channel 1 must still lock at its second marker. Channel 2 then locks 7 us after the master
+  // marker, once a late record of channel 1 has surely raised the watermark above its M[k0], so it
+  // has no late interval: its late trigger is dropped, and its bound of M[K] lets channel 1's late
+  // record leave as soon as channel 1's open list holds a trigger.
+  task automatic lock_behind_busy_channel(inout longint next);
+    realtime start;
+    realtime pulse;
+    longint times[$];
+    write_between_records(ADDRESS_CHANNEL_ENABLE, 32'h00000001, 16'hFFFF);
+    write_between_records(ADDRESS_CHANNEL_ENABLE, 32'h00000007, 16'hFFFF);
+    start = $realtime + 1000.0;
+    for (int step = 0; step < 4; step++) begin
+      longint k;
+      k = next + step;
+      pulse = start + step * INTERVAL;
+      send(master_record(k, frame.master_at(k)), pulse);
+      send(marker_record(0, k, frame.local_at(0, k)), pulse + 300.0);
+      frame.triggers(0, k, 20, times);
+      foreach (times[i]) send(trigger_record(0, times[i]), pulse + 300.0);
+
+      send(marker_record(1, k, frame.local_at(1, k)), pulse + 2000.0);
+      if (step == 1 || step == 3) begin
+        frame.triggers_between(1, k, 3, 0, 400000, times);
+        foreach (times[i]) send(trigger_record(1, times[i]), pulse + 2000.0);
+      end
+      if (step == 2) send(trigger_record(1, frame.local_inside(1, k - 1, 500000)), pulse + 2000.0);
+
+      if (step > 0) send(marker_record(2, k, frame.local_at(2, k)), pulse + 7000.0);
+      if (step == 2) begin
+        send(trigger_record(2, frame.local_inside(2, k - 1, 500000)), pulse + 7000.0);
+        send(trigger_record(1, frame.local_inside(1, k, 100000)), pulse + 8000.0);
+      end
+      if (step == 3) begin
+        frame.triggers_between(2, k, 3, 0, 400000, times);
+        foreach (times[i]) send(trigger_record(2, times[i]), pulse + 7000.0);
+      end
+    end
+
+    // channel 1 at its second marker
+    wait_until(start + INTERVAL + 3000.0);
+    commit(0.0);
+    if (model.lock_mask() != 16'h0003) fail($sformatf("bench: lock mask %04h behind channel 0", model.lock_mask()));
+    expect_register(ADDRESS_LOCK_STATUS, 32'h00000003, "LOCK_STATUS after channel 1's second marker behind channel 0");
+
+    // channel 2 without a late interval
+    wait_until(start + 2 * INTERVAL + 9600.0);
+    commit(0.0);
+    if (!model.channel[2].late_closed) fail("bench: channel 2 may keep its late interval");
+    if (board.waiting() != 0) begin
+      fail($sformatf("%0d records held after channel 2 locked without a late interval", board.waiting()));
+    end
+
+    wait_until(start + 3 * INTERVAL + 8000.0);
+    expect_register(ADDRESS_LOCK_STATUS, 32'h00000007, "LOCK_STATUS with channels 1 and 2 locked behind channel 0");
+    write_between_records(ADDRESS_CHANNEL_ENABLE, 32'h0000FFFF, 16'hFFFF);
+    next += 4;
+    drain(next);
+    next += 2;
+    check_counters("channels locking behind a busy channel");
+  endtask
+
+  // Every marker pauses for 2^39 + 2^36 master ticks, first with records of the last interval still
+  // in the heap, then with every channel already out of lock. The channels lose lock at the first
+  // pulse after the pause and must lock again at the second.
+  task automatic relock_after_pause(inout longint next);
+    realtime start;
+    int counts[16];
+    for (int round = 0; round < 2; round++) begin
+      send_cluster(next, 16'hFFFF);
+      if (round == 0) begin
+        spread_counts(40, 16'hFFFF, counts);
+        send_triggers(next, counts, 0.0, 0.0);
+        send_cluster(next + 1, 16'hFFFF);
+        next += 2;
+      end else begin
+        // master marker K + 2 ends every lock
+        send(master_record(next + 1, frame.master_at(next + 1)));
+        send(master_record(next + 2, frame.master_at(next + 2)));
+        next += 3;
+      end
+      frame.jump(next, (64'd1 << 39) + (64'd1 << 36));
+      wait_link_idle();
+
+      start = $realtime + 1000.0;
+      for (int c = 0; c < 16; c++) counts[c] = 2;
+      for (int step = 0; step < 3; step++) begin
+        send_cluster(next + step, 16'hFFFF, start + step * INTERVAL);
+        send_triggers(next + step, counts, start + step * INTERVAL + 200.0, 2000.0);
+      end
+
+      // The records from before the pause have left by now. The stream's order check starts again,
+      // because the times after the pause look older than those before it.
+      wait_until(start + INTERVAL + 3000.0);
+      commit(0.0);
+      if (board.waiting() != 0) fail($sformatf("%0d records from before the pause still held", board.waiting()));
+      board.last_valid = 0;
+      if (model.lock_mask() != 16'hFFFF) fail($sformatf("bench: lock mask %04h after the pause", model.lock_mask()));
+      expect_register(ADDRESS_LOCK_STATUS, 32'h0000FFFF,
+                      round == 0 ? "LOCK_STATUS at the second pulse after a pause of 2^39 + 2^36 ticks"
+                                 : "LOCK_STATUS at the second pulse after a pause of 2^39 + 2^36 ticks without lock");
+
+      // every open list holds a trigger, so the first interval locked after the pause leaves at once
+      wait_until(start + 2 * INTERVAL + 8000.0);
+      commit(0.0);
+      if (board.waiting() != 0) begin
+        fail($sformatf("%0d records of the first interval locked after the pause held", board.waiting()));
+      end
+      next += 3;
+    end
+    drain(next);
+    next += 2;
+    check_counters("relock after pauses of 2^39 + 2^36 master ticks");
+  endtask
+
   task automatic run_rates();
     longint next;
     realtime start;
@@ -2122,7 +2293,7 @@ module minorca_tb;
     bit [31:0] occupancy;
     int late_channel;
     int holder;
-    time_limit = 2500000.0;
+    time_limit = 3000000.0;
     start_locked();
     next = 2;
 
@@ -2157,6 +2328,7 @@ module minorca_tb;
     drain(next);
     next += 2;
     check_counters("replaces down one spine");
+    marker_pairs_at_decode(next);
 
     // the pending pool fills three times, at different link phases: about 1,100 triggers wait for
     // one closing marker each time, and those beyond 1,024 find no entry
