@@ -1,6 +1,6 @@
 --- a/model/minorca_model.sv
 +++ b/model/minorca_model.sv
-@@ -100,6 +100,9 @@
+@@ -111,6 +111,9 @@
      longint lock_losses;
      longint master_errors;
  
@@ -10,7 +10,7 @@
      segment_t segments[$];
      string doubts[$];
  
-@@ -137,6 +140,7 @@
+@@ -150,6 +153,7 @@
        drop_dead_time = 0;
        lock_losses = 0;
        master_errors = 0;
@@ -18,7 +18,7 @@
        segments.delete();
      endfunction
  
-@@ -182,6 +186,11 @@
+@@ -195,6 +199,11 @@
        dead_time[c] = value & 24'hFFFFFF;
      endfunction
  
@@ -30,7 +30,7 @@
      // one record as the core decodes it
      function void record(bit [47:0] value, bit optional = 0);
        case (value[47:46])
-@@ -298,6 +307,7 @@
+@@ -325,6 +334,7 @@
          return;
        end
        lock_losses++;
