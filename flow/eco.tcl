@@ -76,4 +76,5 @@ foreach corner {slow fast} {
   file delete $build_dir/12_eco_0_$corner.spef $build_dir/12_eco_1_$corner.spef
 }
 
-save_stage 12_eco
+save_stage 12_eco_repair
+write_def $build_dir/12_eco_repair.def

@@ -1,8 +1,10 @@
 # the compact derivative: the released chip's netlist in a die of at most 8,330,000 um2
 # The largest core in that die is 2205.12 um, a whole number of sites (0.48 um), and
-# its 4,772,554 um2 beside the reserve hold the released chip's 1,918,481 um2 of
-# standard cells and 1,181,521 um2 of SRAMs at 64.95%. The die is 2885.76 um square.
-set target_utilization 0.65
+# its 4,772,554 um2 beside the reserve hold the released chip's standard cells and
+# 1,181,521 um2 of SRAMs. The die is 2885.76 um square. The planned 65% held release
+# 1.1's 1,918,481 um2 of cells; the divider queues add about 4% of cell area, so
+# the plan is 68%.
+set target_utilization 0.68
 set core_side_frozen 2205.12
 
 # The forwarded clock, the data pads and link_out_valid stand 88 um apart from the
