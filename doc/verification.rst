@@ -291,7 +291,19 @@ simulates in under 20 s in Verilator.
        surely raised the watermark above its ``M[k0]``. It has no late
        interval, so its late trigger is counted in ``DROP_LATE``, and its
        bound of ``M[K]`` lets channel 1's late record leave before the next
-       marker. Every marker then pauses for 2\ :sup:`39` + 2\ :sup:`36`
+       marker. Channels 9 and 12 then each close two intervals within one
+       division and send marker K + 2 ahead of master marker K + 2, and each
+       is disabled while that close waits with its divider busy and the next
+       interval queued. The trigger of interval K must leave and the one of
+       interval K + 1 is counted in ``DROP_FLUSH``. The disable is placed by
+       an earlier one of channel 3 against a stream of its open triggers,
+       whose split between ``DROP_FLUSH`` and ``DROP_UNLOCKED`` shows where
+       a write started at the same ring phase lands among the records.
+       Channel 0, the only counted channel, then raises the watermark to
+       ``M[K]`` with an open trigger and is disabled with no master marker
+       since, so channel 1, locking on markers K - 1 and K, has no late
+       interval and its late trigger is counted in ``DROP_LATE``. Every
+       marker then pauses for 2\ :sup:`39` + 2\ :sup:`36`
        master ticks, once with records of the last interval in the heap and
        once after master marker K + 2 has ended every lock. Every channel
        must lock again at the second pulse after the pause and release the

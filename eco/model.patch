@@ -1,6 +1,6 @@
 --- a/model/minorca_model.sv
 +++ b/model/minorca_model.sv
-@@ -111,6 +111,9 @@
+@@ -114,6 +114,9 @@
      longint lock_losses;
      longint master_errors;
  
@@ -10,7 +10,7 @@
      segment_t segments[$];
      string doubts[$];
  
-@@ -150,6 +153,7 @@
+@@ -154,6 +157,7 @@
        drop_dead_time = 0;
        lock_losses = 0;
        master_errors = 0;
@@ -18,7 +18,7 @@
        segments.delete();
      endfunction
  
-@@ -195,6 +199,11 @@
+@@ -199,6 +203,11 @@
        dead_time[c] = value & 24'hFFFFFF;
      endfunction
  
@@ -30,7 +30,7 @@
      // one record as the core decodes it
      function void record(bit [47:0] value, bit optional = 0);
        case (value[47:46])
-@@ -325,6 +334,7 @@
+@@ -329,6 +338,7 @@
          return;
        end
        lock_losses++;

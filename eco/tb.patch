@@ -105,7 +105,7 @@
        default: fail($sformatf("no test named %s", test_name));
      endcase
      finish_run();
-@@ -2609,15 +2613,22 @@
+@@ -2755,15 +2759,22 @@
      expect_register(ADDRESS_TRIGGERS_IN, 0, "TRIGGERS_IN after a write");
  
      // addresses outside the map
@@ -131,7 +131,7 @@
  
      // frames for other chips and frames already served pass unchanged
      ring_transfer(ring_frame(3, 1, ADDRESS_SCRATCH, 32'h11112222, 0), frame_back, returned);
-@@ -2804,4 +2815,295 @@
+@@ -2950,4 +2961,295 @@
      expect_register(ADDRESS_SCRATCH, 32'h00001111, "SCRATCH after a second write refused with core_clk stopped");
    endtask
  

@@ -98,6 +98,9 @@ package minorca_model_pkg;
     bit floor_valid;
     longint watermark_floor;
 
+    // a master marker has come since the upper bound last rose
+    bit master_since_raise;
+
     // counters
     longint triggers_in;
     longint optional_in;
@@ -139,6 +142,7 @@ package minorca_model_pkg;
       watermark = 0;
       floor_valid = 0;
       watermark_floor = 0;
+      master_since_raise = 0;
       triggers_in = 0;
       optional_in = 0;
       accepted = 0;
@@ -528,6 +532,7 @@ package minorca_model_pkg;
       end
       master_index = index;
       master_time[index] = master;
+      master_since_raise = 1;
 
       for (int c = 0; c < 16; c++) begin
         state = channel[c];
@@ -579,6 +584,7 @@ package minorca_model_pkg;
       if (any && (!watermark_valid || least > watermark)) begin
         watermark = least;
         watermark_valid = 1;
+        master_since_raise = 0;
       end
 
       // the watermark starts at or above the first channel's M[k0]
@@ -623,8 +629,10 @@ package minorca_model_pkg;
         end
       end
 
-      // an idle watermark follows M[Km-1] in whatever order, so the floor may go down
+      // An idle watermark follows M[Km-1] in whatever order once a master marker has come since it
+      // last moved, so the floor may go down. Without one, a floor that has met the upper bound stays.
       if (!any) begin
+        if (!master_since_raise && floor_valid && watermark_floor == watermark) return;
         if (!master_time.exists(master_index - 1)) return;
         watermark_floor = master_time[master_index - 1];
         floor_valid = 1;

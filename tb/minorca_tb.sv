@@ -1943,7 +1943,7 @@ module minorca_tb;
     longint next;
     realtime start;
     int counts[16];
-    time_limit = 2200000.0;
+    time_limit = 2600000.0;
     bring_up(0);
     wait_core_ready();
     wait_link_open();
@@ -2075,6 +2075,8 @@ module minorca_tb;
     check_counters("master marker after its channel markers, out of range");
     next += 2;
     lock_behind_busy_channel(next);
+    disable_behind_queued_close(next);
+    lock_after_last_channel_leaves(next);
     relock_after_pause(next);
     acquire_faults(next);
   endtask
@@ -2231,6 +2233,150 @@ module minorca_tb;
     drain(next);
     next += 2;
     check_counters("channels locking behind a busy channel");
+  endtask
+
+  // A CHANNEL_ENABLE write whose start bit is sampled at a chosen ring edge, with records that follow
+  // that edge by a fixed time. Two such writes land in the same slot of the records, to a cycle or two.
+  localparam realtime WRITE_RECORDS_FROM = 4000.0;
+  localparam int WRITE_STREAM = 72;
+
+  task automatic write_with_records(bit [31:0] enable_value, bit [47:0] records[$], realtime records_from);
+    longint start_edge;
+    realtime edge_time;
+    bit [31:0] data_back;
+    bit [1:0] status;
+    while (ring_busy || ring_cycle + 4 < ring_next_start) @(posedge ring_clk);
+    start_edge = ring_cycle + 4;
+    fork
+      begin
+        ring_access(1, ADDRESS_CHANNEL_ENABLE, enable_value, data_back, status, start_edge);
+        if (status !== 2'b01) fail($sformatf("write of CHANNEL_ENABLE answered with status %b", status));
+      end
+      begin
+        while (ring_cycle != start_edge) begin
+          @(posedge ring_clk);
+          #1.0;
+        end
+        edge_time = $realtime - 1.0;
+        foreach (records[i]) send(records[i], edge_time + records_from);
+      end
+    join
+    wait_link_idle();
+    commit(0.0);
+  endtask
+
+  // Channel 9, and then channel 12, closes two intervals within one division and sends marker K + 2
+  // ahead of master marker K + 2, so that a close waits for its master marker while the divider is
+  // busy and the next interval is queued. The channel is disabled at that moment, and must still
+  // release its trigger of interval K and flush the one of interval K + 1. The disable is placed by
+  // a first one, of channel 3, against a stream of channel 3's open triggers. The split between
+  // DROP_FLUSH and DROP_UNLOCKED gives the slot of the stream in which a write lands.
+  task automatic disable_behind_queued_close(inout longint next);
+    bit [47:0] records[$];
+    longint times[$];
+    longint flush_before;
+    bit [31:0] flushed;
+    int landing;
+    int channels[2] = '{9, 12};
+    write_between_records(ADDRESS_CHANNEL_ENABLE, 32'h00001208, 16'hFFFF);
+    send_cluster(next, 16'h1208);
+    send_cluster(next + 1, 16'h1208);
+    wait_link_idle();
+    next += 2;
+
+    // where a write lands among the records
+    frame.triggers(3, next - 1, WRITE_STREAM, times);
+    records.delete();
+    foreach (times[i]) records.push_back(trigger_record(3, times[i]));
+    write_with_records(32'h00001200, records, WRITE_RECORDS_FROM);
+    flush_before = model.drop_flush;
+    model.write_enable(16'h1200);
+    read_register(ADDRESS_DROP_FLUSH, flushed);
+    landing = int'(longint'(flushed) - flush_before);
+    $display("channel 3 disabled after %0d of %0d triggers", landing, WRITE_STREAM);
+    if (landing < 12 || landing >= WRITE_STREAM) begin
+      fail($sformatf("bench: the write landed after %0d of %0d triggers, outside the stream", landing,
+                     WRITE_STREAM));
+      landing = 12;
+    end
+
+    // the model flushed the whole stream, but the triggers after the landing were dropped unlocked
+    model.drop_flush -= WRITE_STREAM - landing;
+    model.drop_unlocked += WRITE_STREAM - landing;
+
+    foreach (channels[i]) begin
+      int c;
+      int other;
+      c = channels[i];
+      other = channels[1 - i];
+
+      // Marker K + 2 goes two slots and one link cycle ahead of the landing, behind filler triggers
+      // of channel 3. The disable then comes about halfway between its decode and the end of the
+      // division of interval K - 1, some 13 core cycles later.
+      records.delete();
+      records.push_back(marker_record(other, next, frame.local_at(other, next)));
+      for (int slot = 1; slot < landing - 8; slot++) begin
+        records.push_back(trigger_record(3, frame.local_inside(3, next, 100000)));
+      end
+      records.push_back(marker_record(c, next, frame.local_at(c, next)));
+      records.push_back(trigger_record(c, frame.local_inside(c, next, 500000)));
+      records.push_back(master_record(next, frame.master_at(next)));
+      records.push_back(master_record(next + 1, frame.master_at(next + 1)));
+      records.push_back(marker_record(c, next + 1, frame.local_at(c, next + 1)));
+      records.push_back(trigger_record(c, frame.local_inside(c, next + 1, 500000)));
+      records.push_back(marker_record(c, next + 2, frame.local_at(c, next + 2)));
+      write_with_records(16'h1200 & ~(16'(1) << c), records, WRITE_RECORDS_FROM - LINK_PERIOD);
+      model.write_enable(16'h1200 & ~(16'(1) << c));
+
+      // the other channel goes on, and channel c locks again
+      send(marker_record(other, next + 1, frame.local_at(other, next + 1)));
+      send(master_record(next + 2, frame.master_at(next + 2)));
+      send(marker_record(other, next + 2, frame.local_at(other, next + 2)));
+      wait_link_idle();
+      write_between_records(ADDRESS_CHANNEL_ENABLE, 32'h00001200, 16'(1) << c);
+      send_cluster(next + 3, 16'h1200);
+      send_cluster(next + 4, 16'h1200);
+      wait_link_idle();
+      next += 5;
+    end
+
+    write_between_records(ADDRESS_CHANNEL_ENABLE, 32'h0000FFFF, 16'hFFFF);
+    drain(next);
+    next += 2;
+    check_counters("disable behind a queued close");
+  endtask
+
+  // Channel 0, the only counted channel, raises the watermark to M[K] with triggers of its open
+  // interval and is then disabled, with no master marker since. The watermark must stay at M[K], so
+  // channel 1, which locks on markers K - 1 and K after that, has no late interval.
+  task automatic lock_after_last_channel_leaves(inout longint next);
+    write_between_records(ADDRESS_CHANNEL_ENABLE, 32'h00000001, 16'hFFFF);
+    write_between_records(ADDRESS_CHANNEL_ENABLE, 32'h00000003, 16'hFFFF);
+    send_cluster(next, 16'h0003);
+    send(master_record(next + 1, frame.master_at(next + 1)));
+    send(marker_record(0, next + 1, frame.local_at(0, next + 1)));
+    send(trigger_record(0, frame.local_inside(0, next + 1, 100000)));
+
+    // The second trigger comes once the core has caught up with the first, so that the model knows
+    // the watermark to be at M[K] before the disable.
+    send(trigger_record(0, frame.local_inside(0, next + 1, 200000)), $realtime + 3000.0);
+    wait_link_idle();
+    #3000.0;
+    write_between_records(ADDRESS_CHANNEL_ENABLE, 32'h00000002, 16'h0003);
+
+    send(marker_record(1, next + 1, frame.local_at(1, next + 1)));
+    send(trigger_record(1, frame.local_inside(1, next, 500000)));
+    send(trigger_record(1, frame.local_inside(1, next + 1, 100000)));
+    wait_link_idle();
+    #1000.0;
+    commit(0.0);
+    if (!model.channel[1].late_closed) fail("bench: channel 1 may keep its late interval");
+    expect_register(ADDRESS_LOCK_STATUS, 32'h00000002, "LOCK_STATUS after channel 1 locked alone");
+    write_between_records(ADDRESS_CHANNEL_ENABLE, 32'h0000FFFF, 16'hFFFF);
+    next += 2;
+    drain(next);
+    next += 2;
+    check_counters("lock after the last counted channel left");
   endtask
 
   // Every marker pauses for 2^39 + 2^36 master ticks, first with records of the last interval still
