@@ -20,10 +20,14 @@ metal2 = [(3.8, 3.8, 0.7), (1.8, 1.8, 0.6), (1.0, 3.0, 0.5), (1.0, 1.0, 0.5)]
 # (0.42 um) and gives each Activ square a GatPoly bar of 3.0 um instead of 1.4 um.
 if dense:
     metal2 = [(3.8, 3.8, 0.42), (1.8, 1.8, 0.42), (1.0, 3.0, 0.42), (1.0, 1.0, 0.42)]
+# Below the heap's SRAMs the memories take no Metal3 fill, and with the divider queues'
+# cells two 800 um windows of the released chip reached 24.5% and 24.7% of Metal3
+# against the local minimum of 25%, so Metal3 fill is packed at the filler's minimum space.
+metal3 = [(3.6, 3.6, 0.42), (1.8, 1.8, 0.42), (1.0, 1.0, 0.42)]
 fills = {
     "Metal1": (8, 0.5, lower),
     "Metal2": (10, 0.5, metal2),
-    "Metal3": (30, 0.5, lower),
+    "Metal3": (30, 0.5, metal3),
     "Metal4": (50, 0.5, lower),
     "Metal5": (67, 0.5, lower),
     "TopMetal1": (126, 3.2, upper),
