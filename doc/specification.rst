@@ -591,7 +591,13 @@ from a report, a review or a failing test. One change followed, at 9b24fe7:
 the clock gates take their test enable from the shift enable instead of
 ``test_mode``, so that capture runs the gates' own enables (design review,
 R22). It adds no logic to the RTL and leaves every mode but capture as it
-was. The outline follows from the areas measured on the routed chip of the
+was. Six defects found by simulation at the pins were mended after release
+1.2 (9a2da1c to 7ecf425): the register ring's timed-out requests, a queue
+for one interval in front of each slope divider, the pending pool's drain
+pick for one channel, the resolved index of a relocked channel, the lock rule
+below the watermark and the watermark across a long pause of the markers.
+The divider queues add about 2,340 flops, so the core holds more cells than
+at the freeze in the same outline. The outline follows from the areas measured on the routed chip of the
 frozen RTL and from the utilization of 53%, taken as (standard-cell area
 without fill, decap and taps + SRAM area) / (core area - reserve).
 

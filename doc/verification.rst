@@ -596,10 +596,11 @@ Coverage
 --------
 
 Sign-off measures line and branch coverage over all eleven runs. On the
-bench at 9b24fe7 with this change it gives 99.2% of lines (1,426 of 1,437)
-and 98.9% of branches (535 of 541), with no exclusion. Every point not
-reached lies in the link engine of the pending pool (``rtl/trigger_wait.sv``),
-and none can be reached:
+bench at 91319bf it gives 99.3% of lines (1,478 of 1,489) and 98.9% of
+branches (557 of 563), with no exclusion, and on revision 2's twelve runs
+99.3% (1,485 of 1,496) and 98.9% (562 of 568). Every point not reached lies
+in the link engine of the pending pool (``rtl/trigger_wait.sv``), and none
+can be reached:
 
 .. list-table::
    :header-rows: 1
@@ -608,7 +609,7 @@ and none can be reached:
    * - lines
      - branch
      - reason
-   * - 372 to 375, 726, 727, 730 to 732
+   * - 374 to 377, 733, 734, 737 to 739
      - ``LINK_WRITE``: the write port's arm, the move into the state and
        the state itself
      - ``LINK_WRITE`` is entered only from ``LINK_WAIT`` when the link read
@@ -617,7 +618,7 @@ and none can be reached:
        then, through ``link_possible`` in the cycle the job starts and
        ``link_busy`` in ``LINK_READ`` and in a ``LINK_WAIT`` that does not
        write back at once.
-   * - 722, 723
+   * - 729, 730
      - ``link_drained`` in ``LINK_WAIT``
      - The link read is issued only while no read is in flight, and no
        drain read is issued while a relink runs, so no drain read returns
@@ -637,23 +638,17 @@ write-back, the same probe reported the state in 164 cycles of ``late``,
 the first as "PROBE LINK_WRITE at 641108.3", while that run still ended
 with ``BENCH PASS``, because the extra cycle writes the same word again.
 
-The divider's idle branches (``rtl/slope_div.sv``, lines 49 and 61) are
-clocked only while its clock gate is held open, which the scan-shift
-section does.
 
 Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic,
-with its default seed. The bench at 9b24fe7 caught 26 of 30 and 14 of 20.
-Survivor 28 (``rtl/scan_out_mux.sv:14``, the select of scan output 4
-stuck at 0) is now caught by the scan-shift section of ``link_framing``,
-and survivor 93 (``rtl/heap_stage.sv:166``, level 3 moving child A up past
-a carried record that is earlier) by the last channel's close in
-``rates``. On the bench at 9b24fe7 with this change, 27 of 30 and 15 of 20
-are caught. The eleven runs take 12.2 s together in sign-off's Verilator
-build, against the limit of 40 s. The remaining survivors are listed
-below.
+with its default seed. On the bench at 91319bf the eleven runs catch 26 of
+30 and 16 of 20, and revision 2's twelve runs catch 26 of 30 and 15 of 20
+of its own draw. Control mutants 93, 96 and 100 (the divider queue's
+failure flag behind a queued interval, on channels 12 and 9) and 103 (the
+watermark taking a result that reads as before it) are caught by the two
+last scenarios of ``lock``. The remaining survivors are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -663,17 +658,16 @@ below.
      - place
      - change
      - reason
-   * - 2
-     - ``rtl/trigger_wait.sv:401``, ``drain_busy``
+   * - 3
+     - ``rtl/trigger_wait.sv:406``, ``drain_busy``
      - the second read stage left out
      - Redundant where ``drain_busy`` holds a channel marker and where it
        bars a second drain read: a marker waits two cycles at decode, in
-       which no drain read of its channel is issued, and the drain pick is
-       formed from channels without a read in the first stage. What is
-       left is one channel's drain rank for one cycle, which changes only
-       the order of service. With the mutant on, every beat of the storm's
-       output came in the same cycle as without it.
-   * - 3
+       which no drain read of its channel is issued, and the final drain
+       pick is formed from channels without a read in the first stage.
+       What is left is one channel's drain rank for one cycle, which
+       changes only the order of service.
+   * - 4
      - ``rtl/heap_level.sv:82``, level 1
      - bit 24 of the empty word's record inverted
      - Redundant. The record of an empty entry is never read, because
@@ -683,34 +677,45 @@ below.
      - vacancy bit 2 inverted
      - Redundant. An insert steers by the left child's vacancy alone, and
        the right child's vacancy is only written back to its own entry.
+   * - 24
+     - ``rtl/clock_gate.sv:8``, divider 0's queue
+     - the queue's clock gate held open
+     - The queued interval's operands are loaded again in every cycle from
+       the decode's registers. They change under a waiting interval only
+       when a master marker of another length arrives within its wait of
+       at most one division, which the runs send only with equal interval
+       lengths.
    * - 92
      - ``rtl/merge_heap.sv:147``, ``slot``
      - ``~init_start`` stuck at 1
      - Redundant. ``init_start`` rises only in the first cycle after a
        core reset or at the end of BIST, when ``init_done`` is still low
        from the reset.
-   * - 99
-     - ``rtl/watermark.sv:209``, ``scan_clean``
+   * - 94 (revision 2)
+     - ``rtl/heap_stage.sv:166``, level 3
+     - a forwarded child A taken as before the carried record
+     - Caught on revision 1 by the last channel's close in ``rates``. On
+       revision 2 the same scenario does not fail with it, and no better
+       test has been found.
+   * - 106
+     - ``rtl/watermark.sv:219``, ``scan_clean``
      - a lock in the first 15 steps of a scan no longer discards it
      - Shows only when a channel locks in the scan of 16 cycles in which
        the least bound of the other channels passes its ``M[k0]``. Whether
-       the channel locks at all depends on that cycle, which the pins
-       cannot set and the model does not predict (see `Reference model`_).
-   * - 101
-     - ``rtl/trigger_wait.sv:242``, ``refill_busy``
+       it keeps its late interval then depends on that cycle, which the
+       pins cannot set and the specification leaves free (Merge heap and
+       release).
+   * - 108
+     - ``rtl/trigger_wait.sv:244``, ``refill_busy``
      - busy on any read in the first stage
      - Delays refills, spills and flush splices by a cycle while another
        read is in flight, and loses no entry. The storm's rate stays at
        4.000 core cycles a segment with the mutant on, and no check is
        finer than the bar of 4.0.
-   * - 102
-     - ``rtl/slope_div.sv:49``, divider 7
-     - ``busy`` stuck at 1 in the idle branch
-     - The divider's clock gate is closed while it is idle, so the branch
-       is clocked only in shift, where the gate is held open, and a core
-       reset follows every shift.
-   * - 105
-     - ``rtl/heap_flop_level.sv:62``, level 2
-     - read address loaded on writes too
-     - Redundant. The read data is taken in the cycle after the read, and
-       no write reaches a level in the cycle after one of its reads.
+   * - 109
+     - ``rtl/record_decode.sv:336``, channel 14
+     - a lock at a master marker keeps its late interval
+     - A lock at a master marker finds the watermark after ``M[k0]`` only
+       after a pause of the markers, where the master marker's own change
+       of ``M[Km-1]`` falls inside the 50 cycles in which the
+       specification leaves the outcome free.
