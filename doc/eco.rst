@@ -6,8 +6,10 @@ Revision 2 is revision 1 with the register ``LOCK_LOST`` and the ``ID``
 database of the released chip (``minorca``, the full-size die), before fill,
 so that all other cells, their places, the supply grid and the clock tree's
 cells stay as they were signed off. The compact derivative stays at revision
-1. The frozen RTL, scripts and constraints still build revision 1. Revision 2
-lives in patches and in one layout stage of its own:
+1. The RTL, scripts and constraints build revision 1, the mends of the
+defects found at the pins included, and revision 2 is made again on each new
+database of it. Revision 2 lives in patches and in one layout stage of its
+own:
 
 .. list-table::
    :header-rows: 1
@@ -60,15 +62,16 @@ Bits 31:16 of the response read 0 at 0x07 as before, so their cones do not
 change. In scan shift the flop that follows the new flops in their chain also
 takes a new scan input, which the functional comparison of sign-off leaves
 out and the scan shift check covers. The two cones share the address decode, so synthesis of the patched
-RTL gives 661 cells for both, leaving out 133 buffers, and 16 flops. Synthesis
-of the frozen RTL gives 508 cells that feed only the old response bits 15:0
-and the hit flag.
+RTL of release 1.2 gave 661 cells for both, leaving out 133 buffers, and 16
+flops, and synthesis of its frozen RTL 508 cells that feed only the old
+response bits 15:0 and the hit flag. The ECO's goals were planned from these
+counts (below).
 
 Most of the new cones compute, net for net, what the old read multiplexer
 already computes, since only the terms of 0x00 and 0x07 change. The stage
-therefore copies only the logic that the change alters, 222 cells ending at
-101 register outputs and 134 nets of the old multiplexer, and keeps the rest
-in place.
+therefore copies only the logic that the change alters, 239 cells ending at
+125 register outputs and 127 nets of the old multiplexer on the mended RTL's
+database, and keeps the rest in place.
 
 ECO stage
 ---------
@@ -103,11 +106,9 @@ Placement
 New cells are placed beside the logic they join, every start cell locked.
 Each starts at the mean of the cells that drive it and that it drives, found
 over 20 rounds since most of them are new, and is legalized into free sites
-within 150 um. The register file's response flops stand at x 2,186 to 2,219
-um, y 1,546 to 1,588 um, and the flush request flops at x 1,483 um, y 1,138
-to 1,164 um, so the flag flops fall between the two, near the register file,
-whose read multiplexer reads them. Core utilization is 52%, and the removed
-cells free sites in the same area.
+within 150 um. The flag flops fall between the register file's response
+flops and the flush request flops, near the register file, whose read
+multiplexer reads them, and the removed cells free sites in the same area.
 
 Clock, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~
