@@ -541,7 +541,9 @@ tree in the same way.
      - 3, and 3 more behind an inverter for 165 sinks
 
 The sinks and levels are those of the placement in the run record "Reset and
-high-fanout trees".
+high-fanout trees". With the mended RTL the placement of 5c81372 has 18,794
+scan-enable sinks and 3,758 core-reset sinks on the same numbers of levels
+(``make tree-report``, runs/clock-trees.txt).
 
 The sinks are split into clusters of at most 8 by halving the wider side of
 their bounding box until each part is small enough, and a buffer is placed
@@ -801,7 +803,8 @@ Placement settings
 ~~~~~~~~~~~~~~~~~~
 
 The derivative's only area limit is its die (at most 8,330,000
-um\ :sup:`2`), and its floorplan targets 65% utilization. The placement
+um\ :sup:`2`), and its floorplan targets 68% utilization, up from 65% when the
+divider queues added about 4% of cell area to the netlist. The placement
 density stays at 0.62. Standard cells take about 55% of the core area left
 free by the SRAMs, their halos and the reserve, against 41% in the released
 chip, so the placer spreads them less and global routing has fewer free

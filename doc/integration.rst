@@ -672,12 +672,11 @@ specification, section Memory BIST.
 Scan test
 ---------
 
-All 16,274 flops are scan flops on eight chains. Each chain lies in one clock
+All 18,674 flops are scan flops on eight chains. Each chain lies in one clock
 domain, so no lockup latch is needed, and chain n enters on
 ``link_in_data[n]`` and leaves on ``link_out_data[n]``. The lengths come from
-the chain list of the placed chip of 9b24fe7. The release build has the
-same, and its final netlist shifted the same lengths (Gate-level checks,
-section Results).
+the chain list of the placed chip of 5c81372, and its final netlist shifted
+the same lengths in the scan shift check of its ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -689,32 +688,32 @@ section Results).
      - scan out
    * - 0
      - ``core_clk``
-     - 2,516
+     - 2,909
      - ``link_in_data[0]``
      - ``link_out_data[0]``
    * - 1
      - ``core_clk``
-     - 2,516
+     - 2,910
      - ``link_in_data[1]``
      - ``link_out_data[1]``
    * - 2
      - ``core_clk``
-     - 2,517
+     - 2,909
      - ``link_in_data[2]``
      - ``link_out_data[2]``
    * - 3
      - ``core_clk``
-     - 2,516
+     - 2,910
      - ``link_in_data[3]``
      - ``link_out_data[3]``
    * - 4
      - ``core_clk``
-     - 2,516
+     - 2,909
      - ``link_in_data[4]``
      - ``link_out_data[4]``
    * - 5
      - ``core_clk``
-     - 2,517
+     - 2,910
      - ``link_in_data[5]``
      - ``link_out_data[5]``
    * - 6
@@ -724,16 +723,16 @@ section Results).
      - ``link_out_data[6]``
    * - 7
      - ``ring_clk``
-     - 123
+     - 164
      - ``link_in_data[7]``
      - ``link_out_data[7]``
 
-A full load or unload takes 2,517 shift cycles, 100.7 us at the tester's
+A full load or unload takes 2,910 shift cycles, 116.4 us at the tester's
 40 ns.
 
-Revision 2 has 16,290 scan flops. Its 16 flag flops join chain 2 after
-``u_core.u_trigger_path.u_watermark.taken_time[27]``, so chain 2 holds 2,533
-flops and a full load or unload takes 2,533 shift cycles (101.3 us). The other
+Revision 2 has 18,690 scan flops. Its 16 flag flops join chain 2 after
+``u_core.u_reg_file.events_q[0]``, so chain 2 holds 2,925 flops and a full
+load or unload takes 2,925 shift cycles (117.0 us). The other
 chains are as above. The chain list of revision 2 is written by its layout
 stage (ECO chapter).
 
