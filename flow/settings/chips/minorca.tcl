@@ -1,8 +1,10 @@
 # the released chip
 # The core side was fixed at RTL freeze from the routed chip: 1,916,627 um2 of standard
 # cells without fill and 1,181,521 um2 of SRAMs need 5,935,562 um2 of core at 53% with
-# the reserve, a side of 2436.3 um, rounded up to 2449.44 um.
-set target_utilization 0.53
+# the reserve, a side of 2436.3 um, rounded up to 2449.44 um. The divider queues and the
+# hold repair on sign-off's extraction take the routed chip to 56% in that outline, which
+# the floorplan check now plans for.
+set target_utilization 0.56
 set core_side_frozen 2449.44
 
 # east pads from the reserve's clearance upward, spread evenly to the top
