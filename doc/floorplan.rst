@@ -44,7 +44,11 @@ The table gives the figures from which the outline was frozen. The release
 build (run record "Release 1.0") synthesizes to 94,803 cells with the same
 16,274 flops, after the clock gates took the shift enable as their test
 enable, and routes with 1.918 mm\ :sup:`2` of standard cells without fill.
-Its utilization by the definition above is 52.46%.
+Its utilization by the definition above is 52.46%. The mends of the defects
+found at the pins (run record "Six defects at the pins") add about 2,340
+flops, and the hold repair on sign-off's extraction about 1,500 buffers, so
+the routed chip of 5c81372 holds 2.142 mm\ :sup:`2` of standard cells in the
+same outline, a utilization of 56.2%, which the floorplan check plans for.
 
 The 340 um margin holds the seal ring (70 um), the bond pad (70 um), the IO
 cell (180 um) and the core ring (20 um). The plan's first cut assumed 1.0

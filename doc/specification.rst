@@ -624,6 +624,10 @@ without fill, decap and taps + SRAM area) / (core area - reserve).
    * - routed on the frozen core, release 1.0 (9a702dc)
      - 1,918,481 um\ :sup:`2` of standard cells, 112,397 placed cells,
        utilization 52.46% (94,803 cells after synthesis)
+   * - routed on the frozen core with the mends (5c81372)
+     - 2,141,734 um\ :sup:`2` of standard cells, 122,434 placed cells,
+       utilization 56.2% (98,254 cells after synthesis as sign-off counts
+       them)
 
 The planned size is 94,000 cells, the frozen RTL's synthesis at
 ``HEAP_FLOP_LEVELS`` = 4, and the outline is kept as a die area of
