@@ -41,3 +41,9 @@ release-1.2-compact-bars,2026-12-25,924b567,derivative: make release in its clon
 release-1.2-compact-extra,2026-12-25,924b567,derivative: drc with the kit's extra rules on its release GDS: PASS 3 of 3,,,,,0,,
 release-1.2-eco1-bars,2026-12-25,924b567,revision 2: make release CHIP=minorca_eco1 in the released chip's clone: SIGNOFF PASS 31 passed (frozen and goals; record 19 of 19),0.151,0.000,0.079,,0,1920546,112538
 release-1.2-minorca-bars,2026-12-25,924b567,released chip: make release in its clone: SIGNOFF PASS 30 passed (record compared),0.151,0.000,0.079,72,0,1918481,112397
+mended-first-minorca,2026-12-25,7ecf425,released chip: routed timing of the mended RTL (6 threads),0.110,0.000,0.051,103,,,
+mended-first-compact,2026-12-25,7ecf425,derivative: routed timing; placed utilization 67.0% over the check's 66%,0.077,0.000,-0.086,,,,
+mended-compact-margin,2026-12-25,7ecf425+,derivative: routed timing with a repair hold margin of 0.21 ns (16647 hold buffers; not kept),0.030,0.000,0.014,,,,
+mended-compact-holdpass,2026-12-25,616bce8,derivative: routed timing with the hold pass on sign-off's extraction (2133 buffers),0.086,0.000,0.091,206,,,
+mended-first-minorca-signoff,2026-12-25,29e0a89,released chip: whole sign-off run stopped after mutants (12 of 20) and drc (M3Fil.h) failed,,,,,2,,
+mended-minorca-signoff,2026-12-25,5c81372,released chip: make signoff in a fresh clone: SIGNOFF PASS 28 passed,0.329,0.000,0.107,103,0,2141734,122434
