@@ -24,10 +24,14 @@ if dense:
 # cells two 800 um windows of the released chip reached 24.5% and 24.7% of Metal3
 # against the local minimum of 25%, so Metal3 fill is packed at the filler's minimum space.
 metal3 = [(3.6, 3.6, 0.42), (1.8, 1.8, 0.42), (1.0, 1.0, 0.42)]
+# With the divider queues the derivative's Metal2 reached 34.4% of the die (minimum 35%)
+# and one 800 um window 24.8% of Metal3, so there its Metal2 and Metal3 fill stands
+# 0.43 um from drawn metal, just above the rules' 0.42, instead of 0.5.
+lower_halo = 0.43 if dense else 0.5
 fills = {
     "Metal1": (8, 0.5, lower),
-    "Metal2": (10, 0.5, metal2),
-    "Metal3": (30, 0.5, metal3),
+    "Metal2": (10, lower_halo, metal2),
+    "Metal3": (30, lower_halo, metal3),
     "Metal4": (50, 0.5, lower),
     "Metal5": (67, 0.5, lower),
     "TopMetal1": (126, 3.2, upper),
