@@ -47,4 +47,4 @@ mended-compact-margin,2026-12-25,7ecf425+,derivative: routed timing with a repai
 mended-compact-holdpass,2026-12-25,616bce8,derivative: routed timing with the hold pass on sign-off's extraction (2133 buffers),0.086,0.000,0.091,206,,,
 mended-first-minorca-signoff,2026-12-25,29e0a89,released chip: whole sign-off run stopped after mutants (12 of 20) and drc (M3Fil.h) failed,,,,,2,,
 mended-minorca-signoff,2026-12-25,5c81372,released chip: make signoff in a fresh clone: SIGNOFF PASS 28 passed,0.329,0.000,0.107,103,0,2141734,122434
-mended-compact-signoff,2026-12-25,5c81372,derivative: make signoff in a fresh clone: SIGNOFF FAIL 28 passed (drc: M2.j 34.36% and M3Fil.h 24.83%),0.086,0.000,0.091,206,2,,
+mended-compact-signoff,2026-12-25,5c81372,derivative: make signoff in a fresh clone: SIGNOFF FAIL 28 passed (drc: M2.j 34.36% and M3Fil.h 24.83%),0.228,0.000,0.106,206,2,2144540,
