@@ -1,14 +1,14 @@
 #!/usr/bin/env python3
 """Nets of a changed netlist whose function equals a net of the start netlist.
 
-Both flat netlists are simulated on the same 16,384 patterns: registers, SRAM
+Both flat netlists are simulated on the same 65,536 patterns: registers, SRAM
 outputs and ports take random values seeded by their names, and the buses
 named by --enumerate run through all their values instead, since an address
 decode under random patterns would be 0 almost everywhere. Each net of the
 changed netlist that a gate drives is written with the start netlist's net
-of the same values, where there is one. Each address thus appears 64 times,
+of the same values, where there is one. Each address thus appears 256 times,
 so a net that differs at one address alone differs in its values too. Values
-with fewer than 256 ones or zeros are left out, since a rare condition looks
+with fewer than 1,024 ones or zeros are left out, since a rare condition looks
 the same as any other.
 """
 import argparse
@@ -16,10 +16,10 @@ import re
 import sys
 import zlib
 
-WIDTH = 16384
+WIDTH = 65536
 ALL = (1 << WIDTH) - 1
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "L_HI", "L_LO"}
-RARE = 256
+RARE = 1024
 
 
 def is_output(pin):
