@@ -1,14 +1,14 @@
 #!/usr/bin/env python3
 """Nets of a changed netlist whose function equals a net of the start netlist.
 
-Both flat netlists are simulated on the same 65,536 patterns: registers, SRAM
+Both flat netlists are simulated on the same 16,384 patterns: registers, SRAM
 outputs and ports take random values seeded by their names, and the buses
 named by --enumerate run through all their values instead, since an address
 decode under random patterns would be 0 almost everywhere. Each net of the
 changed netlist that a gate drives is written with the start netlist's net
-of the same values, where there is one. Each address thus appears 256 times,
+of the same values, where there is one. Each address thus appears 64 times,
 so a net that differs at one address alone differs in its values too. Values
-with fewer than 1,024 ones or zeros are left out, since a rare condition looks
+with fewer than 256 ones or zeros are left out, since a rare condition looks
 the same as any other.
 """
 import argparse
@@ -16,10 +16,10 @@ import re
 import sys
 import zlib
 
-WIDTH = 65536
+WIDTH = 16384
 ALL = (1 << WIDTH) - 1
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "L_HI", "L_LO"}
-RARE = 1024
+RARE = 256
 
 
 def is_output(pin):
@@ -83,6 +83,13 @@ def simulate(cells, functions, enumerate_buses):
                 driver[net] = (name, pin)
     values = {}
 
+    # A register's or SRAM's output takes its value by the instance's name, which
+    # both netlists share. Their output nets may carry synthesis's numbered names,
+    # and one number can name another register's output in the other netlist.
+    def leaf_name(net, name, pin):
+        base = name.split("$")[0]
+        return base if pin == "Q" else base + "/" + pin
+
     def value(net):
         stack = [net]
         while stack:
@@ -98,7 +105,7 @@ def simulate(cells, functions, enumerate_buses):
             name, pin = source
             master, pins = cells[name]
             if is_register(master):
-                values[current] = leaf_value(current, enumerate_buses)
+                values[current] = leaf_value(leaf_name(current, name, pin), enumerate_buses)
                 stack.pop()
                 continue
             if master.startswith("sg13g2_tie"):
