@@ -256,18 +256,20 @@ $(BASE_FLOW)/12_eco.odb: FORCE
 	$(MAKE) CHIP=minorca eco
 
 # nets of the patched netlist whose function a start net already computes,
-# found by simulating both synthesized netlists; every address of the register
-# file is run through, since the change is in its decode
-BASE_NETLIST := build/synth/$(TOP).v
+# found by simulating the patched netlist and the released chip's routed one,
+# whose repairs change some nets that keep their synthesized names; every
+# address of the register file is run through, since the change is in its decode
+BASE_NETLIST := $(BASE_FLOW)/final.v
 ECO_TWINS := $(FLOW_DIR)/twins.txt
 FLOW_ENV += ECO_TWINS=$(ECO_TWINS)
-$(BASE_NETLIST): $(BASE_FLOW)/12_eco.odb ;
+$(BASE_NETLIST): $(BASE_FLOW)/12_eco.odb FORCE
+	$(MAKE) CHIP=minorca $@
 # the stage reads the released chip's scan chains, and the leaf arrivals its
 # extracted wires, which make brings up to date in the released chip's build too
 $(BASE_FLOW)/scan_chains.txt: $(BASE_FLOW)/12_eco.odb ;
 # after the base's own stage, since two calls into its build at once race on
 # its stamp files under -j
-$(BASE_FLOW)/final.spef: $(BASE_FLOW)/12_eco.odb FORCE
+$(BASE_FLOW)/final.spef: $(BASE_NETLIST) FORCE
 	$(MAKE) CHIP=minorca $@
 $(eval $(call stamp,eco_twins,flow/eco_match.py $(NETLIST) $(BASE_NETLIST)))
 $(STAMPS)/eco_twins.sha: $(BASE_NETLIST)

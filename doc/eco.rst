@@ -69,25 +69,28 @@ counts (below).
 
 Most of the new cones compute, net for net, what the old read multiplexer
 already computes, since only the terms of 0x00 and 0x07 change. The stage
-therefore copies only the logic that the change alters, 239 cells ending at
-125 register outputs and 127 nets of the old multiplexer on the mended RTL's
+therefore copies only the logic that the change alters, 237 cells ending at
+124 register outputs and 128 nets of the old multiplexer on the mended RTL's
 database, and keeps the rest in place.
 
 ECO stage
 ---------
 
-Before the stage, ``flow/eco_match.py`` simulates the patched and the frozen
-synthesized netlists on the same 16,384 patterns. Registers, SRAM outputs
-and ports take random values seeded by their names, and the held address of
+Before the stage, ``flow/eco_match.py`` simulates the patched synthesized
+netlist and the released chip's routed netlist on the same 16,384 patterns.
+Registers and SRAM outputs take random values seeded by their instances'
+names, which both netlists share, ports by theirs, and the held address of
 the register file runs through all 256 values 64 times, since an address
 decode under random patterns is 0 almost everywhere. Each net of the patched
 netlist whose values equal those of a frozen net gets that net as its twin.
 Values with fewer than 256 ones or zeros are not matched, because a rare
 condition, such as the decode of one address, looks like any other. With
 1,024 patterns, each address four times, four response bits took a twin that
-differed at 0x07 alone, and sign-off's equivalence check failed on them. The
-database keeps the frozen netlist's net names on the drivers' side, so a
-twin is found by name.
+differed at 0x07 alone, and sign-off's equivalence check failed on them.
+The routed netlist is simulated rather than the synthesized one, because the
+repairs of the layout change the function of some nets that keep their
+synthesized names (929 start nets on the mended released chip, some of them
+inverted), and a twin must be a net of the database.
 
 The stage reads the patched netlist, finds the changed registers by their
 names, and walks each one's fan-in cone back to register, SRAM and port

@@ -104,7 +104,7 @@ def simulate(cells, functions, enumerate_buses):
                 continue
             name, pin = source
             master, pins = cells[name]
-            if is_register(master):
+            if is_register(master) or (master, pin) not in functions:
                 values[current] = leaf_value(leaf_name(current, name, pin), enumerate_buses)
                 stack.pop()
                 continue
