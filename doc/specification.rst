@@ -653,6 +653,10 @@ its floorplan is derived in the floorplan chapter (Compact derivative).
      - 1,921,141 um\ :sup:`2` of standard cells, 112,163 placed cells,
        utilization 65.05% (94,772 cells after synthesis as sign-off counts
        them)
+   * - routed with the mends (fcdaa8c)
+     - 2,144,545 um\ :sup:`2` of standard cells, 121,733 placed cells,
+       utilization 69.7% (98,254 cells after synthesis as sign-off counts
+       them)
 
 The level is flat, so the chip is timed, powered and checked in one
 database, and flat timing across a hierarchy does not arise.

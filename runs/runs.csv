@@ -48,3 +48,6 @@ mended-compact-holdpass,2026-12-25,616bce8,derivative: routed timing with the ho
 mended-first-minorca-signoff,2026-12-25,29e0a89,released chip: whole sign-off run stopped after mutants (12 of 20) and drc (M3Fil.h) failed,,,,,2,,
 mended-minorca-signoff,2026-12-25,5c81372,released chip: make signoff in a fresh clone: SIGNOFF PASS 28 passed,0.329,0.000,0.107,103,0,2141734,122434
 mended-compact-signoff,2026-12-25,5c81372,derivative: make signoff in a fresh clone: SIGNOFF FAIL 28 passed (drc: M2.j 34.36% and M3Fil.h 24.83%),0.228,0.000,0.106,206,2,2144540,
+mended-eco1-signoff,2026-12-26,0e8e376,revision 2: make signoff in a fresh clone: equiv failed (response_data[11] and [14]); run ended by the kernel for want of memory,,,,,,,
+mended-eco1-equiv,2026-12-26,20bde31,revision 2: twins against the routed base netlist; sign-off's equiv check alone PASS 6 of 6 (336 added; 178 removed; 669 nets),,,,,,,
+mended-compact-signoff-2,2026-12-26,fcdaa8c,derivative: make signoff again after denser fill: SIGNOFF PASS 29 passed,0.228,0.000,0.106,206,0,2144545,121733
