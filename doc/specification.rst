@@ -75,11 +75,11 @@ Modular time
 Every comparison of two timestamps, master times or marker indices uses the
 sign of their difference in the field's width: ``a`` is before ``b`` when bit
 39 of ``(a - b) mod 2^40`` is set. Every live value lies within
-2\ :sup:`39` ticks of the watermark, but briefly after a pause of the markers
-(Merge heap and release), so the rule holds across the wrap of the
-counters, which happens every 18.3 minutes at 1 GS/s. The dead-time check is
-the one comparison with a stored value that can grow old, and it is guarded
-by a flag (see Dead time).
+2\ :sup:`39` ticks of the watermark, apart from the master times that arrive
+in a pause step (Pause of the markers), so the rule holds across the wrap of
+the counters, which happens every 18.3 minutes at 1 GS/s. The dead-time
+check is the one comparison with a stored value that can grow old, and it is
+guarded by a flag (see Dead time).
 
 Input framing
 -------------
@@ -176,6 +176,35 @@ heap, and hold the watermark until they reach it. Triggers that
 arrive while the channel is not locked, or is disabled, are dropped and
 counted in ``DROP_UNLOCKED``.
 
+Pause of the markers
+~~~~~~~~~~~~~~~~~~~~
+
+A master marker whose master length is 2\ :sup:`38` ticks or more opens a
+pause step. The master length is the marker's time less that of the master
+marker before it, modulo 2\ :sup:`40`, whether or not the marker is in
+sequence. A valid interval is shorter than 2\ :sup:`24` ticks, so with a
+conforming sender only a pause of the markers gives such a length. A stop of
+``core_clk`` for that long acts as a pause, because the markers sent
+meanwhile are lost in the input FIFO.
+
+At the decode of that marker every locked channel loses lock as at a master
+marker error, and its waiting triggers are flushed as at any loss. The
+marker counts in ``MASTER_ERRORS`` only when it is also out of sequence.
+While the step is open no channel locks: a lock check fails, and the
+acquisition starts again as after a failed interval. The heap drains in the
+meantime (Merge heap and release). The step closes once the heap is empty
+and no trigger waits in the pool or is on its way to the heap. Every
+dead-time flag is then cleared, and channels may lock again. A further pause
+marker while the step is open keeps it open.
+
+A channel locks again at the second pulse after the pause when the step has
+closed before that pulse's lock check. A full heap takes up to 4,092 core
+cycles (35 us) to drain, so the lock may come one to three pulses later.
+
+A pause that lasts a whole multiple of 2\ :sup:`40` ticks, give or take an
+interval, leaves a master length below 2\ :sup:`38` and is not detected.
+The markers must not pause for that long.
+
 Triggers
 --------
 
@@ -228,7 +257,8 @@ A trigger with master time ``m`` is dropped and counted in ``DROP_DEAD_TIME``
 when the channel's dead-time flag is set and ``m - last < DT``, where
 ``last`` is the master time of the channel's last accepted trigger.
 Otherwise it is accepted, ``last`` becomes ``m`` and the flag is set. The
-flag is cleared when the watermark is not before ``last + DT``. The result
+flag is cleared when the watermark is not before ``last + DT``, and every
+flag is cleared when a pause step closes. The result
 is that of the exact difference: a trigger is dropped when
 ``0 <= m - last < DT``, however long the channel was quiet. A dead time of 0
 drops nothing.
@@ -257,9 +287,10 @@ still have triggers waiting in a closed list or in flight. A channel that
 locked without a late interval (Lock) takes ``K`` in place of ``K - 1`` until
 its next marker, and its triggers before ``L[K]``, which are dropped, do not
 count as waiting.
-It never moves back. While no channel counts, nothing waits anywhere, and
-``W`` follows ``M[Km-1]`` so that it stays within the comparison window of
-the channels that lock again. After core reset nothing is released until
+It never moves back, except at the end of a pause step. While no channel
+counts, nothing waits anywhere, and ``W`` follows ``M[Km-1]`` so that it
+stays within the comparison window of the channels that lock again. After
+core reset nothing is released until
 the first channel locks. Because
 ``last[c]`` rises with every record that the heap takes, and the pool serves
 the channel with the earliest bound, ``W`` rises record by record while the
@@ -302,18 +333,14 @@ with equal master times leave in either order.
 Released records go to the 16-entry output FIFO and are sent on the output
 link in release order. ``SEGMENTS_OUT`` counts releases.
 
-After a pause of the markers of 2\ :sup:`39` ticks or more, the master times
-that follow read as before ``W``. No bound is after the latest master time
-when it is formed, so once a master marker has been decoded since ``W`` last
-moved, ``W`` takes the least bound, or ``M[Km-1]``, even when it reads as
-before ``W``. A record from before the pause that is still in the heap
-after this step lies outside the comparison window. No interval over the
-pause is valid, so every such record is earlier than the last master marker
-before the pause, and ``W`` passes them all once no channel counts after the
-first master marker after the pause. The heap then releases them one every
-four core cycles, and they must all have left before the second master
-marker after the pause is decoded (4,092 core cycles, 35 us, for a full
-heap).
+In a pause step (Markers and lock) the master times that follow the pause
+can read as before ``W``. No interval over the pause is valid, so every
+record still in the heap, or still to come from before the pause, is earlier
+than the last master time before the pause marker. Once no channel counts,
+``W`` takes that master time in place of ``M[Km-1]`` when it is after ``W``,
+and the heap releases the records in order, one every four core cycles. When
+the step closes, with the heap empty, ``W`` takes the latest master time
+whatever its 40-bit order.
 
 Counting
 ~~~~~~~~

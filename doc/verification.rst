@@ -89,6 +89,8 @@ the trigger table, the open and closed lists and dead time. Master times
 are kept unwrapped, each master marker moving the master time on by its
 40-bit difference to the one before, so that the dead-time test uses the
 exact difference and a pause of 2\ :sup:`39` ticks or more stays a pause.
+A master length of 2\ :sup:`38` or more opens a pause step, which the model
+closes once every record accepted before it has been seen at the output.
 A ``DEAD_TIME`` value applies to every trigger that the model checks after
 the write.
 
@@ -307,13 +309,21 @@ simulates in under 20 s in Verilator.
        master ticks, once with records of the last interval in the heap and
        once after master marker K + 2 has ended every lock. Every channel
        must lock again at the second pulse after the pause and release the
-       interval it locked on without a further marker. At the end, while
+       interval it locked on without a further marker. Three more pauses
+       each leave one locked channel quiet, so that 100 or 200 records of
+       the last interval stay in the heap: the first master marker after the
+       pause skips a pulse; the channel markers come 5 us behind their master
+       markers; the quiet channel's first marker is lost. Every record from
+       before the pause must leave, in order, before the lock check of the
+       second pulse, ``HEAP_OCCUPANCY`` must read 0 after the drain, and the
+       channels must lock again at that pulse (the quiet one of the last
+       case at the third). At the end, while
        every channel acquires again: an interval
        out of range with channel markers ahead of and behind it, missed
        markers, and an interval of 100 local ticks, with ``LOCK_STATUS``
        after each, then relock and a storm with the counters checked.
      - Markers and lock; Merge heap and release
-     - R4, R15
+     - R4, R15, R42
    * - ``rates``
      - One channel with 100 triggers in an interval; the sustained rate on
        four channels only; 300 triggers of one channel in each of three
@@ -354,10 +364,13 @@ simulates in under 20 s in Verilator.
        ``DEAD_TIME`` write while ten triggers of its channel wait for their
        closing marker, which are judged with the new value, after twenty
        judged with the old one; a channel quiet for 2\ :sup:`40` + 500
-       master ticks, reached by four jumps of the master time that every
-       channel relocks after.
+       master ticks, reached by jumps of the master time below 2\ :sup:`38`
+       that every channel relocks after; a channel whose last accepted
+       trigger comes before a pause of 2\ :sup:`39` + 2\ :sup:`36` ticks,
+       and whose next trigger, 2\ :sup:`40` + 500 ticks after it with a dead
+       time of 1,000, must be accepted.
      - Dead time; Interface, Where requests meet
-     - R9, R17
+     - R9, R17, R43
    * - ``ring``
      - Reset values, read-write bit masks, writes to read-only registers,
        seven unmapped addresses, frames with hop 3 and 255, frames already

@@ -3,6 +3,7 @@ package minorca_model_pkg;
   localparam longint TIME_MODULUS = 64'd1 << 40;
   localparam longint TIME_MASK = TIME_MODULUS - 1;
   localparam int POOL_ENTRIES = 1024;
+  localparam longint PAUSE_LENGTH = 64'd1 << 38;
 
   // pool entries the closed lists may still hold while the model has drained them; the bench
   // sets the margin to 0 when it knows that every closed list is empty
@@ -98,8 +99,11 @@ package minorca_model_pkg;
     bit floor_valid;
     longint watermark_floor;
 
-    // a master marker has come since the upper bound last rose
-    bit master_since_raise;
+    // pause step, from a master length of 2^38 or more until the heap is empty and nothing waits
+    bit pause_open;
+    // the heap may already be empty, so a lock check may see the step open or closed
+    bit pause_may_close;
+    longint master_previous;
 
     // counters
     longint triggers_in;
@@ -142,7 +146,9 @@ package minorca_model_pkg;
       watermark = 0;
       floor_valid = 0;
       watermark_floor = 0;
-      master_since_raise = 0;
+      pause_open = 0;
+      pause_may_close = 0;
+      master_previous = 0;
       triggers_in = 0;
       optional_in = 0;
       accepted = 0;
@@ -454,6 +460,15 @@ package minorca_model_pkg;
         start_acquisition(c, first + 1, state.local_marker[first + 1]);
         return;
       end
+
+      // no lock while a pause step is open
+      if (pause_open) begin
+        if (pause_may_close) begin
+          doubt($sformatf("channel %0d lock check meets a pause step that may have closed", c));
+        end
+        start_acquisition(c, first + 1, state.local_marker[first + 1]);
+        return;
+      end
       store_slope(c, first);
       state.locked = 1;
       state.acquiring = 0;
@@ -521,7 +536,8 @@ package minorca_model_pkg;
         index = master_index + steps;
 
         // master time only moves on, so a pause of more than 2^39 ticks stays a pause
-        master = master_time[master_index] + ((value - master_time[master_index]) & TIME_MASK);
+        master_previous = master_time[master_index];
+        master = master_previous + ((value - master_previous) & TIME_MASK);
         if (steps != 1) begin
           master_errors++;
           for (int c = 0; c < 16; c++) begin
@@ -529,10 +545,12 @@ package minorca_model_pkg;
             channel[c].acquiring = 0;
           end
         end
+        if (master - master_previous >= PAUSE_LENGTH) begin
+          open_pause();
+        end
       end
       master_index = index;
       master_time[index] = master;
-      master_since_raise = 1;
 
       for (int c = 0; c < 16; c++) begin
         state = channel[c];
@@ -547,6 +565,35 @@ package minorca_model_pkg;
       end
     endfunction
 
+    // Every locked channel loses lock, and the watermark takes the master time before the pause marker
+    // when that is after it, so that every record still in the heap can leave.
+    function void open_pause();
+      for (int c = 0; c < 16; c++) begin
+        lose_lock(c);
+      end
+      pause_open = 1;
+      pause_may_close = 0;
+      if (watermark_valid && time_difference(master_previous, watermark) > 0) begin
+        watermark = master_previous;
+      end
+    endfunction
+
+    // Called once the heap is surely empty. The step closes when nothing waits, the watermark takes the
+    // latest master time and every dead-time flag is cleared.
+    function void heap_empty();
+      if (!pause_open || waiting() != 0) return;
+      pause_open = 0;
+      pause_may_close = 0;
+      if (watermark_valid) begin
+        watermark = master_time[master_index];
+        watermark_floor = watermark;
+        floor_valid = 1;
+      end
+      for (int c = 0; c < 16; c++) begin
+        channel[c].last_valid = 0;
+      end
+    endfunction
+
     // A channel's bound is at most the greater of its last accepted master time and M[K-1], or M[K]
     // when its open list holds a trigger or its lock may have closed the late interval, because the
     // heap can only have taken records that the model has accepted.
@@ -558,6 +605,7 @@ package minorca_model_pkg;
       any = 0;
       least = 0;
       first = !watermark_valid;
+      if (pause_open) return;
       for (int c = 0; c < 16; c++) begin
         if (enable[c] && channel[c].locked) begin
           bound = channel_bound(c, 1);
@@ -584,7 +632,6 @@ package minorca_model_pkg;
       if (any && (!watermark_valid || least > watermark)) begin
         watermark = least;
         watermark_valid = 1;
-        master_since_raise = 0;
       end
 
       // the watermark starts at or above the first channel's M[k0]
@@ -613,7 +660,7 @@ package minorca_model_pkg;
       bit any;
       longint least;
       longint bound;
-      if (!watermark_valid) return;
+      if (!watermark_valid || pause_open) return;
       any = 0;
       least = 0;
       for (int c = 0; c < 16; c++) begin
@@ -629,14 +676,10 @@ package minorca_model_pkg;
         end
       end
 
-      // An idle watermark follows M[Km-1] in whatever order once a master marker has come since it
-      // last moved, so the floor may go down. Without one, a floor that has met the upper bound stays.
+      // an idle watermark follows M[Km-1]
       if (!any) begin
-        if (!master_since_raise && floor_valid && watermark_floor == watermark) return;
         if (!master_time.exists(master_index - 1)) return;
-        watermark_floor = master_time[master_index - 1];
-        floor_valid = 1;
-        return;
+        least = master_time[master_index - 1];
       end
       if (!floor_valid || least > watermark_floor) begin
         watermark_floor = least;

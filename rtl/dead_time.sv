@@ -9,6 +9,7 @@ module dead_time (
   input  logic [383:0]  dead_time,
   input  logic [39:0]   watermark,
   input  logic          watermark_valid,
+  input  logic          flags_clear,
   output logic          accept,
   output logic          drop
 );
@@ -109,7 +110,7 @@ module dead_time (
       for (int c = 0; c < 16; c++) begin
         if (accept && (in_channel == c[3:0])) begin
           armed[c] <= 1'b1;
-        end else if (sweep_clear && (sweep_test == c[3:0])) begin
+        end else if (flags_clear || (sweep_clear && (sweep_test == c[3:0]))) begin
           armed[c] <= 1'b0;
         end
       end

@@ -24,6 +24,7 @@ module merge_heap #(
   output logic                        drop_late,
   output logic                        drop_full,
   output logic [10:0]                 occupancy,
+  output logic                        empty,
 
   input  logic                        bist_mode,
   input  logic                        bist_enable,
@@ -172,6 +173,9 @@ module merge_heap #(
   end
 
   assign occupancy = {1'b0, ~root_vacancy};
+
+  // in a slot every earlier operation has passed the root
+  assign empty = (phase == 2'd0) & (root_vacancy == 10'd1023);
 
   // operation entering the root
   assign load_strobe[0] = slot;

@@ -70,6 +70,7 @@ module minorca_core #(
   logic        drop_late;
   logic        drop_full;
   logic [10:0] occupancy;
+  logic        heap_empty;
   logic [15:0] lock_status;
 
   // register ring
@@ -177,6 +178,7 @@ module minorca_core #(
     .insert_time          (insert_time),
     .insert_channel       (insert_channel),
     .insert_ready         (insert_ready),
+    .heap_empty           (heap_empty),
     .watermark            (watermark),
     .watermark_valid      (watermark_valid),
     .channel_enable       (channel_enable),
@@ -218,6 +220,7 @@ module minorca_core #(
     .drop_late       (drop_late),
     .drop_full       (drop_full),
     .occupancy       (occupancy),
+    .empty           (heap_empty),
     .bist_mode       (bist_mode),
     .bist_enable     (bist_enable),
     .bist_write      (bist_write),

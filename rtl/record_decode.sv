@@ -9,6 +9,7 @@ module record_decode (
   input  logic [15:0]   channel_enable,
   input  logic [39:0]   watermark,
   input  logic          watermark_valid,
+  input  logic          pause_open,
   input  logic          pool_hold,
   input  logic          pool_busy,
   input  logic [15:0]   drain_busy,
@@ -38,6 +39,7 @@ module record_decode (
   output logic [383:0]  interval_length,
   output logic [255:0]  marker_index,
   output logic          master_write,
+  output logic          master_pause,
   output logic [15:0]   master_write_index,
   output logic [39:0]   master_write_time,
   output logic [639:0]  marker_bound,
@@ -138,6 +140,7 @@ module record_decode (
   logic        check_master_now_ok;
   logic        check_bound_now;
   logic        check_master_error;
+  logic        check_pause;
   logic        check_master_range;
   logic [23:0] check_master_length;
   logic        check_bound_new;
@@ -281,6 +284,8 @@ module record_decode (
       check_master_now_ok <= master_length_now_ok;
       check_bound_now <= bound_ok_now;
       check_master_error <= master_error;
+      // a master length of 2^38 or more ends a pause of the markers
+      check_pause <= master_seen & (marker_master[39:38] != 2'b00);
       check_master_range <= master_length_new_range;
       check_master_length <= marker_master[23:0];
       check_bound_new <= bound_ok_new;
@@ -333,7 +338,7 @@ module record_decode (
       master_delta_next = check_master_length;
       for (int c = 0; c < 16; c++) begin
         if (state[c] == LOCKED) begin
-          if (check_master_error) begin
+          if (check_master_error | check_pause) begin
             loss[c] = 1'b1;
             fail_next[c] = pending[c];
             state_next[c] = IDLE;
@@ -356,7 +361,7 @@ module record_decode (
           pending_next[c] = 1'b0;
         end else if ((state[c] == ACQUIRE) & pending[c]) begin
           pending_next[c] = 1'b0;
-          if (check_master_range & check_master_fits[c]) begin
+          if (check_master_range & check_master_fits[c] & ~pause_open) begin
             start_next[c] = 1'b1;
             state_next[c] = LOCKED;
             late_closed_next[c] = ~check_bound_new;
@@ -379,7 +384,7 @@ module record_decode (
               update_length = check_local_length;
               if (~master_has_index) begin
                 pending_next[channel] = 1'b1;
-              end else if (check_master_now_ok) begin
+              end else if (check_master_now_ok & ~pause_open) begin
                 start_next[channel] = 1'b1;
                 state_next[channel] = LOCKED;
                 late_closed_next[channel] = ~check_bound_now;
@@ -506,7 +511,7 @@ module record_decode (
     end else if (is_master_marker && take) begin
       master_seen <= 1'b1;
       master_index <= master_index_next;
-      master_previous_valid <= master_seen & ~check_master_error;
+      master_previous_valid <= master_seen & ~check_master_error & ~check_pause;
     end
   end
 
@@ -529,6 +534,7 @@ module record_decode (
       divider_start <= '0;
       fail_request <= '0;
       master_write <= 1'b0;
+      master_pause <= 1'b0;
       bound_update <= '0;
     end else begin
       append_valid <= append_next;
@@ -538,6 +544,7 @@ module record_decode (
       divider_start <= start_next;
       fail_request <= fail_next;
       master_write <= is_master_marker & take;
+      master_pause <= is_master_marker & take & check_pause;
       for (int c = 0; c < 16; c++) begin
         bound_update[c] <= (update_channel & (channel == c[3:0])) | bound_raise[c];
       end

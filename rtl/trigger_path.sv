@@ -11,6 +11,7 @@ module trigger_path (
   output logic [39:0]   insert_time,
   output logic [3:0]    insert_channel,
   input  logic          insert_ready,
+  input  logic          heap_empty,
   output logic [39:0]   watermark,
   output logic          watermark_valid,
   input  logic [15:0]   channel_enable,
@@ -72,6 +73,9 @@ module trigger_path (
   logic         master_previous_valid;
   logic         lock_event;
   logic         marker_wait;
+  logic         master_pause;
+  logic         pause_open;
+  logic         flags_clear;
 
   // pool status
   logic         pool_hold;
@@ -163,6 +167,7 @@ module trigger_path (
     .channel_enable      (channel_enable),
     .watermark           (watermark),
     .watermark_valid     (watermark_valid),
+    .pause_open          (pause_open),
     .pool_hold           (pool_hold),
     .pool_busy           (pool_busy),
     .drain_busy          (drain_busy),
@@ -192,6 +197,7 @@ module trigger_path (
     .interval_length     (interval_length),
     .marker_index        (marker_index),
     .master_write        (master_write),
+    .master_pause        (master_pause),
     .master_write_index  (master_write_index),
     .master_write_time   (master_write_time),
     .marker_bound        (marker_bound),
@@ -336,6 +342,7 @@ module trigger_path (
     .dead_time       (dead_time),
     .watermark       (watermark),
     .watermark_valid (watermark_valid),
+    .flags_clear     (flags_clear),
     .accept          (dead_accept),
     .drop            (dead_drop)
   );
@@ -398,6 +405,7 @@ module trigger_path (
     .open_pending    (open_pending),
     .marker_pulse    (marker_pulse),
     .master_write    (master_write),
+    .master_pause    (master_pause),
     .master_write_pulse (master_write_index[1:0]),
     .master_write_time (master_write_time),
     .lock_event      (lock_event),
@@ -413,11 +421,14 @@ module trigger_path (
     .take            (take),
     .take_channel    (insert_channel),
     .take_time       (insert_time),
+    .heap_empty      (heap_empty),
     .watermark       (watermark),
     .watermark_valid (watermark_valid),
     .channel_bound   (channel_bound),
     .flight_one      (flight_one),
-    .flight_two      (flight_two)
+    .flight_two      (flight_two),
+    .pause_open      (pause_open),
+    .flags_clear     (flags_clear)
   );
 
   // counters

@@ -11,6 +11,7 @@ module watermark (
   input  logic [15:0]   open_pending,
   input  logic [31:0]   marker_pulse,
   input  logic          master_write,
+  input  logic          master_pause,
   input  logic [1:0]    master_write_pulse,
   input  logic [39:0]   master_write_time,
   input  logic          lock_event,
@@ -26,11 +27,14 @@ module watermark (
   input  logic          take,
   input  logic [3:0]    take_channel,
   input  logic [39:0]   take_time,
+  input  logic          heap_empty,
   output logic [39:0]   watermark,
   output logic          watermark_valid,
   output logic [639:0]  channel_bound,
   output logic [15:0]   flight_one,
-  output logic [15:0]   flight_two
+  output logic [15:0]   flight_two,
+  output logic          pause_open,
+  output logic          flags_clear
 );
 
   logic [3:0]  flight [16];
@@ -78,7 +82,10 @@ module watermark (
   logic        result_idle;
   logic [39:0] advance;
   logic        result_take;
-  logic        master_since;
+
+  // pause step
+  logic        settled;
+  logic        pause_end;
 
   // records in flight per channel, from leaving the pool or the decode to
   // the heap or a drop
@@ -115,11 +122,16 @@ module watermark (
   end
 
   // the last two master times, to name M[K] of a channel at K or K+1
+  // While a pause step is open no channel is locked, so the earlier time is
+  // kept as the last master time before the pause marker and serves as the
+  // idle result. The first master write after the step puts it right again.
   always_ff @(posedge clk) begin
     if (master_write) begin
       master_latest <= master_write_time;
-      master_earlier <= master_latest;
       master_pulse <= master_write_pulse;
+    end
+    if (master_write && (!pause_open || master_pause)) begin
+      master_earlier <= master_latest;
     end
   end
 
@@ -175,7 +187,8 @@ module watermark (
   assign least_next_valid = pick_counted | (least_valid & ~pick_first);
   assign advance = result - watermark;
 
-  // with no channel counted, the result is M[Km-1]
+  // with no channel counted, the result is M[Km-1], or in a pause step the
+  // last master time before the pause
   always_ff @(posedge clk) begin
     pick_bound <= bound[scan_channel];
     pick_marker <= !ahead[scan_channel] ? marker[scan_channel]
@@ -185,19 +198,31 @@ module watermark (
     pick_stale <= taken[scan_channel] | !counting[scan_channel] | bound_update[scan_channel];
     least <= least_next;
     if (pick_last) begin
-      result <= least_next_valid ? least_next : master_previous;
+      result <= least_next_valid ? least_next
+              : pause_open ? master_earlier : master_previous;
     end
   end
 
-  // no result is after M[Km] of its own scan, and master_previous already
-  // holds the master marker whose write comes with pick_last, so after a
-  // later master write a result that looks before the watermark lies 2^39
-  // ticks or more after it and is taken
   assign result_take = (result_valid | result_idle) & ~lock_event & ~marker_wait
-                     & (~watermark_valid | ~advance[39] | master_since);
+                     & (~watermark_valid | ~advance[39]);
+
+  // The step ends in a slot in which the heap is empty and nothing waits or
+  // is in flight, sampled together because a record taken by the heap is
+  // counted in its occupancy only by the next slot. Nothing can enter while
+  // no channel is locked, so the state holds until the end.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settled <= 1'b0;
+    end else begin
+      settled <= heap_empty & (busy == '0) & (open_pending == '0);
+    end
+  end
+
+  assign pause_end = pause_open & settled & ~marker_wait & ~master_write;
+  assign flags_clear = pause_open & settled;
 
   // a channel that locks during a scan may already have been passed, so
-  // that scan is discarded
+  // that scan is discarded, as is one that spans the end of a pause step
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_channel <= '0;
@@ -208,7 +233,7 @@ module watermark (
       least_valid <= 1'b0;
       result_valid <= 1'b0;
       result_idle <= 1'b0;
-      master_since <= 1'b0;
+      pause_open <= 1'b0;
       watermark <= '0;
       watermark_valid <= 1'b0;
     end else begin
@@ -217,16 +242,18 @@ module watermark (
       pick_first <= scan_channel == 4'd0;
       pick_last <= scan_channel == 4'd15;
       if (scan_channel == 4'd0) begin
-        scan_clean <= ~lock_event;
+        scan_clean <= ~lock_event & ~pause_end;
       end else begin
-        scan_clean <= scan_clean & ~lock_event;
+        scan_clean <= scan_clean & ~lock_event & ~pause_end;
       end
       least_valid <= least_next_valid;
-      result_valid <= pick_last & least_next_valid & scan_clean & ~lock_event;
-      result_idle <= pick_last & ~least_next_valid & scan_clean & ~lock_event
-                   & master_previous_valid & watermark_valid;
-      master_since <= master_write | (master_since & ~result_take);
-      if (result_take) begin
+      result_valid <= pick_last & least_next_valid & scan_clean & ~lock_event & ~pause_end;
+      result_idle <= pick_last & ~least_next_valid & scan_clean & ~lock_event & ~pause_end
+                   & (master_previous_valid | pause_open) & watermark_valid;
+      pause_open <= master_pause | (pause_open & ~pause_end);
+      if (pause_end) begin
+        watermark <= master_latest;
+      end else if (result_take) begin
         watermark <= result;
         watermark_valid <= 1'b1;
       end

@@ -228,6 +228,115 @@ module minorca_model_tb;
     expect_value("late channel locks below the bound", model.lock_mask(), 16'h0018);
     expect_value("no doubt at a lock below the bound", model.doubts.size(), 0);
 
+    // pause step: one quiet channel holds a record of the last interval, and every lock ends at the
+    // first master marker after the pause
+    model.reset();
+    model.write_dead_time(0, 1000);
+    model.record(master(0, 0));
+    model.record(marker(0, 0, 0));
+    model.record(marker(1, 0, 70000));
+    model.record(master(1, 10000));
+    model.record(marker(0, 1, 10000));
+    model.record(marker(1, 1, 80000));
+    model.record(trigger(0, 15000));
+    model.record(master(2, 20000));
+    model.record(marker(0, 2, 20000));
+    model.record(marker(1, 2, 90000));
+    expect_segment(0, 15000);
+    expect_value("quiet channel holds the watermark", model.watermark, 10000);
+    begin
+      longint pause;
+      pause = (64'd1 << 39) + (64'd1 << 36);
+      model.record(master(3, 30000 + pause));
+      expect_value("pause ends every lock", model.lock_mask(), 16'h0000);
+      expect_value("lock losses at the pause", model.lock_losses, 2);
+      expect_value("no master error in sequence", model.master_errors, 0);
+      expect_value("pause step open", model.pause_open, 1);
+      expect_value("watermark at the master time before the pause", model.watermark, 20000);
+
+      // the lock check fails while the step is open
+      model.record(marker(0, 3, 30000));
+      model.record(marker(1, 3, 100000));
+      model.record(master(0, 40000 + pause));
+      model.record(marker(0, 0, 40000));
+      expect_value("no lock while the step is open", model.lock_mask(), 16'h0000);
+      expect_value("failed check starts again", model.channel[0].first_index, 4);
+      expect_value("watermark held in the step", model.watermark, 20000);
+
+      // a second pause keeps the step open and does not move the watermark back
+      model.record(master(1, 50000 + 2 * pause));
+      model.record(marker(0, 1, 50000));
+      model.record(marker(1, 1, 110000));
+      expect_value("second pause keeps the step open", model.pause_open, 1);
+      expect_value("watermark after a second pause", model.watermark, 20000);
+
+      model.heap_empty();
+      expect_value("step closes once the heap is empty", model.pause_open, 0);
+      expect_value("watermark takes the latest master time", model.watermark, 50000 + 2 * pause);
+      expect_value("dead-time flag cleared", model.channel[0].last_valid, 0);
+      model.record(master(2, 60000 + 2 * pause));
+      model.record(marker(0, 2, 60000));
+      model.record(marker(1, 2, 120000));
+      expect_value("lock once the step has closed", model.lock_mask(), 16'h0003);
+      expect_value("late interval kept", model.channel[0].late_closed, 0);
+    end
+
+    // a pause marker out of sequence also counts a master error
+    model.reset();
+    lock_channel(4, 0, 0);
+    model.record(master(3, 20000 + (64'd1 << 39)));
+    expect_value("master error at the pause", model.master_errors, 1);
+    expect_value("lock loss at the pause", model.lock_losses, 1);
+    expect_value("step open out of sequence", model.pause_open, 1);
+    expect_value("watermark at the master time before the skip", model.watermark, 10000);
+
+    // a master length of 2^38 opens the step, one tick less does not
+    model.reset();
+    lock_channel(6, 0, 0);
+    model.record(master(2, 10000 + (64'd1 << 38) - 1));
+    expect_value("no step below 2^38", model.pause_open, 0);
+    model.record(master(3, 10000 + (64'd1 << 39) - 1));
+    expect_value("step at 2^38", model.pause_open, 1);
+
+    // dead time after a pause of 2^39 + 2^36 ticks and two jumps under 2^38, 2^40 + 500 ticks in all
+    model.reset();
+    model.write_dead_time(9, 1000);
+    lock_channel(9, 0, 0);
+    model.record(trigger(9, 15000));
+    model.record(master(2, 20000));
+    model.record(marker(9, 2, 20000));
+    expect_segment(9, 15000);
+    begin
+      longint index;
+      longint master_now;
+      longint local_now;
+      index = 3;
+      master_now = 30000 + (64'd1 << 39) + (64'd1 << 36);
+      local_now = 30000;
+      model.record(master(3, master_now));
+      model.record(marker(9, 3, local_now));
+      model.heap_empty();
+      for (int jump = 0; jump < 3; jump++) begin
+        for (int step = 0; step < 3; step++) begin
+          if (jump == 0 && step == 0) continue;
+          index++;
+          master_now += (step == 0) ? (7 * (64'd1 << 35) - 39750) : 10000;
+          local_now += 10000;
+          model.record(master(int'(index & 3), master_now));
+          model.record(marker(9, int'(index & 3), local_now));
+        end
+      end
+      expect_value("no step under 2^38", model.pause_open, 0);
+      expect_value("lock losses at the pause and the jumps", model.lock_losses, 3);
+      expect_value("locked after the jumps", model.lock_mask(), 16'h0200);
+      model.record(trigger(9, local_now + 5000));
+      index++;
+      model.record(master(int'(index & 3), master_now + 10000));
+      model.record(marker(9, int'(index & 3), local_now + 10000));
+      expect_value("trigger after the pause is not dropped", model.drop_dead_time, 0);
+      expect_segment(9, 15500);
+    end
+
     // dead time after a quiet time of 2^40 + 50 ticks, reached in four jumps
     model.reset();
     model.write_dead_time(9, 100);

@@ -379,6 +379,11 @@ module minorca_tb;
   localparam int SETTLE_CYCLES = 200;
   realtime settle_time = 0;
 
+  // A pause step closes once the heap is empty, which the bench sees only at the output: the output
+  // FIFO and the serializer hold up to 17 records that have left the heap.
+  localparam int OUTPUT_RECORDS = 17;
+  realtime pause_time = 0;
+
   // core cycle from which each accepted segment could leave, and its master time
   localparam int READY_CYCLES_MINIMUM = 13;
   longint ready_cycles[$];
@@ -389,11 +394,22 @@ module minorca_tb;
     link_record_t entry;
     segment_t segment;
     longint checks;
+    bit pause_was_open;
     while (rx_pending.size() > 0 && rx_pending[0].done <= $realtime - age) begin
       entry = rx_pending.pop_front();
       if (entry.done >= settle_time) model.settle();
+      if (model.pause_open) begin
+        if (board.waiting() == 0
+            && entry.done >= (pause_time > last_output_time ? pause_time : last_output_time) + SETTLE_CYCLES * core_period) begin
+          model.heap_empty();
+        end else begin
+          model.pause_may_close = board.waiting() <= OUTPUT_RECORDS;
+        end
+      end
+      pause_was_open = model.pause_open;
       checks = model_checks();
       model.record(entry.value, entry.optional);
+      if (model.pause_open && !pause_was_open) pause_time = entry.done;
       checks = model_checks() - checks;
       if (checks > 0) begin
         if (drain_horizon < $realtime + DRAIN_START * core_period) begin
@@ -2382,9 +2398,20 @@ module minorca_tb;
   // Every marker pauses for 2^39 + 2^36 master ticks, first with records of the last interval still
   // in the heap, then with every channel already out of lock. The channels lose lock at the first
   // pulse after the pause and must lock again at the second.
+  //
+  // Three more pauses follow, each with one quiet locked channel, whose bound keeps every record of
+  // the last interval in the heap: (a) the first master marker after the pause skips a pulse, (b) 200
+  // records, with the channel markers 5 us behind their master markers after the pause, (c) the quiet
+  // channel's first marker after the pause is lost. The heap drains within 7 us, so each time every
+  // record from before the pause must have left, in order, before the second pulse's lock check.
   task automatic relock_after_pause(inout longint next);
     realtime start;
+    realtime behind;
     int counts[16];
+    int quiet;
+    int held;
+    longint first;
+    bit [15:0] others;
     for (int round = 0; round < 2; round++) begin
       send_cluster(next, 16'hFFFF);
       if (round == 0) begin
@@ -2430,6 +2457,68 @@ module minorca_tb;
     drain(next);
     next += 2;
     check_counters("relock after pauses of 2^39 + 2^36 master ticks");
+
+    time_limit += 600000.0;
+    for (int round = 0; round < 3; round++) begin
+      string name;
+      name = round == 0 ? "a pause ending on a skipped pulse"
+           : round == 1 ? "a pause with 200 records held and late channel markers"
+                        : "a pause with the quiet channel's first marker lost";
+      quiet = 3 + 4 * round;
+      held = round == 1 ? 200 : 100;
+      behind = round == 1 ? 5000.0 : 0.0;
+      others = 16'hFFFF & ~(16'(1) << quiet);
+
+      start = $realtime + 1000.0;
+      send_cluster(next, 16'hFFFF, start);
+      spread_counts(held, others, counts);
+      send_triggers(next, counts, start + 200.0, INTERVAL - 400.0);
+      send_cluster(next + 1, 16'hFFFF, start + INTERVAL);
+      wait_until(start + INTERVAL + 9000.0);
+      commit(0.0);
+      expect_register(ADDRESS_HEAP_OCCUPANCY, held, {"HEAP_OCCUPANCY before ", name});
+
+      // after the pause
+      first = round == 0 ? next + 3 : next + 2;
+      frame.jump(next + 2, (64'd1 << 39) + (64'd1 << 36));
+      start = $realtime + 1000.0;
+      for (int step = 0; step < 4; step++) begin
+        longint k;
+        realtime pulse;
+        k = first + step;
+        pulse = start + step * INTERVAL;
+        send(master_record(k, frame.master_at(k)), pulse);
+        for (int c = 0; c < 16; c++) begin
+          if (round == 2 && step == 0 && c == quiet) continue;
+          send(marker_record(c, k, frame.local_at(c, k)), pulse + behind);
+        end
+        for (int c = 0; c < 16; c++) counts[c] = step == 0 && c == quiet ? 0 : 2;
+        send_triggers(k, counts, pulse + behind + 200.0, 2000.0);
+      end
+
+      // every record from before the pause has left before the records after it
+      wait_until(start + INTERVAL + behind + 3000.0);
+      commit(0.0);
+      if (board.waiting() != 0) begin
+        fail($sformatf("%s: %0d records from before the pause still held at the second pulse", name, board.waiting()));
+      end
+      board.last_valid = 0;
+      if (model.lock_mask() != (round == 2 ? others : 16'hFFFF)) begin
+        fail($sformatf("bench: lock mask %04h after %s", model.lock_mask(), name));
+      end
+      expect_register(ADDRESS_LOCK_STATUS, round == 2 ? others : 16'hFFFF,
+                      {"LOCK_STATUS at the second pulse after ", name});
+      if (round == 2) begin
+        wait_until(start + 2 * INTERVAL + 3000.0);
+        commit(0.0);
+        if (model.lock_mask() != 16'hFFFF) fail($sformatf("bench: lock mask %04h after %s", model.lock_mask(), name));
+        expect_register(ADDRESS_LOCK_STATUS, 32'h0000FFFF, {"LOCK_STATUS at the third pulse after ", name});
+      end
+      next = first + 4;
+      drain(next);
+      next += 2;
+      check_counters(name);
+    end
   endtask
 
   task automatic run_rates();
@@ -2626,11 +2715,7 @@ module minorca_tb;
     realtime start;
     int counts[16];
     int dead[16];
-    longint quiet_master;
-    longint target;
-    longint local_time;
-    int quiet_channel;
-    time_limit = 1200000.0;
+    time_limit = 1500000.0;
     start_locked();
     next = 2;
     dead = '{0, 1, 7, 40, 100, 300, 1000, 5000, 16777215, 2, 64, 255, 256, 4095, 65536, 3};
@@ -2680,38 +2765,71 @@ module minorca_tb;
     next += 2;
     check_counters("dead time written while triggers wait");
 
-    // a channel quiet for 2^40 + 500 master ticks, reached in four jumps
-    quiet_channel = 9;
-    set_dead_time(quiet_channel, 1000);
-    local_time = frame.local_inside(quiet_channel, next - 1, 500000);
-    quiet_master = master_of(quiet_channel, next - 1, local_time);
-    send(trigger_record(quiet_channel, local_time));
+    // a channel quiet for 2^40 + 500 master ticks, reached in four jumps, then across a pause
+    quiet_for_a_wrap(next, 9, 0, 4);
+    check_counters("quiet channel");
+    quiet_for_a_wrap(next, 3, (64'd1 << 39) + (64'd1 << 36), 2);
+    check_counters("quiet channel across a pause");
+  endtask
+
+  // Channel c accepts a trigger and stays quiet while the master time moves on by a pause, if any,
+  // and by jumps under 2^38, after each of which the channels lock again. Its next trigger comes
+  // 2^40 + 500 ticks after the last and must be accepted.
+  task automatic quiet_for_a_wrap(inout longint next, input int c, longint pause, int jumps);
+    longint quiet_master;
+    longint target;
+    longint local_time;
+    realtime start;
+    int counts[16];
+    set_dead_time(c, 1000);
+    local_time = frame.local_inside(c, next - 1, 500000);
+    quiet_master = master_of(c, next - 1, local_time);
+    send(trigger_record(c, local_time));
     send_cluster(next, 16'hFFFF);
     send_cluster(next + 1, 16'hFFFF);
     next += 2;
     target = quiet_master + (64'd1 << 40) + 500;
-    for (int jump = 0; jump < 4; jump++) begin
+
+    // the channels lock again at the second pulse after the pause
+    if (pause != 0) begin
+      frame.jump(next, pause);
+      wait_link_idle();
+      #2000.0;
+      commit(0.0);
+      if (board.waiting() != 0) fail($sformatf("%0d records held before a pause", board.waiting()));
+
+      // the times after the pause read as before those already sent
+      board.last_valid = 0;
+      start = $realtime + 1000.0;
+      for (int step = 0; step < 3; step++) send_cluster(next + step, 16'hFFFF, start + step * INTERVAL);
+      next += 3;
+    end
+
+    // a master length of 2^38 or more would be a pause
+    for (int jump = 0; jump < jumps; jump++) begin
       longint ticks;
-      ticks = jump < 3 ? (64'd1 << 38) : target - 25000 - frame.master_at(next);
+      ticks = (target - 25000 - frame.master_at(next) - 30000 * (jumps - jump - 1)) / (jumps - jump);
       frame.jump(next, ticks);
+      if (frame.master_at(next) - frame.master_at(next - 1) >= (64'd1 << 38)) begin
+        fail($sformatf("bench: a jump of %0d ticks makes a pause", ticks));
+      end
       send_cluster(next, 16'hFFFF);
       send_cluster(next + 1, 16'hFFFF);
-      spread_counts(20, 16'hFDFF, counts);
+      spread_counts(20, 16'hFFFF & ~(16'(1) << c), counts);
       send_triggers(next + 1, counts, 0.0, 0.0);
       send_cluster(next + 2, 16'hFFFF);
       next += 3;
     end
 
     // the channel's trigger 2^40 + 500 ticks after its last
-    local_time = frame.local_at(quiet_channel, next - 1);
-    while (master_of(quiet_channel, next - 1, local_time) < target) local_time++;
-    $display("quiet channel: last accepted at %010h, next at %010h, %0d ticks later", quiet_master & TIME_MASK,
-             master_of(quiet_channel, next - 1, local_time) & TIME_MASK,
-             master_of(quiet_channel, next - 1, local_time) - quiet_master);
-    send(trigger_record(quiet_channel, local_time));
+    local_time = frame.local_at(c, next - 1);
+    while (master_of(c, next - 1, local_time) < target) local_time++;
+    $display("quiet channel %0d: last accepted at %010h, next at %010h, %0d ticks later", c, quiet_master & TIME_MASK,
+             master_of(c, next - 1, local_time) & TIME_MASK, master_of(c, next - 1, local_time) - quiet_master);
+    send(trigger_record(c, local_time));
     wait_link_idle();
     drain(next);
-    check_counters("quiet channel");
+    next += 2;
   endtask
 
   task automatic run_ring();

@@ -105,10 +105,10 @@ phase 0. In a slot after the initialization, and not in the cycle of
 ``release_valid`` are high. The root is releasable when it is valid,
 ``watermark_valid`` is high and the root time is before ``watermark``. Both
 watermark inputs are registered before use, so they take effect one cycle
-late. Because the watermark never moves back, this can only delay a release
-or keep an insert that the newer watermark would drop, and releases and
-inserts are judged against the same value, so the released sequence stays
-in order.
+late. The watermark moves back only at the end of a pause step, when the
+heap is empty. Otherwise this can only delay a release or keep an insert
+that the newer watermark would drop, and releases and inserts are judged
+against the same value, so the released sequence stays in order.
 
 .. list-table::
    :header-rows: 1
@@ -334,6 +334,10 @@ Ports
      - out
      - records held, counted when an operation passes the root (three cycles
        after its slot)
+   * - ``empty``
+     - out
+     - high in a slot in which the heap holds no record, every operation of
+       earlier slots having passed the root
    * - ``bist_mode``, ``bist_enable``, ``bist_write``, ``bist_address[8:0]``,
        ``bist_data``, ``bist_check``
      - in

@@ -162,9 +162,14 @@ same cycle. A locked channel whose marker comes ahead of the master keeps its
 lock until then: the open list is moved onto the closed list at once, the
 local checks are kept in a flag, and the master marker decides on the whole
 interval. A master marker out of sequence returns every channel to idle,
-and each locked one counts a loss of lock. A successful close queues
-interval ``K - 1`` for the channel's divider, and a failed one queues it
-for a word with a slope of 0.
+and each locked one counts a loss of lock. A pause marker, whose new master
+length has bit 39 or 38 set (registered with the other checks), returns
+every locked channel to idle in the same way. After either marker the
+master length is not valid, so the watermark forms no result from
+``M[Km-1]`` until the next master marker in sequence. While the watermark
+unit holds a pause step open, every lock check fails. A successful close
+queues interval ``K - 1`` for the channel's divider, and a failed one queues
+it for a word with a slope of 0.
 
 Slope dividers
 ~~~~~~~~~~~~~~
@@ -382,6 +387,10 @@ difference to the watermark in between, as a lower half of 24 bits and an
 upper half of 16 bits for either borrow. The test is skipped when a record
 of that channel was accepted since the pick.
 
+At the end of a pause step every flag is cleared at once (see Watermark).
+No record can reach the check then, and every ``last`` is at least
+2\ :sup:`38` ticks old.
+
 The ``DEAD_TIME`` value in force when the record reaches the check is used.
 
 Watermark
@@ -424,9 +433,7 @@ the specification's, which never lets a record through early.
 The least over the counting channels is formed by a scan of one channel a
 cycle (the bound is picked in one cycle and compared in the next), and the
 watermark takes the scan's result every 16 cycles, in the cycle after the
-scan, when it is not before the current value, or when a master marker has
-been written since the scan of the current value, which is how it follows a
-pause of the markers (Specification, Merge heap and release).
+scan, when it is not before the current value.
 ``watermark_valid`` rises with the first result. Each channel's bound only
 grows while it counts, and a record that appears after its channel was
 scanned is not below the bound read, so the result of a scan is still a
@@ -440,6 +447,29 @@ taken while a marker that may lock a channel (a channel marker of an
 acquiring channel, or a master marker while a close waits for it) is at
 decode, so the watermark cannot pass the ``M[k0]`` that the lock is judged
 against.
+
+Pause step
+~~~~~~~~~~
+
+The decode flags a pause marker with its master-time write, and the unit
+sets its pause flag a cycle later and holds it until the step ends. The
+flag blocks every lock at decode. While it is set, the earlier of the last
+two master times is not updated, so it keeps the last master time before the
+pause marker, and a scan in which no channel counts gives that time in place
+of ``M[Km-1]``. The watermark takes it under the usual rule. No channel is
+locked while the flag is set, so no bound needs the earlier time, and the
+first master write after the step brings it up to date.
+
+The heap reports a root slot in which it holds no record. In that cycle
+every record that the heap has taken is counted in its occupancy, and every
+other record is in a closed list or counted in flight, so the unit registers
+the heap's report together with no channel busy and no open list holding a
+trigger. The step ends in a cycle in which that registered sample is set, no
+master marker is written and no marker that may lock a channel is at decode.
+The watermark then takes the latest master time, the scan under way is
+discarded, and the flag is cleared. The dead-time flags are cleared while
+the pause flag and the sample are both set. With no channel locked nothing
+can enter the pipeline, so the sample still holds when the step ends.
 
 Latency assertion
 -----------------

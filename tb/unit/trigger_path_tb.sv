@@ -46,6 +46,7 @@ module trigger_path_tb;
     .insert_time          (insert_time),
     .insert_channel       (insert_channel),
     .insert_ready         (insert_ready),
+    .heap_empty           (1'b1),
     .watermark            (watermark),
     .watermark_valid      (watermark_valid),
     .channel_enable       (channel_enable),
