@@ -276,7 +276,8 @@ exactly 60 ``ring_clk`` cycles after its start bit was sampled on
      - unchanged
    * - status ``00``, hop not 0
      - hop decremented by 1, the rest unchanged
-   * - status ``00``, hop 0, core logic in reset or ``core_clk`` stopped
+   * - status ``00``, hop 0, core logic in reset, ``core_clk`` stopped, or
+       no answer from the core in time
      - status ``10``, the rest unchanged, nothing written
    * - status ``00``, hop 0, address not in the register map
      - status ``11``, data 0 for a read, nothing written
@@ -285,17 +286,23 @@ exactly 60 ``ring_clk`` cycles after its start bit was sampled on
    * - status ``00``, hop 0, write
      - status ``01``, data unchanged, the register written
 
-A frame whose access the core has not answered when it is due to leave is
-sent with status ``10`` and nothing is written. Later frames for the chip are
-refused as well until the core has seen that refusal, which it does within a
-few core cycles once ``core_clk`` runs, so every frame whose start bit is
-sampled after the clock has started again is served. If ``core_clk`` stops
-within the last two core cycles before an access, the access is made when the
-clock starts again, although the frame may already have left with status
-``10``. The ring master must start
-frames at least 64 ``ring_clk`` cycles apart. A start bit within 61 cycles of
-the previous one is taken as part of that frame. A
-write to a read-only register is ignored and answered with status ``01``. A
+Status ``01`` or ``11`` means that the access was made, and status ``10`` that
+it was not, with the one exception below. Rising ``ring_clk`` edges are
+numbered here from the one that sampled the frame's start bit (edge 0). The
+core makes the access only if it starts it by edge 55, and the frame is sent
+with status ``10`` if the core has not answered by edge 59. Later frames for
+the chip are refused as well until the core has answered, which it does within
+a few core cycles once ``core_clk`` runs, so every frame whose start bit is
+sampled after the clock has started again is served.
+
+There is one exception. If ``core_clk`` stops between edge 52 and three
+``core_clk`` cycles after edge 55, an access that the core has already started
+is made when the clock starts again, although the frame has left with status
+``10``. A ring reset while the clock is stopped cancels that access.
+
+The ring master must start frames at least 64 ``ring_clk`` cycles apart. A
+start bit within 61 cycles of the previous one is taken as part of that frame.
+A write to a read-only register is ignored and answered with status ``01``. A
 write takes effect in the core within 8 ``ring_clk`` cycles of the frame's
 last bit, before the frame leaves. A read returns the value that the register
 held in a core cycle within 8 ``ring_clk`` cycles of the frame's last bit.

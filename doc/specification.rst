@@ -378,14 +378,18 @@ assertion of a foreign reset too: it first blocks its side of the crossing
 (a FIFO reads as empty on its read side and full on its write side, a
 handshake as idle), then clears that side, and unblocks once the foreign
 reset has been released and synchronized. No port accepts a transfer while
-the logic behind it is in reset.
+the logic behind it is in reset. The core side of the ring handshake is the
+exception: the ring reset clears it asynchronously as well, and it is released
+through a ``core_clk`` synchronizer, so it is cleared even while ``core_clk``
+is stopped.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 40 16 30
+   :widths: 12 32 22 12 22
 
    * - reset
      - alone, it clears
+     - with ``core_clk`` stopped, it clears
      - minimum low time
      - ready after release
    * - ``core_rst_n``
@@ -395,6 +399,8 @@ the logic behind it is in reset.
        discards beats, the output link finishes the record it is sending,
        may start one more within three ``link_clk`` cycles of the assertion,
        and then idles. Ring frames for the chip are refused.
+     - the same, at the assertion. The pool and heap are initialized, and
+       the ready count starts, once the clock runs again.
      - 500 ns
      - ``STATUS`` ready after 520 core cycles (reset synchronizer and the
        512-cycle initialization)
@@ -402,11 +408,16 @@ the logic behind it is in reset.
      - ``link_rx``, ``link_tx``, the two link counters and both FIFOs.
        Records in the FIFOs are lost without a count. The heap holds its
        records while the output FIFO is blocked.
+     - the link domain and the link sides of both FIFOs. The core sides see
+       the reset only while ``core_clk`` runs, so a link reset that begins
+       and ends during a stop must be joined by a core reset.
      - 500 ns
      - the input link accepts records after a gap (see Input framing)
    * - ``ring_rst_n``
-     - ``reg_ring``, the ring side of the handshake, ``bist_done`` and
+     - ``reg_ring``, both sides of the ring handshake, ``bist_done`` and
        ``bist_fail``. A frame in progress is lost.
+     - the same. No request from before the reset is carried out when the
+       clock runs again.
      - 500 ns
      - frames whose start bit is sampled at or after the third rising
        ``ring_clk`` edge after release
@@ -417,17 +428,20 @@ reset held alone for longer than 2\ :sup:`38` master ticks (4.5 minutes at
 joined by a core reset.
 
 The minimum of 500 ns covers five ``ring_clk`` cycles, the slowest clock
-that any handshake crosses, so every synchronizer of every domain has
+that any handshake crosses, so every synchronizer of every running domain has
 cleared. Resets may be asserted together or in any order. A core or ring
 reset in the middle of a ring request leaves both sides of the handshake
-idle, and the request is never carried out after the reset.
+idle, and the request is not carried out after the reset, whether or not
+``core_clk`` runs.
 
 ``core_clk`` may stop and start again while the chip runs, without a reset.
-While it is stopped, frames for the chip are refused with status ``10`` and
-never carried out, frames for other chips pass as usual, and the input FIFO
-fills and drops records as Input framing gives. When the clock runs again, the
-core goes on from where it stopped, and frames for the chip are served again
-(Interface, Register ring).
+While it is stopped, frames for the chip are refused with status ``10``,
+frames for other chips pass as usual, and the input FIFO fills and drops
+records as Input framing gives. A refused frame changes nothing in the core,
+except when the clock stops just as the core makes the frame's access, in the
+window that the interface chapter gives (Interface, Register ring). When the
+clock runs again, the core goes on from where it stopped, and frames for the
+chip are served again.
 
 Initialization
 ~~~~~~~~~~~~~~

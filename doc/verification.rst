@@ -380,9 +380,20 @@ simulates in under 20 s in Verilator.
        followed by a write of 0 to ``CHANNEL_ENABLE`` with hop 1. Each write
        for the chip must come back with status ``10`` and the frame for the
        next chip with hop 0 and status ``00``, and 3 us after the clock runs
-       again neither register may have changed.
+       again neither register may have changed. The clock is then stopped
+       before a write of ``SCRATCH`` and started again at 62 points from 50
+       to 62 ``ring_clk`` cycles after the start bit, one core cycle apart
+       from 54.5 to 59: status ``10`` must leave ``SCRATCH`` unchanged and
+       ``01`` must mean it was written. It is stopped after each of the nine
+       core edges that follow the decision, where a write refused but made
+       is allowed only in the two core cycles before the access. Last, for
+       both parities of the handshake, the clock is stopped in each cycle of
+       a write's handshake, ``ring_rst_n`` is pulsed for 500 ns, and a write
+       of 0 to ``CHANNEL_ENABLE`` and a read of ``ID`` are sent before the
+       clock runs again: no refused write may be made, and a read may be
+       answered ``01`` only with ``ID``.
      - Interface, Register ring and Registers
-     - none
+     - R45, R46, R47
    * - ``lock_lost`` (revision 2 only)
      - ``LOCK_LOST`` against the model for every loss cause that the other
        runs make (an unpairable marker, master marker K+2 first, channel

@@ -82,6 +82,7 @@ module minorca_core #(
   logic        acknowledge_toggle;
   logic [31:0] response_data;
   logic        response_unknown;
+  logic        response_served;
   logic [15:0] channel_enable;
   logic [383:0] dead_time;
 
@@ -290,6 +291,7 @@ module minorca_core #(
     .acknowledge_toggle (acknowledge_toggle),
     .response_data      (response_data),
     .response_unknown   (response_unknown),
+    .response_served    (response_served),
     .bist_done_core     (bist_finished),
     .bist_fail_core     (bist_failed),
     .bist_done          (bist_done),
@@ -300,6 +302,7 @@ module minorca_core #(
     .clk                        (core_clk),
     .rst_n                      (core_reset_n),
     .shift_mode                 (shift_mode),
+    .test_mode                  (test_mode),
     .ring_rst_n                 (ring_reset_n),
     .request_toggle             (request_toggle),
     .request_open               (request_open),
@@ -309,6 +312,7 @@ module minorca_core #(
     .acknowledge_toggle         (acknowledge_toggle),
     .response_data              (response_data),
     .response_unknown           (response_unknown),
+    .response_served            (response_served),
     .ready                      (ready),
     .bist_done                  (bist_finished),
     .bist_fail                  (bist_failed),

@@ -4,6 +4,7 @@ module reg_file #(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  shift_mode,
+  input  logic                  test_mode,
   input  logic                  ring_rst_n,
   input  logic                  request_toggle,
   input  logic                  request_open,
@@ -13,6 +14,7 @@ module reg_file #(
   output logic                  acknowledge_toggle,
   output logic [31:0]           response_data,
   output logic                  response_unknown,
+  output logic                  response_served,
   input  logic                  ready,
   input  logic                  bist_done,
   input  logic                  bist_fail,
@@ -49,7 +51,8 @@ module reg_file #(
   localparam logic [7:0] ADDRESS_FRAMING_ERRORS = 8'h1B;
   localparam logic [7:0] ADDRESS_DROP_OVERFLOW = 8'h1C;
 
-  logic                  ring_alive;
+  logic                  handshake_clear_n;
+  logic                  handshake_rst_n;
   logic                  request_sync;
   logic                  request_late;
   logic                  request_live;
@@ -78,25 +81,29 @@ module reg_file #(
   logic [15:0]           framing_errors;
   logic [15:0]           drop_overflow;
 
-  // ring reset state, kept through a core reset
-  sync_bit u_ring_reset_sync (
-    .clk   (clk),
-    .rst_n (1'b1),
-    .d     (ring_rst_n),
-    .q     (ring_alive)
+  // handshake reset, core or ring
+  // The ring reset clears this side asynchronously. A stopped core_clk would
+  // never see it through a synchronizer, and would serve an old request once
+  // the clock ran again.
+  assign handshake_clear_n = rst_n & ring_rst_n;
+
+  reset_sync u_handshake_reset (
+    .clk        (clk),
+    .rst_n      (handshake_clear_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (handshake_rst_n)
   );
 
-  // request, one stage later than the ring reset state so that a cleared
-  // toggle is never taken for a request
+  // request toggle
   sync_bit u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (handshake_rst_n),
     .d     (request_toggle),
     .q     (request_sync)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
       request_late <= 1'b0;
     end else begin
       request_late <= request_sync;
@@ -107,19 +114,16 @@ module reg_file #(
   // request is never older than the request
   sync_bit u_request_open_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (handshake_rst_n),
     .d     (request_open),
     .q     (request_live)
   );
 
   // handshake: capture the held fields, then access and acknowledge
-  assign pending = ring_alive & (request_late != acknowledge_toggle) & ~access;
+  assign pending = (request_late != acknowledge_toggle) & ~access;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      acknowledge_toggle <= 1'b0;
-      access <= 1'b0;
-    end else if (!ring_alive) begin
+  always_ff @(posedge clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
       acknowledge_toggle <= 1'b0;
       access <= 1'b0;
     end else if (access) begin
@@ -162,8 +166,17 @@ module reg_file #(
     end
   end
 
-  // configuration registers, not written for a request that the ring has
-  // closed unanswered, because its frame has already left refused
+  // served: the access found the flag open and was made
+  always_ff @(posedge gated_clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
+      response_served <= 1'b0;
+    end else if (access) begin
+      response_served <= request_live;
+    end
+  end
+
+  // configuration registers, written only with the open flag seen high,
+  // because the ring answers any other access refused
   assign write_strobe = access & held_write & request_live;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin

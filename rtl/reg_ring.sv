@@ -12,6 +12,7 @@ module reg_ring (
   input  logic        acknowledge_toggle,
   input  logic [31:0] response_data,
   input  logic        response_unknown,
+  input  logic        response_served,
   input  logic        bist_done_core,
   input  logic        bist_fail_core,
   output logic        bist_done,
@@ -20,6 +21,7 @@ module reg_ring (
 
   localparam logic [5:0] LAST_BIT = 6'd50;
   localparam logic [5:0] DECIDE = 6'd51;
+  localparam logic [5:0] CLOSE = 6'd54;
   localparam logic [5:0] TIMEOUT = 6'd58;
   localparam logic [5:0] SEND = 6'd59;
   localparam logic [1:0] STATUS_NOT_SERVED = 2'b00;
@@ -43,6 +45,7 @@ module reg_ring (
   logic [1:0]  status;
   logic        target;
   logic        request_start;
+  logic        waiting;
 
   // frame fields, {hop, write, address, data, status}
   assign hop = frame[50:43];
@@ -94,19 +97,29 @@ module reg_ring (
     end
   end
 
-  // request, open until answered or timed out
+  // request, open until answered or S+55, awaited until answered or S+59
+  // The flag closes four cycles before the timeout, so an access that the
+  // core makes with the flag open is always acknowledged before the timeout.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_toggle <= 1'b0;
       request_open <= 1'b0;
+      waiting <= 1'b0;
     end else if (!core_alive) begin
       request_toggle <= 1'b0;
       request_open <= 1'b0;
+      waiting <= 1'b0;
     end else if (request_start) begin
       request_toggle <= ~request_toggle;
       request_open <= 1'b1;
-    end else if (request_open & (acknowledged | (timer == TIMEOUT))) begin
-      request_open <= 1'b0;
+      waiting <= 1'b1;
+    end else begin
+      if (acknowledged | (timer == CLOSE)) begin
+        request_open <= 1'b0;
+      end
+      if (acknowledged | (timer == TIMEOUT)) begin
+        waiting <= 1'b0;
+      end
     end
   end
 
@@ -129,9 +142,11 @@ module reg_ring (
       end else if (!core_alive | !acknowledged) begin
         frame[1:0] <= STATUS_REFUSED;
       end
-    end else if (request_open & (!core_alive | (!acknowledged & (timer == TIMEOUT)))) begin
+    end else if (waiting & (!core_alive | (!acknowledged & (timer == TIMEOUT)))) begin
       frame[1:0] <= STATUS_REFUSED;
-    end else if (request_open & acknowledged) begin
+    end else if (waiting & acknowledged & !response_served) begin
+      frame[1:0] <= STATUS_REFUSED;
+    end else if (waiting & acknowledged) begin
       frame[1:0] <= response_unknown ? STATUS_UNKNOWN : STATUS_DONE;
       if (!write) begin
         frame[33:2] <= response_data;

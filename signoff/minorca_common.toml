@@ -87,12 +87,12 @@ reason = "ring handshake toggles, core ready and BIST done are single flags"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_core_reset.second_q", "u_core.u_link_reset.second_q", "u_core.u_ring_reset.second_q"]
+from = ["u_core.u_core_reset.second_q", "u_core.u_link_reset.second_q"]
 reason = "each domain follows the other domains' synchronized resets to block its side of a crossing"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_rst_n", "link_rst_n", "ring_rst_n"]
+from = ["core_rst_n", "link_rst_n"]
 modes = ["shift", "capture"]
 reason = "test mode takes each reset straight from its pin, so the other domains synchronize the pin itself"
 
@@ -100,7 +100,7 @@ reason = "test mode takes each reset straight from its pin, so the other domains
 scheme = "other"
 from = ["core_rst_n", "link_rst_n", "ring_rst_n"]
 modes = ["shift", "capture"]
-reason = "in test mode each reset pin clears its domain's registers directly, bypassing the synchronizers, and the tester moves a reset pin only in a cycle with no clock pulse"
+reason = "in test mode each reset pin clears its domain's registers directly, bypassing the synchronizers, the ring reset pin also the core's half of the ring handshake, and the tester moves a reset pin only in a cycle with no clock pulse"
 
 [[crossing]]
 scheme = "other"
@@ -121,6 +121,7 @@ from = [
   "u_core.u_reg_ring.request_data",
   "u_core.u_reg_file.response_data",
   "u_core.u_reg_file.response_unknown",
+  "u_core.u_reg_file.response_served",
   "u_core.u_mbist.fail",
 ]
 reason = "handshake data and the BIST result are held while the synchronized toggle or done flag that enables their capture is open"
@@ -130,6 +131,12 @@ scheme = "reset"
 from = ["core_rst_n", "link_rst_n", "ring_rst_n"]
 modes = ["func", "mbist"]
 reason = "each reset pin is released through a two-stage reset synchronizer in its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_ring_reset.second_q"]
+modes = ["func", "mbist"]
+reason = "the synchronized ring reset also clears the core's half of the ring handshake, released through its own two-stage reset synchronizer on core_clk"
 
 [[crossing]]
 scheme = "static"

@@ -3031,12 +3031,336 @@ module minorca_tb;
     check_counters("late triggers after a long time without lock");
   endtask
 
+  // returns at the rising ring_clk edge that takes ring_cycle to the given count
+  task automatic wait_ring_edge(longint count);
+    while (ring_cycle + 1 < count) @(negedge ring_clk);
+    @(posedge ring_clk);
+  endtask
+
+  // Frames whose start bits are sampled at the given edges, at least 64 cycles apart, sent without
+  // waiting for each to come back. A frame that does not come back 60 cycles after its start is
+  // returned as 0.
+  task automatic ring_sequence(bit [51:0] frames_out[$], longint starts[$], output bit [51:0] frames_back[$]);
+    while (ring_busy) @(posedge ring_clk);
+    ring_busy = 1;
+    foreach (frames_out[i]) begin
+      if (ring_cycle + 2 > starts[i] || starts[i] < ring_next_start) begin
+        fail($sformatf("bench: no frame can start at ring edge %0d", starts[i]));
+      end
+      while (ring_cycle + 2 < starts[i]) @(negedge ring_clk);
+      @(posedge ring_clk);
+      #20.0;
+      for (int b = 51; b >= 0; b--) begin
+        ring_in = frames_out[i][b];
+        @(posedge ring_clk);
+        #20.0;
+      end
+      ring_in = 0;
+      ring_next_start = starts[i] + 64;
+    end
+
+    // answers
+    wait_ring_edge(starts[starts.size() - 1] + 113);
+    @(negedge ring_clk);
+    frames_back.delete();
+    foreach (starts[i]) begin
+      frames_back.push_back(0);
+      foreach (ring_frame_starts[j]) begin
+        if (ring_frame_starts[j] == starts[i] + 60) frames_back[i] = ring_frames[j];
+      end
+    end
+    if (ring_frames.size() != frames_out.size()) begin
+      fail($sformatf("%0d ring frames came back for %0d sent", ring_frames.size(), frames_out.size()));
+    end
+    ring_frames.delete();
+    ring_frame_starts.delete();
+    ring_busy = 0;
+  endtask
+
+  // core_clk is stopped before each write of SCRATCH and started again 50 to 62 ring cycles after S,
+  // the edge that samples the frame's start bit. The restart moves by one core cycle from S+54.5 to
+  // S+59, the span in which the flag closes and the last acknowledge is sampled, and by half a ring
+  // cycle or more elsewhere.
+  task automatic ring_restart_sweep();
+    bit [51:0] frames_out[$];
+    bit [51:0] frames_back[$];
+    longint starts[$];
+    real offsets[$];
+    bit [31:0] previous;
+    longint first;
+    int steps;
+    int served = 0;
+    real last_served = 0.0;
+    real first_refused = 0.0;
+    offsets = '{50.0, 51.5, 53.0, 54.0};
+    for (real offset = 54.5; offset < 59.0; offset += core_period / RING_PERIOD) offsets.push_back(offset);
+    offsets = {offsets, 59.0, 59.5, 60.5, 62.0};
+    steps = offsets.size() - 1;
+    time_limit += (steps + 1) * 128 * RING_PERIOD;
+    read_register(ADDRESS_SCRATCH, previous);
+    first = ring_cycle + 4;
+    for (int step = 0; step <= steps; step++) begin
+      frames_out.push_back(ring_frame(0, 1, ADDRESS_SCRATCH, 32'h5CA70000 + step, 2'b00));
+      frames_out.push_back(ring_frame(0, 0, ADDRESS_SCRATCH, 0, 2'b00));
+      starts.push_back(first + 128 * step);
+      starts.push_back(first + 128 * step + 64);
+    end
+    fork
+      ring_sequence(frames_out, starts, frames_back);
+      for (int step = 0; step <= steps; step++) begin
+        wait_ring_edge(starts[2 * step] - 2);
+        core_clock_stopped = 1;
+        wait_ring_edge(starts[2 * step]);
+        #(offsets[step] * RING_PERIOD);
+        core_clock_stopped = 0;
+      end
+    join
+
+    // refused means unchanged, served means written
+    for (int step = 0; step <= steps; step++) begin
+      bit [51:0] write_back;
+      bit [51:0] read_back;
+      bit [31:0] pattern;
+      real offset;
+      pattern = 32'h5CA70000 + step;
+      offset = offsets[step];
+      write_back = frames_back[2 * step];
+      read_back = frames_back[2 * step + 1];
+      if (write_back[51:2] != frames_out[2 * step][51:2] || (write_back[1:0] != 2'b01 && write_back[1:0] != 2'b10)) begin
+        fail($sformatf("write of SCRATCH with core_clk started again at S+%0.2f came back as %013h", offset,
+                       write_back));
+      end else if (read_back[51:34] != frames_out[2 * step + 1][51:34] || read_back[1:0] != 2'b01) begin
+        fail($sformatf("read of SCRATCH after core_clk started again at S+%0.2f came back as %013h", offset,
+                       read_back));
+      end else begin
+        if (write_back[1:0] == 2'b01) begin
+          served++;
+          last_served = offset;
+          if (read_back[33:2] != pattern) begin
+            fail($sformatf("write of SCRATCH answered 01 with core_clk started again at S+%0.2f, but SCRATCH reads %08h",
+                           offset, read_back[33:2]));
+          end
+        end else begin
+          if (first_refused == 0.0) first_refused = offset;
+          if (read_back[33:2] != previous) begin
+            fail($sformatf("write of SCRATCH refused with core_clk started again at S+%0.2f, but SCRATCH reads %08h, not %08h",
+                           offset, read_back[33:2], previous));
+          end
+        end
+        previous = read_back[33:2];
+      end
+    end
+    $display("core_clk started again at %0d points from S+50 to S+62: %0d served up to S+%0.2f, refused from S+%0.2f",
+             steps + 1, served, last_served, first_refused);
+  endtask
+
+  // Each write of SCRATCH has core_clk stopped after the k-th core edge that follows the decision
+  // at S+52, and started again once the frame has left. A refused write may be made only when the
+  // clock stopped within the two core cycles before the access, and the access itself is the first
+  // stop whose frame is served.
+  task automatic ring_stop_in_handshake();
+    localparam int STOPS = 9;
+    bit [51:0] frames_out[$];
+    bit [51:0] frames_back[$];
+    longint starts[$];
+    bit [1:0] statuses[STOPS];
+    bit written[STOPS];
+    bit [31:0] previous;
+    longint first;
+    int first_served;
+    string outcomes;
+    time_limit += STOPS * 128 * RING_PERIOD;
+    read_register(ADDRESS_SCRATCH, previous);
+    first = ring_cycle + 4;
+    for (int k = 0; k < STOPS; k++) begin
+      frames_out.push_back(ring_frame(0, 1, ADDRESS_SCRATCH, 32'h57090000 + k, 2'b00));
+      frames_out.push_back(ring_frame(0, 0, ADDRESS_SCRATCH, 0, 2'b00));
+      starts.push_back(first + 128 * k);
+      starts.push_back(first + 128 * k + 64);
+    end
+    fork
+      ring_sequence(frames_out, starts, frames_back);
+      for (int k = 0; k < STOPS; k++) begin
+        wait_ring_edge(starts[2 * k] + 52);
+        repeat (k) @(posedge core_clk);
+        core_clock_stopped = 1;
+        wait_ring_edge(starts[2 * k] + 60);
+        #(RING_PERIOD / 2.0);
+        core_clock_stopped = 0;
+      end
+    join
+
+    first_served = -1;
+    outcomes = "";
+    for (int k = 0; k < STOPS; k++) begin
+      bit [51:0] write_back;
+      bit [51:0] read_back;
+      write_back = frames_back[2 * k];
+      read_back = frames_back[2 * k + 1];
+      statuses[k] = write_back[1:0];
+      written[k] = read_back[33:2] == 32'h57090000 + k;
+      if (write_back[51:2] != frames_out[2 * k][51:2] || (statuses[k] != 2'b01 && statuses[k] != 2'b10)) begin
+        fail($sformatf("write of SCRATCH with core_clk stopped %0d core cycles after S+52 came back as %013h", k,
+                       write_back));
+      end
+      if (read_back[51:34] != frames_out[2 * k + 1][51:34] || read_back[1:0] != 2'b01
+          || (!written[k] && read_back[33:2] != previous)) begin
+        fail($sformatf("read of SCRATCH after a stop %0d core cycles after S+52 came back as %013h, SCRATCH was %08h",
+                       k, read_back, previous));
+      end
+      if (statuses[k] == 2'b01 && !written[k]) begin
+        fail($sformatf("write of SCRATCH answered 01 with core_clk stopped %0d core cycles after S+52 was not made", k));
+      end
+      if (statuses[k] == 2'b01 && first_served < 0) first_served = k;
+      previous = read_back[33:2];
+      outcomes = {outcomes, $sformatf(" %b%s", statuses[k], written[k] ? "w" : "")};
+    end
+    $display("core_clk stopped 0 to %0d core cycles after S+52, status and write:%s", STOPS - 1, outcomes);
+    if (first_served < 0) begin
+      fail($sformatf("no write was served with core_clk stopped up to %0d core cycles after S+52", STOPS - 1));
+    end else begin
+      for (int k = 0; k < STOPS; k++) begin
+        if (k > first_served && statuses[k] != 2'b01) begin
+          fail($sformatf("write with core_clk stopped %0d core cycles after S+52 refused after one stopped at %0d was served",
+                         k, first_served));
+        end
+        if (statuses[k] == 2'b10 && written[k] && k < first_served - 2) begin
+          fail($sformatf("write with core_clk stopped %0d core cycles after S+52 refused but made, the access at %0d",
+                         k, first_served));
+        end
+      end
+    end
+  endtask
+
+  // A write of SCRATCH with core_clk stopped in each core cycle of its handshake, then a ring reset
+  // of the minimum length, then a write of 0 to CHANNEL_ENABLE and a read of ID with the clock still
+  // stopped. The clock starts again in the read's S+52 to S+59 or just after the read has left,
+  // each in turn, so that every stop and every parity sees both. Every case begins with a ring
+  // reset with the clock running and 0 or 1 frames served, which sets the parity of the
+  // acknowledge when the clock stops.
+  task automatic ring_reset_with_core_clock_stopped();
+    localparam int STOPS = 6;
+    bit [31:0] previous;
+    time_limit += 2 * STOPS * 500 * RING_PERIOD;
+    write_register(ADDRESS_CHANNEL_ENABLE, 32'h0000FFFF);
+    read_register(ADDRESS_SCRATCH, previous);
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int k = 0; k < STOPS; k++) begin
+        bit [51:0] frames_out[$];
+        bit [51:0] frames_back[$];
+        longint starts[$];
+        bit [51:0] id_first;
+        bit [51:0] write_back;
+        bit [51:0] enable_back;
+        bit [51:0] id_back;
+        bit [51:0] scratch_back;
+        bit [51:0] enable_after;
+        bit [31:0] pattern;
+        realtime restart;
+        longint first;
+        string label;
+        bit late;
+        late = (k + parity) % 2;
+        pattern = 32'hF2000000 + (parity << 8) + (k << 4) + late;
+        restart = late ? 60.5 * RING_PERIOD : (52.25 + k) * RING_PERIOD;
+        label = $sformatf("%s acknowledge, core_clk stopped %0d core cycles after S+52, started again at S+%0.2f of the read",
+                          parity ? "odd" : "even", k, restart / RING_PERIOD);
+
+        ring_reset_assert();
+        #(RESET_MINIMUM);
+        ring_reset_release();
+        first = ring_next_start + 64 * parity;
+        if (parity) begin
+          frames_out.push_back(ring_frame(0, 0, ADDRESS_ID, 0, 2'b00));
+          starts.push_back(first - 64);
+        end
+        frames_out.push_back(ring_frame(0, 1, ADDRESS_SCRATCH, pattern, 2'b00));
+        frames_out.push_back(ring_frame(0, 1, ADDRESS_CHANNEL_ENABLE, 0, 2'b00));
+        frames_out.push_back(ring_frame(0, 0, ADDRESS_ID, 0, 2'b00));
+        frames_out.push_back(ring_frame(0, 0, ADDRESS_SCRATCH, 0, 2'b00));
+        frames_out.push_back(ring_frame(0, 0, ADDRESS_CHANNEL_ENABLE, 0, 2'b00));
+        starts.push_back(first);
+        starts.push_back(first + 121);
+        starts.push_back(first + 185);
+        starts.push_back(first + 249);
+        starts.push_back(first + 313);
+        fork
+          ring_sequence(frames_out, starts, frames_back);
+          begin
+            wait_ring_edge(first + 52);
+            repeat (k) @(posedge core_clk);
+            core_clock_stopped = 1;
+
+            // the reset waits for the write's answer, which it would cut
+            wait_ring_edge(first + 112);
+            #(RING_PERIOD / 2.0 + 10.0);
+            ring_reset_assert();
+            #(RESET_MINIMUM);
+            ring_reset_release();
+            wait_ring_edge(first + 185);
+            #(restart);
+            core_clock_stopped = 0;
+          end
+        join
+
+        if (parity) begin
+          id_first = frames_back.pop_front();
+          if (id_first != ring_frame(0, 0, ADDRESS_ID, CHIP_ID, 2'b01)) begin
+            fail($sformatf("read of ID after a ring reset came back as %013h (%s)", id_first, label));
+          end
+        end
+        write_back = frames_back[0];
+        enable_back = frames_back[1];
+        id_back = frames_back[2];
+        scratch_back = frames_back[3];
+        enable_after = frames_back[4];
+        if (write_back != ring_frame(0, 1, ADDRESS_SCRATCH, pattern, 2'b01)
+            && write_back != ring_frame(0, 1, ADDRESS_SCRATCH, pattern, 2'b10)) begin
+          fail($sformatf("write of SCRATCH came back as %013h (%s)", write_back, label));
+        end
+        if (enable_back != ring_frame(0, 1, ADDRESS_CHANNEL_ENABLE, 0, 2'b10)) begin
+          fail($sformatf("write of CHANNEL_ENABLE after the ring reset came back as %013h, not refused (%s)",
+                         enable_back, label));
+        end
+        if (id_back[1:0] == 2'b01 && id_back[33:2] != CHIP_ID) begin
+          fail($sformatf("read of ID answered 01 with %08h (%s)", id_back[33:2], label));
+        end else if (id_back != ring_frame(0, 0, ADDRESS_ID, 0, 2'b10)
+                     && (late || id_back != ring_frame(0, 0, ADDRESS_ID, CHIP_ID, 2'b01))) begin
+          fail($sformatf("read of ID came back as %013h (%s)", id_back, label));
+        end
+        if (scratch_back[51:34] != {1'b1, 8'd0, 1'b0, 8'(ADDRESS_SCRATCH)} || scratch_back[1:0] != 2'b01) begin
+          fail($sformatf("read of SCRATCH after core_clk started again came back as %013h (%s)", scratch_back, label));
+        end else begin
+          if (write_back[1:0] == 2'b10 && scratch_back[33:2] == pattern) begin
+            fail($sformatf("write of SCRATCH refused before the ring reset was made (%s)", label));
+          end else if (scratch_back[33:2] != (write_back[1:0] == 2'b01 ? pattern : previous)) begin
+            fail($sformatf("SCRATCH reads %08h, not %08h (%s)", scratch_back[33:2],
+                           write_back[1:0] == 2'b01 ? pattern : previous, label));
+          end
+          previous = scratch_back[33:2];
+        end
+        if (enable_after[51:34] != {1'b1, 8'd0, 1'b0, 8'(ADDRESS_CHANNEL_ENABLE)} || enable_after[1:0] != 2'b01) begin
+          fail($sformatf("read of CHANNEL_ENABLE after core_clk started again came back as %013h (%s)", enable_after,
+                         label));
+        end else if (enable_after[33:2] != 32'h0000FFFF) begin
+          fail($sformatf("write of CHANNEL_ENABLE refused with core_clk stopped was made, CHANNEL_ENABLE reads %08h (%s)",
+                         enable_after[33:2], label));
+          write_register(ADDRESS_CHANNEL_ENABLE, 32'h0000FFFF);
+        end
+      end
+    end
+  endtask
+
   // A write for this chip while core_clk is stopped is refused, and must have no effect once the
   // clock runs again, neither with its own fields nor with those of a frame for the next chip
   // that passed through afterwards.
   task automatic ring_with_core_clock_stopped();
     bit [51:0] frame_back;
     bit returned;
+    ring_restart_sweep();
+    ring_stop_in_handshake();
+    ring_reset_with_core_clock_stopped();
+
     write_register(ADDRESS_SCRATCH, 32'h00001111);
     write_register(ADDRESS_CHANNEL_ENABLE, 32'h0000FFFF);
 

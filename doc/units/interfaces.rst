@@ -47,7 +47,8 @@ Resets and crossings
 
 Each domain has one ``reset_sync`` (``u_core_reset``, ``u_link_reset``,
 ``u_ring_reset``), and its output is the only reset of that domain's
-registers. The other domains read that output as data through a ``sync_bit``
+registers, apart from the core side of the ring handshake (Register file).
+The other domains read that output as data through a ``sync_bit``
 that has no reset of its own, so a domain that leaves its own reset already
 knows whether its neighbour is running. Every crossing is built from these
 reset-state synchronizers, Gray pointers or toggles through ``sync_bit``, and
@@ -73,8 +74,11 @@ data that is held while a synchronized qualifier says it is valid.
        pointer
    * - reset state of the other side
      - both
-     - ``sync_bit`` without reset, one in each FIFO side, in ``reg_ring`` and
-       in ``reg_file``
+     - ``sync_bit`` without reset, one in each FIFO side and in ``reg_ring``
+   * - ring reset
+     - ring to core
+     - asynchronous clear of the core side of the handshake, released
+       through ``reset_sync`` ``u_handshake_reset`` on ``core_clk``
    * - core ready
      - core to link
      - ``sync_bit`` without reset in ``link_rx``
@@ -95,9 +99,9 @@ data that is held while a synchronized qualifier says it is valid.
    * - acknowledge toggle
      - core to ring
      - ``sync_bit``, then one more register
-   * - response (data, unknown)
+   * - response (data, unknown, served)
      - core to ring
-     - 33 bits held from the acknowledge to the next request, captured when
+     - 34 bits held from the acknowledge to the next request, captured when
        the synchronized acknowledge matches the request
    * - ``FRAMING_ERRORS``, ``DROP_OVERFLOW``
      - link to core
@@ -119,11 +123,11 @@ rate.
 
 A running side handles a reset of the other side in three steps. It blocks
 as soon as the synchronized reset state goes low: a FIFO write side reports a
-fill of 16 and full, a read side reports empty, the ring refuses, and the
-register file ignores requests. It then clears its pointer or toggle in the
-next cycle and holds it cleared. It unblocks when the other side's reset has
-been released and synchronized, which is two or three of its own cycles after
-the other domain's reset synchronizer releases.
+fill of 16 and full, a read side reports empty, and the ring refuses. It then
+clears its pointer or toggle in the next cycle and holds it cleared. It
+unblocks when the other side's reset has been released and synchronized,
+which is two or three of its own cycles after the other domain's reset
+synchronizer releases.
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +150,7 @@ the other domain's reset synchronizer releases.
      - cleared, counters cleared
      - none
    * - ``ring_rst_n``
-     - acknowledge toggle cleared, requests ignored
+     - handshake cleared at once, also with ``core_clk`` stopped
      - none
      - cleared, the frame in progress lost
 
@@ -273,13 +277,16 @@ receiver is idle. All times below count rising ``ring_clk`` edges from ``S``.
      - decision: a served frame is left alone, a frame with hop not 0 has its
        hop decremented, a frame for this chip is refused if the core is in
        reset or has not acknowledged the previous request, otherwise the
-       request register is loaded, the request toggle flips and the open flag
-       is set
+       request register is loaded, the request toggle flips, and the open
+       flag and the wait flag are set
+   * - ``S+55``
+     - the open flag of a request not yet answered is cleared
    * - ``S+56`` or ``S+57``
      - answer written into the frame register: status ``01`` or ``11``, and
-       the read data for a read. The open flag is cleared
+       the read data for a read, or ``10`` if the core found the open flag
+       cleared. Both flags are cleared
    * - ``S+59``
-     - a request still open is closed: status ``10``, open flag cleared
+     - a request still awaited is given up: status ``10``, wait flag cleared
    * - ``S+60``
      - frame loaded into the output shift register, start bit on
        ``ring_out``
@@ -295,11 +302,20 @@ The core answers within six core cycles of the toggle (two or three to
 synchronize, one register, one capture, one access), about 51 ns, so the
 acknowledge is seen by ``S+56`` or ``S+57`` and the answer is in place three
 cycles before the frame is sent. A write takes effect in the access cycle,
-within one ring cycle of the decision. A request is still open at ``S+59``
-only when the core's clock has stopped. A core reset closes it as soon as the
-ring sees the reset.
+within one ring cycle of the decision. An answer comes later only when the
+core's clock has stopped. A core reset ends the wait as soon as the ring
+sees the reset.
 
-A request closed unanswered stays pending in the core until its clock runs
+The open flag closes at ``S+55``, four cycles before the last decision at
+``S+59``. The core makes its access two core cycles after it samples the
+flag, so an access made with the flag open comes no later than two core
+cycles and the flag's crossing delay after ``S+55``. Its acknowledge is then
+sampled at ``S+56`` and seen by ``S+59``. An acknowledge seen
+between ``S+56`` and ``S+59`` can also belong to an access that found the flag
+cleared, so the answer carries ``response_served`` and the ring sends ``10``
+when it is low.
+
+A request given up unanswered stays pending in the core until its clock runs
 again. The core then acknowledges it without writing, because the open flag
 that it reads at the access is low. Until that acknowledge arrives, the
 decision refuses every frame for the chip, so the request register and the
@@ -308,8 +324,8 @@ core can capture the fields long after the frame register has taken in the
 next frame.
 
 The frame register and the request register have no reset. The frame timer,
-the request toggle, the open flag and the output shift register do, so
-``ring_out`` is 0 from the reset until a frame is sent.
+the request toggle, the open and wait flags and the output shift register do,
+so ``ring_out`` is 0 from the reset until a frame is sent.
 
 Register file
 -------------
@@ -320,9 +336,20 @@ captured. The next cycle (access): the register is read into the response
 register or written, and the acknowledge toggle flips. The response data is
 0 and ``response_unknown`` is set for an address outside the map, and a
 write there changes nothing. A write is made only while the synchronized open
-flag is high. The flag passes one stage less than the request toggle, which
-the ring changes in the same cycle, so the flag read with a request is never
-older than the request.
+flag is high, and ``response_served`` returns that flag with the answer. The
+flag passes one stage less than the request toggle, which the ring changes in
+the same cycle, so the flag read with a request is never older than the
+request.
+
+The handshake registers (access, acknowledge toggle, ``response_served`` and
+the request and flag synchronizers) are cleared by the core reset or the ring
+reset, combined ahead of their own ``reset_sync`` (``u_handshake_reset``) on
+``core_clk``. The ring reset therefore clears them at once, even with
+``core_clk`` stopped, and they leave reset two core cycles after the later of
+the two. In test mode the synchronizer's bypass takes the combined reset
+straight from the pins. A core that was stopped in the middle of an access is
+idle when the ring leaves its reset, so a request from before the reset is
+never carried out and no later answer is taken for another request's.
 
 The captured fields, the response and the writable registers run on a clock
 gate whose enable is pending or access. The gate is also held open during
@@ -475,7 +502,7 @@ Choices where the specification is open
   answered with status ``10``, and its request is withdrawn rather than served
   late. The open flag read at the access was sampled two core cycles earlier,
   so a clock that stops within those two cycles lets the access through when
-  it starts again.
+  it starts again. The interface chapter gives that window (Register ring).
 * A start bit that arrives less than 61 cycles after the previous one is
   taken as part of the previous frame.
 * Records completing within three link cycles of a core reset's assertion,
@@ -522,7 +549,9 @@ models.
        multi-count increments, the Gray link counters, frames 64 cycles
        apart, refusal in a core reset, a core reset during a write request,
        a ring reset inside a frame, a frame at the third edge after a ring
-       reset, cleared toggles, and the BIST pins
+       reset, cleared toggles, the served bit with ``core_clk`` restarted
+       across the flag's closing, a ring reset with ``core_clk`` stopped in
+       each cycle of a write's handshake, and the BIST pins
    * - ``bist_tb``
      - ``mbist`` and ``core_control`` with one wrapper of each size: no fail
        on good memories, a stuck bit found in each size and flagged on its

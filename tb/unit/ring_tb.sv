@@ -24,6 +24,7 @@ module ring_tb;
   logic         acknowledge_toggle;
   logic [31:0]  response_data;
   logic         response_unknown;
+  logic         response_served;
 
   logic         bist_done_core = 1'b0;
   logic         bist_fail_core = 1'b0;
@@ -41,6 +42,7 @@ module ring_tb;
   logic [15:0]  channel_enable;
   logic [383:0] dead_time;
 
+  bit           core_run = 1'b1;
   int           edge_count = 0;
   int           errors = 0;
   int           frames_checked = 0;
@@ -69,6 +71,7 @@ module ring_tb;
     .acknowledge_toggle (acknowledge_toggle),
     .response_data      (response_data),
     .response_unknown   (response_unknown),
+    .response_served    (response_served),
     .bist_done_core     (bist_done_core),
     .bist_fail_core     (bist_fail_core),
     .bist_done          (bist_done),
@@ -79,6 +82,7 @@ module ring_tb;
     .clk                        (core_clk),
     .rst_n                      (core_rst_n),
     .shift_mode                 (1'b0),
+    .test_mode                  (1'b0),
     .ring_rst_n                 (ring_rst_n),
     .request_toggle             (request_toggle),
     .request_open               (request_open),
@@ -88,6 +92,7 @@ module ring_tb;
     .acknowledge_toggle         (acknowledge_toggle),
     .response_data              (response_data),
     .response_unknown           (response_unknown),
+    .response_served            (response_served),
     .ready                      (ready),
     .bist_done                  (bist_done_core),
     .bist_fail                  (bist_fail_core),
@@ -112,9 +117,15 @@ module ring_tb;
   );
 
   initial forever #50.0 ring_clk = ~ring_clk;
+  // core_clk stops low, as at the chip's pin
   initial begin
     #3.1;
-    forever #4.237 core_clk = ~core_clk;
+    forever begin
+      #4.237;
+      if (core_run || core_clk) begin
+        core_clk = ~core_clk;
+      end
+    end
   end
 
   initial begin
@@ -231,6 +242,146 @@ module ring_tb;
         expect_frame(start_edge[i], make_frame(8'(i % 3 - 1), 1'b0, 8'h06, 32'd0, NOT_SERVED), "back to back, passed");
       end
     end
+  endtask
+
+  // the next frame on ring_out, whatever its content
+  task automatic take_frame(int start_edge, output logic [51:0] frame, input string what);
+    int deadline;
+    deadline = start_edge + 120;
+    frame = '1;
+    while (out_frames.size() == 0 && edge_count < deadline) begin
+      @(posedge ring_clk);
+    end
+    if (out_frames.size() == 0) begin
+      $display("BENCH FAIL: %s: no frame returned", what);
+      errors++;
+      return;
+    end
+    frame = out_frames.pop_front();
+    void'(out_edges.pop_front());
+    frames_checked++;
+  endtask
+
+  // core_clk stopped before a write and started again at S plus an offset:
+  // status 01 only with the write made, status 10 only without it
+  task automatic restart_across_close();
+    logic [51:0] frame;
+    logic [31:0] value;
+    int start;
+    int served = 0;
+    int refused = 0;
+    int answered_refusals = 0;
+    bit answered;
+    for (int offset = 5000; offset <= 6000; offset += 10) begin
+      value = 32'hC0DE_0000 + 32'(offset);
+      write_done(8'h06, 32'h1111_1111, "SCRATCH before a restart");
+      core_run = 1'b0;
+      fork
+        send_frame(make_frame(8'd0, 1'b1, 8'h06, value, NOT_SERVED), start);
+        begin
+          @(posedge ring_in);
+          @(posedge ring_clk);
+          #(offset * 1.0);
+          core_run = 1'b1;
+        end
+        begin
+          @(posedge ring_in);
+          @(posedge ring_clk);
+          repeat (55) @(posedge ring_clk);
+          #99;
+          answered = acknowledge_toggle == request_toggle;
+        end
+      join
+      take_frame(start, frame, "write across the flag's closing");
+      if (frame[51:2] !== make_frame(8'd0, 1'b1, 8'h06, value, NOT_SERVED) >> 2) begin
+        $display("BENCH FAIL: restart at S+%0d ns: frame %h changed", offset, frame);
+        errors++;
+      end
+      #3000;
+      if (frame[1:0] == DONE) begin
+        served++;
+        read_expect(8'h06, value, $sformatf("SCRATCH after status 01, restart at S+%0d ns", offset));
+      end else if (frame[1:0] == REFUSED) begin
+        refused++;
+        if (answered) begin
+          answered_refusals++;
+        end
+        read_expect(8'h06, 32'h1111_1111, $sformatf("SCRATCH after status 10, restart at S+%0d ns", offset));
+      end else begin
+        $display("BENCH FAIL: restart at S+%0d ns: status %b", offset, frame[1:0]);
+        errors++;
+      end
+    end
+    $display("ring_tb: restart sweep, %0d served, %0d refused, %0d of them answered not served", served, refused, answered_refusals);
+    if (served == 0 || answered_refusals == 0 || refused == answered_refusals) begin
+      $display("BENCH FAIL: the restart sweep missed an outcome");
+      errors++;
+    end
+  endtask
+
+  // core_clk stopped k core edges after a write's request toggle, then a ring
+  // reset: neither that write nor one refused during the stop is made when the
+  // clock runs again, and a read answered 01 returns its own register
+  task automatic ring_reset_with_core_stopped(bit parity, int k, bit read_first);
+    logic [51:0] first;
+    logic [51:0] frame;
+    int start;
+    string what;
+    what = $sformatf("ring reset, acknowledge %0d, core_clk stopped %0d edges into a write", parity, k);
+    write_done(8'h06, 32'h1111_1111, what);
+    write_done(8'h02, 32'h0000_FFFF, what);
+    if (acknowledge_toggle !== parity) begin
+      read_expect(8'h00, 32'h4D54_0001, what);
+    end
+    fork
+      send_frame(make_frame(8'd0, 1'b1, 8'h06, 32'hAAAA_5555, NOT_SERVED), start);
+      begin
+        @(request_toggle);
+        repeat (k) @(posedge core_clk);
+        #1;
+        core_run = 1'b0;
+      end
+    join
+    take_frame(start, first, what);
+
+    ring_pin_n = 1'b0;
+    #500;
+    ring_pin_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
+
+    // a write with the clock still stopped
+    if (!read_first) begin
+      send_frame(make_frame(8'd0, 1'b1, 8'h02, 32'h0, NOT_SERVED), start);
+      take_frame(start, frame, what);
+      if (frame !== make_frame(8'd0, 1'b1, 8'h02, 32'h0, REFUSED)) begin
+        $display("BENCH FAIL: %s: write after the reset came back as %h", what, frame);
+        errors++;
+      end
+    end
+
+    // a read, with core_clk started again at S+53
+    fork
+      send_frame(make_frame(8'd0, 1'b0, 8'h00, 32'h0, NOT_SERVED), start);
+      begin
+        @(posedge ring_in);
+        @(posedge ring_clk);
+        repeat (53) @(posedge ring_clk);
+        #30;
+        core_run = 1'b1;
+      end
+    join
+    take_frame(start, frame, what);
+    if (frame[1:0] == DONE && frame[33:2] !== 32'h4D54_0001) begin
+      $display("BENCH FAIL: %s: read of ID answered 01 with %h", what, frame[33:2]);
+      errors++;
+    end else if (frame[1:0] != DONE && frame[1:0] != REFUSED) begin
+      $display("BENCH FAIL: %s: read of ID status %b", what, frame[1:0]);
+      errors++;
+    end
+
+    #3000;
+    read_expect(8'h02, 32'h0000_FFFF, {what, ", CHANNEL_ENABLE"});
+    read_expect(8'h06, (first[1:0] == DONE) ? 32'hAAAA_5555 : 32'h1111_1111, {what, ", SCRATCH"});
   endtask
 
   int start_edge;
@@ -430,6 +581,17 @@ module ring_tb;
     send_frame(make_frame(8'd0, 1'b1, 8'h06, 32'h0202_0202, NOT_SERVED), start_edge);
     expect_frame(start_edge, make_frame(8'd0, 1'b1, 8'h06, 32'h0202_0202, DONE), "write at the third edge after a ring reset");
     read_expect(8'h06, 32'h0202_0202, "read after a ring reset");
+
+    // core_clk stopped and started again around the open flag's closing
+    restart_across_close();
+
+    // ring reset with core_clk stopped in each cycle of the handshake
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int k = 0; k <= 6; k++) begin
+        ring_reset_with_core_stopped(parity[0], k, 1'b0);
+        ring_reset_with_core_stopped(parity[0], k, 1'b1);
+      end
+    end
 
     // memory BIST pins: sampled when the synchronized done rises, again
     // after a ring reset alone
