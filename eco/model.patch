@@ -1,6 +1,6 @@
 --- a/model/minorca_model.sv
 +++ b/model/minorca_model.sv
-@@ -114,6 +114,9 @@
+@@ -118,6 +118,9 @@
      longint lock_losses;
      longint master_errors;
  
@@ -10,7 +10,7 @@
      segment_t segments[$];
      string doubts[$];
  
-@@ -154,6 +157,7 @@
+@@ -160,6 +163,7 @@
        drop_dead_time = 0;
        lock_losses = 0;
        master_errors = 0;
@@ -18,7 +18,7 @@
        segments.delete();
      endfunction
  
-@@ -199,6 +203,11 @@
+@@ -205,6 +209,11 @@
        dead_time[c] = value & 24'hFFFFFF;
      endfunction
  
@@ -30,7 +30,7 @@
      // one record as the core decodes it
      function void record(bit [47:0] value, bit optional = 0);
        case (value[47:46])
-@@ -329,6 +338,7 @@
+@@ -335,6 +344,7 @@
          return;
        end
        lock_losses++;

@@ -1,6 +1,6 @@
 --- a/rtl/minorca_core.sv
 +++ b/rtl/minorca_core.sv
-@@ -92,6 +92,7 @@
+@@ -94,6 +94,7 @@
    logic        count_drop_dead_time;
    logic [10:0] count_drop_flush;
    logic [4:0]  count_lock_losses;
@@ -8,7 +8,7 @@
    logic        count_master_errors;
  
    // memory BIST bus
-@@ -189,6 +190,7 @@
+@@ -192,6 +193,7 @@
      .count_drop_dead_time (count_drop_dead_time),
      .count_drop_flush     (count_drop_flush),
      .count_lock_losses    (count_lock_losses),
@@ -16,7 +16,7 @@
      .count_master_errors  (count_master_errors),
      .bist_mode            (bist_mode),
      .bist_enable          (bist_enable),
-@@ -322,6 +324,7 @@
+@@ -329,6 +331,7 @@
      .count_drop_heap_full       (drop_full),
      .count_drop_below_watermark (drop_late),
      .count_lock_losses          (count_lock_losses),
@@ -26,7 +26,7 @@
      .drop_overflow_gray         (drop_overflow_gray),
 --- a/rtl/reg_file.sv
 +++ b/rtl/reg_file.sv
-@@ -29,6 +29,7 @@
+@@ -31,6 +31,7 @@
    input  logic                  count_drop_heap_full,
    input  logic                  count_drop_below_watermark,
    input  logic [4:0]            count_lock_losses,
@@ -34,7 +34,7 @@
    input  logic                  count_master_errors,
    input  logic [15:0]           framing_errors_gray,
    input  logic [15:0]           drop_overflow_gray,
-@@ -36,7 +37,7 @@
+@@ -38,7 +39,7 @@
    output logic [383:0]          dead_time
  );
  
@@ -43,7 +43,7 @@
    localparam int COUNTERS = 11;
  
    localparam logic [7:0] ADDRESS_ID = 8'h00;
-@@ -46,6 +47,7 @@
+@@ -48,6 +49,7 @@
    localparam logic [7:0] ADDRESS_BIST_FAIL_FLAGS = 8'h04;
    localparam logic [7:0] ADDRESS_HEAP_OCCUPANCY = 8'h05;
    localparam logic [7:0] ADDRESS_SCRATCH = 8'h06;
@@ -51,7 +51,7 @@
    localparam logic [7:0] ADDRESS_FRAMING_ERRORS = 8'h1B;
    localparam logic [7:0] ADDRESS_DROP_OVERFLOW = 8'h1C;
  
-@@ -66,6 +68,8 @@
+@@ -69,6 +71,8 @@
    logic                  write_strobe;
  
    logic [31:0]           scratch;
@@ -60,7 +60,7 @@
    logic [23:0]           dead_time_word [16];
    logic [8:0]            events_q;
    logic [10:0]           drop_flush_q;
-@@ -192,6 +196,18 @@
+@@ -205,6 +209,18 @@
      assign dead_time[24*channel +: 24] = dead_time_word[channel];
    end
  
@@ -79,7 +79,7 @@
    // event counters, 0x10 to 0x1A in address order
    // events are registered first, so that each adder has a whole cycle
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -273,6 +289,7 @@
+@@ -286,6 +302,7 @@
          ADDRESS_BIST_FAIL_FLAGS: read_value = 32'(bist_fail_flags);
          ADDRESS_HEAP_OCCUPANCY: read_value = {21'd0, heap_occupancy};
          ADDRESS_SCRATCH: read_value = scratch;
@@ -89,7 +89,7 @@
          default: read_hit = 1'b0;
 --- a/rtl/trigger_path.sv
 +++ b/rtl/trigger_path.sv
-@@ -23,6 +23,7 @@
+@@ -24,6 +24,7 @@
    output logic          count_drop_dead_time,
    output logic [10:0]   count_drop_flush,
    output logic [4:0]    count_lock_losses,
@@ -97,7 +97,7 @@
    output logic          count_master_errors,
    input  logic          bist_mode,
    input  logic          bist_enable,
-@@ -430,6 +431,7 @@
+@@ -441,6 +442,7 @@
    end
  
    assign count_drop_late = drop_late;

@@ -46,7 +46,7 @@
      model.record(master(2, 6020000));
      model.record(marker(0, 2, 20000));
      model.record(marker(5, 2, 60000));
-@@ -262,6 +270,15 @@
+@@ -371,6 +379,15 @@
        expect_segment(9, 15050);
      end
  
@@ -81,7 +81,7 @@
    localparam int READY_CYCLES = 520;
    localparam realtime RESET_MINIMUM = 500.0;
    localparam realtime LINK_PERIOD = 10.0;
-@@ -969,6 +970,7 @@
+@@ -985,6 +986,7 @@
                    ADDRESS_DROP_FLUSH, ADDRESS_DROP_POOL, ADDRESS_DROP_DEAD_TIME, ADDRESS_DROP_HEAP_FULL,
                    ADDRESS_DROP_BELOW_WATERMARK, ADDRESS_LOCK_LOSSES, ADDRESS_MASTER_ERRORS,
                    ADDRESS_FRAMING_ERRORS, ADDRESS_DROP_OVERFLOW, ADDRESS_LOCK_STATUS, ADDRESS_HEAP_OCCUPANCY};
@@ -89,7 +89,7 @@
      foreach (addresses[i]) begin
        bit [31:0] read_value;
        read_register(addresses[i], read_value);
-@@ -997,6 +999,7 @@
+@@ -1013,6 +1015,7 @@
      compare_counter(label, "DROP_DEAD_TIME", value[ADDRESS_DROP_DEAD_TIME], model.drop_dead_time);
      compare_counter(label, "DROP_BELOW_WATERMARK", value[ADDRESS_DROP_BELOW_WATERMARK], 0);
      compare_counter(label, "LOCK_LOSSES", value[ADDRESS_LOCK_LOSSES], model.lock_losses);
@@ -97,7 +97,7 @@
      compare_counter(label, "MASTER_ERRORS", value[ADDRESS_MASTER_ERRORS], model.master_errors);
      compare_counter(label, "LOCK_STATUS", value[ADDRESS_LOCK_STATUS], model.lock_mask());
      compare_counter(label, "HEAP_OCCUPANCY", value[ADDRESS_HEAP_OCCUPANCY], board.waiting());
-@@ -1126,6 +1129,7 @@
+@@ -1142,6 +1145,7 @@
        "rates": run_rates();
        "dead_time": run_dead_time();
        "ring": run_ring();
@@ -105,7 +105,7 @@
        default: fail($sformatf("no test named %s", test_name));
      endcase
      finish_run();
-@@ -2755,15 +2759,22 @@
+@@ -2873,15 +2877,22 @@
      expect_register(ADDRESS_TRIGGERS_IN, 0, "TRIGGERS_IN after a write");
  
      // addresses outside the map
@@ -131,7 +131,7 @@
  
      // frames for other chips and frames already served pass unchanged
      ring_transfer(ring_frame(3, 1, ADDRESS_SCRATCH, 32'h11112222, 0), frame_back, returned);
-@@ -2950,4 +2961,295 @@
+@@ -3392,4 +3403,295 @@
      expect_register(ADDRESS_SCRATCH, 32'h00001111, "SCRATCH after a second write refused with core_clk stopped");
    endtask
  
