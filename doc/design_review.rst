@@ -14,7 +14,12 @@ floorplan (Floorplan, power and clocking, Compact derivative), by one
 reviewer who had the requirements, the specification and that section. R34
 to R41 come from the review of revision 2 (ECO chapter), by one reviewer who
 had the requirements, the specification and the interface chapter with
-revision 2 in them, and the plan of the ECO.
+revision 2 in them, and the plan of the ECO. R42 to R47 come from the
+review of the mends of six defects found at the chip's pins (divider
+queues, lock rule, pool drain, pause of the markers, register ring), by two
+reviewers, one for the trigger path and one for the register ring, who had
+the requirements, the specification, the interface and unit chapters and
+the change.
 Where a fix belongs in the specification, the specification was checked
 for it. The last column names the testbench run (by its plusargs), model or
 flow check that covers the case.
@@ -462,3 +467,72 @@ flow check that covers the case.
        that flop does not change. Repair fixes hold in scan shift, as in the
        base flow, and the new scan links are timed there.
      - sign-off equiv and slack checks of revision 2; scan shift check
+   * - R42
+     - A pause of the markers of 2\ :sup:`39` ticks or more with one locked
+       channel quiet, so that records of the last interval stay in the heap.
+       The watermark took the first result after a master marker whatever
+       its order, so it could jump past those records without releasing
+       them: when the first master marker after the pause is out of
+       sequence, when the channel markers come late after it (about 70 of
+       200 records), or when the quiet channel's first marker is lost. They
+       then read as after the watermark and would leave minutes later, out
+       of order.
+     - major
+     - A master length of 2\ :sup:`38` or more opens a pause step: every
+       locked channel loses lock, the watermark takes the last master time
+       before the pause, the heap drains, no channel locks until it is
+       empty, and then the watermark takes the latest master time. Outside a
+       step the watermark never moves back (Specification, Pause of the
+       markers). 3 flops.
+     - testbench ``+test=lock`` (three pause rounds with a quiet channel)
+   * - R43
+     - After such a pause a dead-time flag set before it was never cleared,
+       so a trigger 2\ :sup:`40` + 500 ticks after its channel's last
+       accepted one was dropped by dead time, the case of R17.
+     - minor
+     - Every dead-time flag is cleared when a pause step closes.
+     - testbench ``+test=dead_time``
+   * - R44
+     - The interface chapter described ``DROP_LATE`` as triggers older than
+       the lateness bound, while a channel that locks without a late
+       interval also counts triggers within the bound there.
+     - minor
+     - The register table names both cases.
+     - testbench ``+test=lock`` (a lock without a late interval)
+   * - R45
+     - ``core_clk`` stopped before a write for the chip and started again
+       between about 55.7 and 58.8 ``ring_clk`` cycles after the start
+       bit. The core found the request's open flag still set and made the
+       write, but its acknowledge reached the ring after the last decision,
+       so the frame left with status ``10``.
+     - major
+     - The flag closes at the 55th cycle, four before the answer is due, so
+       an access made with the flag open is always acknowledged in time.
+       The core returns whether it made the access, and the ring answers
+       ``10`` for an access that found the flag closed. Only a clock that
+       stops in the two core cycles before an access remains (Interface,
+       Register ring). 2 flops.
+     - testbench ``+test=ring`` (restart swept across the frame, stop at each
+       core edge after the decision); ring unit bench
+   * - R46
+     - ``ring_rst_n`` pulsed while ``core_clk`` was stopped in the middle of
+       an access. The stopped core never saw the reset, so after it a
+       refused write was made when the clock ran again, or a read could be
+       answered ``01`` with another register's value.
+     - minor
+     - The ring reset clears the core's side of the handshake asynchronously
+       and is released through a ``core_clk`` reset synchronizer behind the
+       reset wrapper. A ring reset asserted in the core cycle of an access
+       may or may not let that access complete, as for any reset asserted
+       asynchronously. The link FIFOs have the same limit, and the
+       specification asks a link reset made while ``core_clk`` is stopped
+       to be joined by a core reset.
+     - testbench ``+test=ring`` (both handshake parities, every cycle of the
+       handshake); ring unit bench
+   * - R47
+     - The specification said that frames refused while ``core_clk`` is
+       stopped are never carried out, while the interface chapter allowed a
+       window of two core cycles before an access.
+     - minor
+     - The specification points to the interface chapter's window.
+     - testbench ``+test=ring`` (stop at each core edge after the decision)

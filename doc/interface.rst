@@ -384,7 +384,9 @@ Registers are 32 bits wide and lie in the core clock domain. Unused bits read
      - ``DROP_LATE``
      - RO
      - 0
-     - triggers older than the lateness bound
+     - triggers older than the lateness bound, and triggers before the
+       latest marker of a channel that locked without a late interval
+       (Specification, Markers and lock)
    * - 0x14
      - ``DROP_FLUSH``
      - RO
