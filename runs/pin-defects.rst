@@ -243,13 +243,42 @@ equivalence check alone on the stage's final netlist passes::
 
     PASS  equiv        6 of 6 items passed, 61 s
 
-Revision 2's whole sign-off run of the mended RTL has not been made again:
-one run takes over an hour, and no second run fits beside the derivative's
-in memory.
+Revision 2's whole run of the mended stage ran in clone ``r17e``, brought
+to 0762f0a (only documents and run records differ from 20bde31 in what the
+run reads). Its layouts were up to date, so ``make -j3 signoff
+CHIP=minorca_eco1 THREADS=8`` went from 03:48 to the sign-off command, which
+ended at 05:32 with every check but one passed::
+
+    PASS  equiv        6 of 6 items passed, 459 s
+    PASS  frozen       7 of 7 items passed, 712 s
+    PASS  slack        78 of 78 items passed, 888 s
+    PASS  drc          3 of 3 items passed, 3706 s
+    PASS  mutants      2 of 2 items passed, 4288 s
+    ERROR lvs          21 of 22 items passed, 5209 s
+            error run: magic had not finished after 60 minutes (patience = 3 triples every time-out)
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF FAIL minorca_eco1 (not signed off): 29 passed; failed: lvs; not applicable: rebuilt, levels, faults, record
+
+The layout extraction of LVS ran out of time. From 04:00 to 05:30 the machine
+carried, beside this run, two layout builds, the continuous-integration
+script, four simulation builds and a DRC run with the kit's extra rules
+(stopped at 04:17 for memory), at a load of 13 to 21 on 15 cores. The released chip's and the
+derivative's whole runs above, each alone but for layout builds, passed the
+same check.
+The run is not signed off, and it was not repeated, because the mends of the
+review below change the RTL that every level is built from. Its other
+figures: setup +0.333 ns, hold +0.107 ns; the stage adds 336 cells, removes
+178 and routes 1,001 nets again (goals 900, 650 and 2,000); 56.3% by the
+plan's definition; mutants 26 of 30 and 15 of 20 caught; coverage 99.3% and
+98.9%; BIST 138.0 mW. Its routed timing, leaf arrivals and ECO picture are in
+runs/minorca_eco1. The rest of make signoff's recipe (power, supply check,
+tree report, link window) did not run after the failure.
 
 Not run or not judged
 ---------------------
 
-* The kit's extra DRC rules on the mended layouts.
-* A design review of the changed architecture.
+* The kit's extra DRC rules on the mended layouts. The derivative's run
+  (clone ``r16c``) was stopped after 13 minutes for memory.
+* The design review of the changed architecture was made afterwards
+  (runs/review-mends.rst).
 * The stricter antenna deck.

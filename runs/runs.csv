@@ -51,3 +51,4 @@ mended-compact-signoff,2026-12-25,5c81372,derivative: make signoff in a fresh cl
 mended-eco1-signoff,2026-12-26,0e8e376,revision 2: make signoff in a fresh clone: equiv failed (response_data[11] and [14]); run ended by the kernel for want of memory,,,,,,,
 mended-eco1-equiv,2026-12-26,20bde31,revision 2: twins against the routed base netlist; sign-off's equiv check alone PASS 6 of 6 (336 added; 178 removed; 669 nets),,,,,,,
 mended-compact-signoff-2,2026-12-26,fcdaa8c,derivative: make signoff again after denser fill: SIGNOFF PASS 29 passed,0.228,0.000,0.106,206,0,2144545,121733
+mended-eco1-signoff-2,2026-12-26,0762f0a,revision 2: make signoff of the mended stage: SIGNOFF FAIL 29 passed (lvs: layout extraction past its 60-minute limit on a loaded machine),0.333,0.000,0.107,,0,2143990,
