@@ -620,9 +620,9 @@ Coverage
 --------
 
 Sign-off measures line and branch coverage over all eleven runs. On the
-bench at 91319bf it gives 99.3% of lines (1,478 of 1,489) and 98.9% of
-branches (557 of 563), with no exclusion, and on revision 2's twelve runs
-99.3% (1,485 of 1,496) and 98.9% (562 of 568). Every point not reached lies
+bench at 04a29c0 it gives 99.3% of lines (1,500 of 1,511) and 99.0% of
+branches (570 of 576), with no exclusion, and on revision 2's twelve runs
+99.3% (1,507 of 1,518) and 99.0% (575 of 581). Every point not reached lies
 in the link engine of the pending pool (``rtl/trigger_wait.sv``), and none
 can be reached:
 
@@ -667,12 +667,11 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic,
-with its default seed. On the bench at 91319bf the eleven runs catch 26 of
-30 and 16 of 20, and revision 2's twelve runs catch 26 of 30 and 15 of 20
-of its own draw. Control mutants 93, 96 and 100 (the divider queue's
-failure flag behind a queued interval, on channels 12 and 9) and 103 (the
-watermark taking a result that reads as before it) are caught by the two
-last scenarios of ``lock``. The remaining survivors are listed below.
+with its default seed. On the bench at 04a29c0 the eleven runs catch 26 of
+30 and 17 of 20, and revision 2's twelve runs catch 26 of 30 and 16 of 20
+of its own draw (sign-off's bench, coverage and mutant checks alone, run in
+the continuous-integration clone of that commit). The survivors are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -710,7 +709,7 @@ last scenarios of ``lock``. The remaining survivors are listed below.
        at most one division, which the runs send only with equal interval
        lengths.
    * - 92
-     - ``rtl/merge_heap.sv:147``, ``slot``
+     - ``rtl/merge_heap.sv:148``, ``slot``
      - ``~init_start`` stuck at 1
      - Redundant. ``init_start`` rises only in the first cycle after a
        core reset or at the end of BIST, when ``init_done`` is still low
@@ -721,25 +720,16 @@ last scenarios of ``lock``. The remaining survivors are listed below.
      - Caught on revision 1 by the last channel's close in ``rates``. On
        revision 2 the same scenario does not fail with it, and no better
        test has been found.
-   * - 106
-     - ``rtl/watermark.sv:219``, ``scan_clean``
-     - a lock in the first 15 steps of a scan no longer discards it
-     - Shows only when a channel locks in the scan of 16 cycles in which
-       the least bound of the other channels passes its ``M[k0]``. Whether
-       it keeps its late interval then depends on that cycle, which the
-       pins cannot set and the specification leaves free (Merge heap and
-       release).
-   * - 108
+   * - 107
      - ``rtl/trigger_wait.sv:244``, ``refill_busy``
      - busy on any read in the first stage
      - Delays refills, spills and flush splices by a cycle while another
        read is in flight, and loses no entry. The storm's rate stays at
        4.000 core cycles a segment with the mutant on, and no check is
        finer than the bar of 4.0.
-   * - 109
-     - ``rtl/record_decode.sv:336``, channel 14
-     - a lock at a master marker keeps its late interval
-     - A lock at a master marker finds the watermark after ``M[k0]`` only
-       after a pause of the markers, where the master marker's own change
-       of ``M[Km-1]`` falls inside the 50 cycles in which the
-       specification leaves the outcome free.
+   * - 110
+     - ``rtl/heap_flop_level.sv:62``, level 2
+     - the read address also loaded at a write
+     - Redundant. The read data is taken only in the cycle after a read,
+       from the address that the read loaded, and a write in between moves
+       the address only after that cycle's read data has been taken.
