@@ -672,10 +672,10 @@ specification, section Memory BIST.
 Scan test
 ---------
 
-All 18,674 flops are scan flops on eight chains. Each chain lies in one clock
+All 18,679 flops are scan flops on eight chains. Each chain lies in one clock
 domain, so no lockup latch is needed, and chain n enters on
 ``link_in_data[n]`` and leaves on ``link_out_data[n]``. The lengths come from
-the chain list of the placed chip of 5c81372, and its final netlist shifted
+the chain list of the placed chip of 04a29c0, and its final netlist shifted
 the same lengths in the scan shift check of its ``make signoff``.
 
 .. list-table::
@@ -688,7 +688,7 @@ the same lengths in the scan shift check of its ``make signoff``.
      - scan out
    * - 0
      - ``core_clk``
-     - 2,909
+     - 2,910
      - ``link_in_data[0]``
      - ``link_out_data[0]``
    * - 1
@@ -698,7 +698,7 @@ the same lengths in the scan shift check of its ``make signoff``.
      - ``link_out_data[1]``
    * - 2
      - ``core_clk``
-     - 2,909
+     - 2,910
      - ``link_in_data[2]``
      - ``link_out_data[2]``
    * - 3
@@ -708,12 +708,12 @@ the same lengths in the scan shift check of its ``make signoff``.
      - ``link_out_data[3]``
    * - 4
      - ``core_clk``
-     - 2,909
+     - 2,910
      - ``link_in_data[4]``
      - ``link_out_data[4]``
    * - 5
      - ``core_clk``
-     - 2,910
+     - 2,911
      - ``link_in_data[5]``
      - ``link_out_data[5]``
    * - 6
@@ -723,17 +723,17 @@ the same lengths in the scan shift check of its ``make signoff``.
      - ``link_out_data[6]``
    * - 7
      - ``ring_clk``
-     - 164
+     - 165
      - ``link_in_data[7]``
      - ``link_out_data[7]``
 
-A full load or unload takes 2,910 shift cycles, 116.4 us at the tester's
+A full load or unload takes 2,911 shift cycles, 116.4 us at the tester's
 40 ns.
 
-Revision 2 has 18,690 scan flops. Its 16 flag flops join chain 2 after
-``u_core.u_reg_file.events_q[0]``, so chain 2 holds 2,925 flops and a full
-load or unload takes 2,925 shift cycles (117.0 us). The other
-chains are as above. The chain list of revision 2 is written by its layout
+Revision 2 has 18,695 scan flops. Its 16 flag flops join the chain of
+``u_core.u_reg_file.events_q[0]`` after that flop, so that chain holds 16
+flops more, 2,926 or 2,927, and a full load or unload takes at most 2,927
+shift cycles (117.1 us). The other chains are as above. The chain list of revision 2 is written by its layout
 stage (ECO chapter).
 
 The scan flops' enable, the clock gates' test enable, the SRAM disable and

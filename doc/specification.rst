@@ -495,9 +495,9 @@ reached through their functional ports.
 
 Scan has eight chains, each in one clock domain, so no lockup latch is
 needed. Chains 0 to 5 are clocked by ``core_clk`` and split its flops
-evenly (2,909 or 2,910 each, and 2,925 for chain 2 on revision 2), chain 6
-holds the ``link_clk`` flops (1,053) and chain 7 the ``ring_clk`` flops
-(164). No chain
+evenly (2,910 or 2,911 each, and 16 more on the chain that revision 2's
+flags join), chain 6 holds the ``link_clk`` flops (1,053) and chain 7 the
+``ring_clk`` flops (165). No chain
 ends on a synchronizer's first stage.
 
 Scan timing

@@ -523,9 +523,9 @@ inputs of chains 0 to 7 and ``link_out_data[7:0]`` their outputs. The
 section of ``link_framing`` holds every scan input at 0. A chain that has
 shifted more times than it holds flops then reads 0 at its output, in a
 stitched netlist and in the RTL, whose scan outputs are tied low until the
-chains are stitched. The longest chains of the final netlist hold 2,910
-flops (``core_clk``, 2,925 on revision 2), 1,053 (``link_clk``) and 164
-(``ring_clk``), as the integration notes give them, and the section shifts
+chains are stitched. The longest chains of the final netlist hold 2,911
+flops (``core_clk``, at most 2,927 on revision 2), 1,053 (``link_clk``)
+and 165 (``ring_clk``), as the integration notes give them, and the section shifts
 3,000, 1,200 and 300 times.
 
 A batch of 120 triggers is closed first, and ``link_clk`` is stopped low
