@@ -1,6 +1,11 @@
 include = ["signoff/minorca.limits.toml", "signoff/minorca_common.toml", "signoff/workload_bist.toml"]
 design = "design.json"
 
+# The layout extraction for LVS runs flat on one core for about an hour on
+# these dies, at or over its default limit of 60 minutes, so every tool's
+# time-out is doubled.
+patience = 6
+
 [vars]
 supply_corner = "typ_1p20V_25C"
 
