@@ -637,7 +637,9 @@ was. Six defects found by simulation at the pins were mended after release
 for one interval in front of each slope divider, the pending pool's drain
 pick for one channel, the resolved index of a relocked channel, the lock rule
 below the watermark and the watermark across a long pause of the markers.
-The divider queues add about 2,340 flops, so the core holds more cells than
+A design review of those mends led to two more (82a6adf and 4f352b2): the
+pause step of the markers, and the register ring's served answer and its
+handshake reset (design review, R42 to R47). The divider queues add about 2,340 flops, so the core holds more cells than
 at the freeze in the same outline. The outline follows from the areas measured on the routed chip of the
 frozen RTL and from the utilization of 53%, taken as (standard-cell area
 without fill, decap and taps + SRAM area) / (core area - reserve).

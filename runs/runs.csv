@@ -52,3 +52,5 @@ mended-eco1-signoff,2026-12-26,0e8e376,revision 2: make signoff in a fresh clone
 mended-eco1-equiv,2026-12-26,20bde31,revision 2: twins against the routed base netlist; sign-off's equiv check alone PASS 6 of 6 (336 added; 178 removed; 669 nets),,,,,,,
 mended-compact-signoff-2,2026-12-26,fcdaa8c,derivative: make signoff again after denser fill: SIGNOFF PASS 29 passed,0.228,0.000,0.106,206,0,2144545,121733
 mended-eco1-signoff-2,2026-12-26,0762f0a,revision 2: make signoff of the mended stage: SIGNOFF FAIL 29 passed (lvs: layout extraction past its 60-minute limit on a loaded machine),0.333,0.000,0.107,,0,2143990,
+review-minorca-signoff,2026-12-26,04a29c0,released chip of the review's mends: make signoff in a fresh clone: SIGNOFF FAIL 28 passed (lvs: layout extraction past its 60-minute limit),0.379,0.000,0.110,152,0,2117700,
+review-compact-signoff,2026-12-26,04a29c0,derivative of the review's mends: make signoff stopped after 20 minutes to run again with patience 6 (routed setup +0.131 ns; hold +0.086 ns),,,,326,0,,
