@@ -150,3 +150,43 @@ BIST power, typical                         137.9 mW                    139.5 mW
 sign-off drop at 1.0 times (VDD; VSS)       not recorded here           0.537%; 0.543%
 mutants caught (all; control)               26 of 30; 16 of 20          26 of 30; 17 of 20
 ==========================================  ==========================  ==========================
+
+The derivative's whole run (``make -j3 signoff CHIP=minorca_compact
+THREADS=6`` in ``r19c``, brought to 812b846, from 07:39, half an hour
+behind the released chip's, with the kernel told to end it first if memory
+ran out) failed one check::
+
+    PASS  slack        78 of 78 items passed
+    FAIL  electrical   29 of 37 items passed, 1965 s
+            fail slew/func/typ_1p20V_25C: 1 pins over; worst u_core.u_heap.g_levels[8].u_level.g_ram.g_level8.u_level8_ram.u_macro/A_DIN[30] 0.4767 ns (at most 0.476)
+            fail slew/func/fast_1p32V_m40C: 1 pins over; worst u_core.u_heap.g_levels[8].u_level.g_ram.g_level8.u_level8_ram.u_macro/A_DIN[30] 0.4049 ns (at most 0.38)
+    PASS  drc          3 of 3 items passed, 3464 s
+    PASS  lvs          27 of 27 items passed, 4182 s
+    SIGNOFF FAIL minorca_compact (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The same pin fails in every mode. The SRAM's Liberty allows 0.476 ns at the
+typical corner and 0.38 ns at the fast one, and the net that drives that
+data input ends the repair after routing over both; the slow corner
+passes. It stands in signoff/pending. The next step is a scripted repair of
+that net on the routed database and another whole run; with the make
+stopped at the failure, the derivative's storm power, supply check, tree
+report and output link window did not run. Setup +0.298 ns, hold +0.105
+ns, 69.1% by the plan's definition, BIST 136.3 mW at the typical corner.
+
+Revision 2
+----------
+
+Revision 2's patches apply exactly to the RTL of the review's mends
+(5c525b1) and its twelve runs pass, with 26 of 30 and 16 of 20 mutants
+caught. Its layout stage and whole run on the new released database were
+not made in this session. Revision 2's make, which the released chip's
+make starts at its end, is stopped at its sign-off command, because a third
+whole run would not end within the session.
+
+Not run or not judged
+---------------------
+
+* Revision 2's layout and whole run on the RTL of the review's mends.
+* The derivative's supply check, tree report and output link window.
+* The kit's extra DRC rules on these layouts.
+* The review's mends were not reviewed again.

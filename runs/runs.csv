@@ -54,3 +54,5 @@ mended-compact-signoff-2,2026-12-26,fcdaa8c,derivative: make signoff again after
 mended-eco1-signoff-2,2026-12-26,0762f0a,revision 2: make signoff of the mended stage: SIGNOFF FAIL 29 passed (lvs: layout extraction past its 60-minute limit on a loaded machine),0.333,0.000,0.107,,0,2143990,
 review-minorca-signoff,2026-12-26,04a29c0,released chip of the review's mends: make signoff in a fresh clone: SIGNOFF FAIL 28 passed (lvs: layout extraction past its 60-minute limit),0.379,0.000,0.110,152,0,2117700,
 review-compact-signoff,2026-12-26,04a29c0,derivative of the review's mends: make signoff stopped after 20 minutes to run again with patience 6 (routed setup +0.131 ns; hold +0.086 ns),,,,326,0,,
+review-minorca-signoff-2,2026-12-26,812b846,released chip of the review's mends: make signoff again with patience 6: SIGNOFF PASS 29 passed,0.379,0.000,0.110,152,0,2117740,
+review-compact-signoff-2,2026-12-26,812b846,derivative of the review's mends: make signoff again with patience 6: SIGNOFF FAIL 28 passed (electrical: slew at one SRAM data input at the typical and fast corners),0.298,0.000,0.105,326,0,2112800,
