@@ -146,8 +146,9 @@ failing, and the whole run went from about 22:42 to 23:54::
 The lock check found no lock to compare beside the clone; run alone in the
 same clone afterwards it passed, 2 of 2. During the whole run the clone was
 brought to c9a7d99, which changes only documents and revision 2's exception
-list. The rest of make signoff's recipe then ran: power of the storm (112.5
-mW) and of both workloads at the slow and fast corners, the supply check, the
+list. The rest of make signoff's recipe then ran: power of the storm (175.9
+mW, 108.5 mW of it on the core supply; an earlier version of this record
+gave BIST's slow-corner 112.5 mW here) and of both workloads at the slow and fast corners, the supply check, the
 drop pictures, the tree report, the output link window and the pictures, all
 passing. Its last step, revision 2's make, was stopped at 00:52: the
 clone's tree lacked 0e8e376's plan of 56%, without which revision 2's

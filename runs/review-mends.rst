@@ -190,3 +190,23 @@ Not run or not judged
 * The derivative's supply check, tree report and output link window.
 * The kit's extra DRC rules on these layouts.
 * The review's mends were not reviewed again.
+
+Supply check and power
+----------------------
+
+The released chip's make went on to the power runs and the supply check,
+which passed::
+
+    workload  corner   supply  core       drop VDD          drop VSS          worst density
+    bist      slow     1.08 V   126.21 mW 7.24 mV (0.671%)  7.32 mV (0.678%)  38.3% VDD Metal1 rail
+    bist      fast     1.32 V   198.12 mW 9.14 mV (0.692%)  9.30 mV (0.704%)  49.6% VDD Metal1 rail
+    storm     typical  1.20 V   137.36 mW 7.38 mV (0.615%)  7.42 mV (0.618%)  42.6% VDD Metal1 rail
+    power grid: pass
+
+At the typical corner BIST draws 139.5 mW, 123.5 mW of it on the core
+supply, and the storm 177.3 mW, of which 109.9 mW on the core supply and
+67.4 mW in the output pads. BIST is the peak load of the core supply, which
+the drop and density targets judge. The README had given the storm as 112.5
+mW until now; that figure was BIST's at the slow corner (the released
+chip's run of 5c81372 measured the storm at 175.9 mW, 108.5 mW of it on
+the core supply).
