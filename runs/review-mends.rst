@@ -210,3 +210,10 @@ the drop and density targets judge. The README had given the storm as 112.5
 mW until now; that figure was BIST's at the slow corner (the released
 chip's run of 5c81372 measured the storm at 175.9 mW, 108.5 mW of it on
 the core supply).
+
+The make's tree report and output link window of the released chip then
+passed, with their bad-input twins failing: every SRAM clock leads its
+read-data registers at every corner, but the master-times SRAM by only 1 ps
+and heap level 9's by 7 ps at the fast corner (48 ps least on the layout of
+5c81372); the output link changes 0.278 ns after the forwarded clock's edge
+at the earliest and settles 3.779 ns after it at the latest.
