@@ -197,12 +197,13 @@ Input records
 
 A channel's triggers are sent in local-time order. A trigger may follow
 markers of its channel with later counts by at most one marker interval (the
-lateness bound), but never a later trigger of its channel. A trigger is
-never sent ahead of a marker of its channel with an earlier local time.
-Master time advances by at most 2\ :sup:`38` ticks per microsecond. While a
-trigger waits in the pending pool, fewer than 64 later markers of its channel
-and fewer than 256 later master markers arrive, the depths of the marker and
-master-time tables. At the 100 kHz marker rate both always hold.
+lateness bound), but never a later trigger of its channel. A trigger is never
+sent ahead of a marker of its channel with an earlier local time. Master time
+advances by at most 2\ :sup:`38` ticks per microsecond. Master markers come at
+least 1 us apart. While a trigger waits in the pending pool, fewer than 64
+later markers of its channel and fewer than 256 later master markers arrive,
+the depths of the marker and master-time tables. At the 100 kHz marker rate
+both always hold.
 
 Type ``00`` is reserved. A record of type ``00`` is dropped and counted in
 ``FRAMING_ERRORS``. The pulse number is the marker pulse count modulo 4,
