@@ -240,13 +240,16 @@ ifneq ($(CHIP),minorca_eco1)
 $(eval $(call layout_stage,9_cts,flow/cts.tcl,$(ROUTE_SETTINGS) flow/settings/cts.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/8_place.odb))
 $(eval $(call layout_stage,10_groute,flow/global_route.tcl,$(ROUTE_SETTINGS) flow/settings/route.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/9_cts.odb))
 $(eval $(call layout_stage,11_route,flow/route.tcl,$(ROUTE_SETTINGS) flow/settings/route.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/10_groute.odb))
-# repair on extracted wires at both corners, then hold on wires extracted as at sign-off
-$(eval $(call stamp,12_eco,flow/eco.tcl flow/eco_extract.tcl flow/eco_hold.tcl $(ROUTE_SETTINGS) tools/hooks/extract_routed.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/finish.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/11_route.odb))
+# repair on extracted wires at both corners, then hold and the SRAMs' input slews on
+# wires extracted as at sign-off
+$(eval $(call stamp,12_eco,flow/eco.tcl flow/eco_extract.tcl flow/eco_hold.tcl flow/eco_slew.tcl $(ROUTE_SETTINGS) tools/hooks/extract_routed.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/finish.tcl $(CONSTRAINT_FILES) $(FLOW_DIR)/11_route.odb))
 $(FLOW_DIR)/12_eco.odb: $(STAMPS)/12_eco.sha
 	@mkdir -p $(FLOW_DIR)
 	$(FLOW_ENV) $(LAYOUT_RUN) flow/eco.tcl > $(FLOW_DIR)/12_eco.log 2>&1 || { tail -n 30 $(FLOW_DIR)/12_eco.log; exit 1; }
-	$(FLOW_ENV) openroad -no_init -threads $(THREADS) -exit flow/eco_extract.tcl > $(FLOW_DIR)/12_eco_extract.log 2>&1 || { tail -n 30 $(FLOW_DIR)/12_eco_extract.log; exit 1; }
+	$(FLOW_ENV) EXTRACT_STAGE=12_eco_repair EXTRACT_CORNERS=fast openroad -no_init -threads $(THREADS) -exit flow/eco_extract.tcl > $(FLOW_DIR)/12_eco_extract.log 2>&1 || { tail -n 30 $(FLOW_DIR)/12_eco_extract.log; exit 1; }
 	$(FLOW_ENV) $(LAYOUT_RUN) flow/eco_hold.tcl > $(FLOW_DIR)/12_eco_hold.log 2>&1 || { tail -n 30 $(FLOW_DIR)/12_eco_hold.log; exit 1; }
+	$(FLOW_ENV) EXTRACT_STAGE=12_eco_hold EXTRACT_CORNERS="slow typ fast" openroad -no_init -threads $(THREADS) -exit flow/eco_extract.tcl > $(FLOW_DIR)/12_eco_slew_extract.log 2>&1 || { tail -n 30 $(FLOW_DIR)/12_eco_slew_extract.log; exit 1; }
+	$(FLOW_ENV) $(LAYOUT_RUN) flow/eco_slew.tcl > $(FLOW_DIR)/12_eco_slew.log 2>&1 || { tail -n 30 $(FLOW_DIR)/12_eco_slew.log; exit 1; }
 else
 # Revision 2 starts from the released chip's database before fill, which make
 # brings up to date first.

@@ -60,4 +60,5 @@ puts $fd "\nhold buffers added: $added"
 close $fd
 file delete $build_dir/12_eco_repair_fast.spef $build_dir/12_eco_repair.def
 
-save_stage 12_eco
+save_stage 12_eco_hold
+write_def $build_dir/12_eco_hold.def
