@@ -69,9 +69,9 @@ counts (below).
 
 Most of the new cones compute, net for net, what the old read multiplexer
 already computes, since only the terms of 0x00 and 0x07 change. The stage
-therefore copies only the logic that the change alters, 237 cells ending at
-124 register outputs and 128 nets of the old multiplexer on the mended RTL's
-database, and keeps the rest in place.
+therefore copies only the logic that the change alters, 226 cells ending at
+115 register outputs and 122 nets of the old multiplexer on the released
+chip's present database, and keeps the rest in place.
 
 ECO stage
 ---------

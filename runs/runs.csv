@@ -56,3 +56,9 @@ review-minorca-signoff,2026-12-26,04a29c0,released chip of the review's mends: m
 review-compact-signoff,2026-12-26,04a29c0,derivative of the review's mends: make signoff stopped after 20 minutes to run again with patience 6 (routed setup +0.131 ns; hold +0.086 ns),,,,326,0,,
 review-minorca-signoff-2,2026-12-26,812b846,released chip of the review's mends: make signoff again with patience 6: SIGNOFF PASS 29 passed,0.379,0.000,0.110,152,0,2117740,
 review-compact-signoff-2,2026-12-26,812b846,derivative of the review's mends: make signoff again with patience 6: SIGNOFF FAIL 28 passed (electrical: slew at one SRAM data input at the typical and fast corners),0.298,0.000,0.105,326,0,2112800,
+slew-minorca-signoff,2026-12-26,6f47162,released chip with the SRAM input-slew pass: make signoff from the repair stage: SIGNOFF PASS 29 passed,0.379,0.000,0.110,152,0,2117750,
+slew-compact-signoff,2026-12-26,3242e1f,derivative with the SRAM input-slew pass: make signoff stopped 21 minutes in; electrical failed only on its pending row with nothing under it,,,,326,,,
+slew-compact-signoff-2,2026-12-26,69f139b,derivative with the SRAM input-slew pass: make signoff: SIGNOFF PASS 29 passed,0.298,0.000,0.105,326,0,2112820,
+slew-eco1-signoff,2026-12-26,6f47162,revision 2 on the new released database: make signoff stopped at eco-except-check (committed exceptions of the old base),,,,,,,
+slew-eco1-signoff-2,2026-12-26,3242e1f,revision 2 on the new released database: make signoff; the sign-off command was ended by the kernel for memory beside two other runs,,,,,,,
+slew-eco1-signoff-3,2026-12-26,69f139b,revision 2 on the new released database: make signoff: SIGNOFF PASS 30 passed,0.379,0.000,0.110,,0,2119860,

@@ -19,7 +19,7 @@ minorca,wire_length_um,7.96726e+06
 minorca_compact,bench_bist_cycles,5182
 minorca_compact,bench_core_cycles_per_segment,4
 minorca_compact,bench_ideal_cycles_per_segment,4
-minorca_compact,cell_area_um2,2.11281e+06
+minorca_compact,cell_area_um2,2.11282e+06
 minorca_compact,core_area_um2,4.85951e+06
 minorca_compact,die_area_um2,8.32761e+06
 minorca_compact,excepted_endpoints,109468
@@ -32,7 +32,7 @@ minorca_compact,power_mw,136.312
 minorca_compact,setup_slack_ns,0.297611
 minorca_compact,synth_cells,98686
 minorca_compact,timed_endpoints,190881
-minorca_compact,wire_length_um,8.18132e+06
+minorca_compact,wire_length_um,8.18134e+06
 minorca_eco1,bench_bist_cycles,5182
 minorca_eco1,bench_core_cycles_per_segment,4
 minorca_eco1,bench_ideal_cycles_per_segment,4
