@@ -36,17 +36,17 @@ minorca_compact,wire_length_um,8.18134e+06
 minorca_eco1,bench_bist_cycles,5182
 minorca_eco1,bench_core_cycles_per_segment,4
 minorca_eco1,bench_ideal_cycles_per_segment,4
-minorca_eco1,cell_area_um2,1.92055e+06
+minorca_eco1,cell_area_um2,2.11986e+06
 minorca_eco1,core_area_um2,5.99976e+06
 minorca_eco1,die_area_um2,9.7974e+06
-minorca_eco1,excepted_endpoints,99380
+minorca_eco1,excepted_endpoints,109660
 minorca_eco1,exceptions,21
-minorca_eco1,hold_slack_ns,0.079222
+minorca_eco1,hold_slack_ns,0.110274
 minorca_eco1,max_delays_ns,238.474
 minorca_eco1,multicycles,3
 minorca_eco1,period_ns,8.474
-minorca_eco1,power_mw,136.674
-minorca_eco1,setup_slack_ns,0.151211
-minorca_eco1,synth_cells,94673
-minorca_eco1,timed_endpoints,169056
-minorca_eco1,wire_length_um,7.3739e+06
+minorca_eco1,power_mw,139.575
+minorca_eco1,setup_slack_ns,0.379379
+minorca_eco1,synth_cells,98418
+minorca_eco1,timed_endpoints,191089
+minorca_eco1,wire_length_um,8.01035e+06

@@ -139,6 +139,13 @@ nets routed again (at most 2,000), no cell moved or resized. Setup +0.379
 ns and hold +0.110 ns, the released chip's figures, since the change's
 paths have more slack than the chip's worst.
 
+Revision 2's make went on to its supply check (worst drop 0.705%, density
+49.7%, both BIST at the fast corner), tree report (least SRAM clock lead 1
+ps, the master-times SRAM at the fast corner, as on the released chip),
+output link window (0.268 / 3.778 ns) and leaf arrivals (the sinks that
+share a leaf with the new flops see their clock 15 to 93 ps later at the
+slow corner), all passing.
+
 The derivative's make went on to the storm's power, the supply check, the
 tree report and the output link window, all passing:
 
