@@ -163,7 +163,8 @@ output link window                          0.265 / 3.522 ns
 
 Continuous integration (``.ci/run``) passed from a fresh clone of 6f47162
 with an empty HOME in 1,260 s, from 11:46, beside the released chip's and
-revision 2's layout steps.
+revision 2's layout steps, and again from a fresh clone of c7d624b in 1,551
+s, from 15:33, beside the released chip's and revision 2's last steps.
 
 Not run or not judged
 ---------------------
@@ -171,6 +172,3 @@ Not run or not judged
 * The kit's extra DRC rules on these layouts.
 * The slew pass's agreement with sign-off on pins other than the one it was
   written for.
-* Continuous integration on the commits after 6f47162, which change
-  revision 2's frozen-check exceptions, the pending list, run records and
-  documents.
