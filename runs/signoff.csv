@@ -2,7 +2,7 @@ name,figure,value
 minorca,bench_bist_cycles,5182
 minorca,bench_core_cycles_per_segment,4
 minorca,bench_ideal_cycles_per_segment,4
-minorca,cell_area_um2,2.11774e+06
+minorca,cell_area_um2,2.11775e+06
 minorca,core_area_um2,5.99976e+06
 minorca,die_area_um2,9.7974e+06
 minorca,excepted_endpoints,109468
@@ -15,7 +15,7 @@ minorca,power_mw,139.47
 minorca,setup_slack_ns,0.37938
 minorca,synth_cells,98686
 minorca,timed_endpoints,190881
-minorca,wire_length_um,7.96726e+06
+minorca,wire_length_um,7.96729e+06
 minorca_compact,bench_bist_cycles,5182
 minorca_compact,bench_core_cycles_per_segment,4
 minorca_compact,bench_ideal_cycles_per_segment,4

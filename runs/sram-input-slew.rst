@@ -139,6 +139,12 @@ nets routed again (at most 2,000), no cell moved or resized. Setup +0.379
 ns and hold +0.110 ns, the released chip's figures, since the change's
 paths have more slack than the chip's worst.
 
+The released chip's remaining steps, run again alone from 14:30 to 16:25,
+passed with its earlier figures: storm 177.3 mW at the typical corner
+(109.9 mW on the core supply), worst drop 0.704% and density 49.6% (BIST,
+fast), least SRAM clock lead 1 ps (fast, the master-times SRAM) and output
+link window 0.278 / 3.779 ns.
+
 Revision 2's make went on to its supply check (worst drop 0.705%, density
 49.7%, both BIST at the fast corner), tree report (least SRAM clock lead 1
 ps, the master-times SRAM at the fast corner, as on the released chip),
